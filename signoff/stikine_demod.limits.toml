@@ -89,3 +89,10 @@ min = 27.2
 [[goal]]
 figure = "bench_bprf_mbps"
 min = 6.809
+
+# Outline at RTL freeze: 45% starting utilization of 405,561 um2 of cells
+# around 1.738 mm2 of macros gives a 2.641 mm2 core and a 1,725.6 x 1,572.2 um
+# die (2,712,920 um2); 1% covers the cells of the last justified RTL changes
+[[goal]]
+figure = "die_area_um2"
+max = 2740000
