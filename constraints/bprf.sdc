@@ -7,23 +7,15 @@ set_case_analysis 0 [get_ports test_mode]
 # The test controller holds scan_en low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
 
-# The rate mux passes clk_lo and holds its clk_hi gate closed
-set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate0/GATE}]
-# The closed gate's output stays low. Some timers carry no constant through the gate's latch.
-set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate0/GCLK}]
-# The rate mux passes clk_lo and holds its clk_hi gate closed
-set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate1/GATE}]
+# The rate mux passes clk_lo: the enable of its clk_hi NAND2 rests low, the other high
+set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate0/B}]
+# The rate mux passes clk_lo: the enable of its clk_hi NAND2 rests low, the other high
+set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate1/B}]
 
-# The scan mux passes the rate mux output and holds its clk_scan gate closed
-set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate0/GATE}]
-# The scan mux passes the rate mux output and holds its clk_scan gate closed
-set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate1/GATE}]
-# The closed gate's output stays low. Some timers carry no constant through the gate's latch.
-set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate1/GCLK}]
-
-# Core rate register
-# The case analysis on the core's rate register, which fixes the rake's BPRF bypass stages,
-# belongs here, each line with its reason.
+# The scan mux passes the rate mux output: the enable of its clk_scan NAND2 rests low, the other high
+set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate0/B}]
+# The scan mux passes the rate mux output: the enable of its clk_scan NAND2 rests low, the other high
+set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate1/B}]
 
 source [file join $constraints memories.tcl]
 source [file join $constraints ports.tcl]

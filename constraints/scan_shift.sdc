@@ -11,20 +11,16 @@ set_case_analysis 1 [get_ports rf_rst_n]
 # The test controller holds both resets inactive during shift
 set_case_analysis 1 [get_ports presetn]
 
-# The scan mux passes clk_scan and holds its functional gate closed
-set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate0/GATE}]
-# The closed gate's output stays low. Some timers carry no constant through the gate's latch.
-set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate0/GCLK}]
-# The scan mux passes clk_scan and holds its functional gate closed
-set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate1/GATE}]
+# The scan mux passes clk_scan: the enable of its functional NAND2 rests low, the other high
+set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate0/B}]
+# The scan mux passes clk_scan: the enable of its functional NAND2 rests low, the other high
+set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate1/B}]
 
 # The rate mux reaches only the closed functional gate. Fix it on clk_hi, its state after
 # reset, so that the few registers behind it have one clock.
-set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate0/GATE}]
+set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate0/B}]
 # The rate mux reaches only the closed functional gate, and its clk_lo side stays closed
-set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate1/GATE}]
-# The closed gate's output stays low. Some timers carry no constant through the gate's latch.
-set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate1/GCLK}]
+set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate1/B}]
 
 source [file join $constraints memories.tcl]
 source [file join $constraints ports.tcl]

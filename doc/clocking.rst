@@ -16,22 +16,127 @@ clk_scan test controller                                 40.0 ns    every regist
 ``u_clocks`` has four clock paths. The core clock passes a glitch-free rate
 mux (``clk_hi`` or ``clk_lo``) and then a glitch-free scan mux (the rate
 mux output or ``clk_scan``, selected by ``test_mode``). The capture and APB
-clocks each pass a plain test mux. A glitch-free mux gates each input with
-a clock gate cell whose enable is synchronized to that input's clock and
-released only after the other side's enable has fallen, so every output
-phase is a whole phase of one input clock and no ``core_clk`` phase is
-shorter than 6.0 ns. Each side's enable registers are held cleared
-asynchronously while that side is deselected, so neither mux waits on a
-stopped clock or starts on the wrong input. The two gated clocks join in a
-NAND2 of their inverses.
+clocks each pass a plain test mux.
+
+Glitch-free mux
+---------------
+
+Each glitch-free mux passes the clock through two NAND2 cells, so that it
+adds as little as possible to the insertion. Input ``clk0`` meets its
+enable in ``u_gate0``, ``clk1`` in ``u_gate1``, and ``u_join`` combines
+the two, which gives ``clk_out = clk0 & enable0 | clk1 & enable1``.
+
+::
+
+    select ──┬─ clear ─► sync on clk0 ─► latch, open while clk0 low ─► enable0 ─┐
+             │           (loaded while enable1 is low)                          │
+    clk0 ────┼──────────────────────────────────────────────────── NAND2 u_gate0 ──┐
+             │                                                                     NAND2 u_join ─► clk_out
+    clk1 ────┼──────────────────────────────────────────────────── NAND2 u_gate1 ──┘
+             └─ clear ─► sync on clk1 ─► latch, open while clk1 low ─► enable1 ─┘
+                         (loaded while enable0 is low)
+
+An enable comes out of a latch that is open only while its own clock is
+low. The enable therefore never changes during a high phase of that clock,
+and a NAND2 gate starts and ends its output only on whole phases. The
+latch takes the output of a synchronizer on the same clock (two stages, or
+three on the functional side of the scan mux), whose input is the other
+side's latched enable, inverted. A side can therefore only open after the
+other side's enable has fallen at its own gate.
+
+The deselected side's synchronizer is held cleared asynchronously (its
+reset input is ``rst_n & ~select`` or ``rst_n & select``). A stopped clock
+rests low, which leaves its latch open, so the clear reaches the enable at
+once and a switch never waits on the stopped clock. A running clock passes
+the clear at its next low phase.
+
+A switch from ``clk0`` to ``clk1`` runs as follows:
+
+#. ``select`` rises. The ``clk0`` synchronizer is cleared.
+#. At the next low phase of ``clk0``, ``enable0`` falls. The last ``clk0``
+   high phase has then ended whole.
+#. The ``clk1`` synchronizer takes ``~enable0`` in two ``clk1`` edges.
+#. At the next low phase of ``clk1``, ``enable1`` rises, and the following
+   ``clk1`` high phase is the first one at the output.
+
+The output low phase around a switch is at least a whole low phase of the
+new clock, so no ``core_clk`` phase is shorter than 6.0 ns.
+
+The mux cells, latches and synchronizers stand together in one cluster.
+The rate mux's latches and synchronizers take their port clock through a
+small leaf buffer of its trunk, which only delays a latch's opening, and
+the scan mux's take the rate mux output straight from its net. Two
+conditions keep the phases whole: the latch output must change only after
+the NAND2's clock input has fallen (gating hold), and it must settle
+before that input rises again (gating setup, with half a period to spare).
+The mode constraints hold the enables by case analysis, which also removes
+the timer's gating checks at these gates. The project's clock report
+therefore releases one mux at a time in each mode and checks gating setup
+and hold at both corners on the routed layout.
+
+In the rate mux, ``select`` is the rate register, clocked by ``cap_clk``
+(``clk_hi`` through the capture test mux and tree), and ``clk_lo`` has its
+edges on ``clk_hi`` rising edges. The clear therefore arrives a few
+nanoseconds after a rising edge of either clock, inside its high phase or
+early in its low phase. It must reach the latch before the next rising
+edge, which leaves about 7 ns. The timer checks recovery at the
+synchronizer's reset pin, but not the reset-to-output arc behind it.
+
+Every input clock must stop low. A clock that stops high holds its mux: a
+switch away from it does not complete and STATUS.SWITCHING stays high. A
+switch to a clock that is stopped low leaves ``core_clk`` low, with
+SWITCHING high, until that clock starts.
+
+The flops and latches of ``u_clocks`` run on the port clocks, ahead of the
+test muxes, and are left out of the scan chains.
+
+Reset
+~~~~~
+
+``rf_rst_n`` clears both synchronizers of the rate mux (through the
+capture reset and a reset synchronized on ``clk_lo``), so both enables
+fall at their next low phase and ``core_clk`` rests low while the reset is
+asserted. A reset asserted in the middle of a switch ends the switch the
+same way. Because the reset is asynchronous, one asserted within about
+1 ns before a rising edge can clear an enable while its latch is still
+open and cut that high phase to a runt. Every register with a reset is
+being cleared at that moment, and the registers without one and the SRAMs
+hold only packet data, which the next packet writes again.
+
+After release, the side that the rate register selects (after reset,
+``clk_hi``) opens two edges after its synchronizer is released. The scan
+mux has a two-stage reset synchronizer on the rate mux output and a
+three-stage enable synchronizer, so ``core_clk`` starts at the sixth
+rising edge of the rate mux output. In scan shift both ``rf_rst_n`` and
+``presetn`` are held high.
+
+Test mode
+~~~~~~~~~
+
+The test controller changes ``test_mode`` only while ``clk_scan`` is
+stopped low, and asserts both resets after leaving test mode, before
+functional use. Entering test mode clears the functional side of the scan
+mux and closes it at the next low phase of the rate mux output. An entry
+within about 1 ns before a rising edge of that clock can leave a runt on
+``core_clk``, and the shift that follows loads every scan register. The
+``clk_scan`` side opens two ``clk_scan`` edges later. Leaving test mode,
+the functional side waits until the ``clk_scan`` enable has fallen and
+then three edges of the rate mux output. The capture and APB test muxes
+are plain ``mux2`` cells, and the same resets after test mode cover them.
+
+Constraints
+~~~~~~~~~~~
 
 The constraints define only the four port clocks, in every mode, and no
 generated clocks. Each mode selects the mux paths by case analysis on
-``test_mode`` and on the enable pins of the mux gate cells. In BPRF the
-paths between ``clk_hi`` and ``clk_lo`` are timed as related clocks, which
-gives the capture-to-core paths one ``clk_hi`` period. The capture unit
-learns the ``clk_lo`` phase from a toggle register in the core domain,
-read as timed data.
+``test_mode`` and on the enable input (``B``) of each mux's two NAND2
+gates: the enable of the selected input rests high and the other rests
+low, so each gate either passes its clock or rests high. In scan shift the
+rate mux is held on its ``clk_hi`` side, so that the few registers behind
+it have one clock. In BPRF the paths between ``clk_hi`` and ``clk_lo`` are
+timed as related clocks, which gives the capture-to-core paths one
+``clk_hi`` period. The capture unit learns the ``clk_lo`` phase from a
+toggle register in the core domain, read as timed data.
 
 Insertion budget
 ----------------

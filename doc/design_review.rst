@@ -6,7 +6,11 @@ it and read only the requirements and the plan. Each finding below gives
 the case that failed, its severity, the fix now in the specification, and
 the test or run that covers it. A second set of cases (R-1 to R-4) came
 from a later reading of the plan, and each was settled in the
-specification and the interface specification.
+specification and the interface specification. The glitch-free mux was
+rebuilt with two NAND2 cells in its clock path to meet the insertion
+budget, and the new mux was then checked against the requirements and its
+clocking section alone, by reasoning and by simulation with gate delays
+and skews (M-1 to M-8).
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +27,10 @@ specification and the interface specification.
        value adds 1, so 15 core cycles against 13.
      - serious
      - The pair enters the window at the first ``clk_lo`` edge, and the
-       second finger-select and finger-sum registers are bypassed in BPRF
-       (case analysis on the core rate register): 12 cycles.
+       second finger-select and finger-sum registers are bypassed in BPRF,
+       selected by the core rate register: 12 cycles. No case analysis
+       fixes the bypass, so in HPRF the bypass paths are timed at
+       ``clk_hi``, the tighter clock.
      - latency script, both modes, 31-chip span, alternating hop slots
    * - DR-2
      - The throughput figure counted the fill and could not fail, and the
@@ -152,3 +158,62 @@ specification and the interface specification.
      - A stall of up to 5 us loses nothing; a longer one may end the
        packet with OVERFLOW and a closing byte.
      - bench stalls of 5 us and of 200 us
+   * - M-1
+     - The mode constraints hold the NAND2 enables by case analysis, so
+       the timer never checks clock gating at the gates. A latch that
+       opens before its gate's clock input falls, or an enable that
+       settles late, cuts a phase to a runt on every switch.
+     - serious
+     - Latch, gate and synchronizers stand in one cluster on one clock
+       net; the clock report releases one mux at a time in each mode and
+       checks gating setup and hold at both corners.
+     - ``make clock-report`` on the routed layout
+   * - M-2
+     - ``rf_rst_n`` asserted within about 1 ns before a rising edge
+       clears an enable while its latch is open and leaves a runt on
+       ``core_clk``.
+     - minor
+     - Stated in the clocking section: every register with a reset is
+       being cleared then, and the rest hold packet data only.
+     - clock unit testbench, reset in mid-switch (zero delay)
+   * - M-3
+     - ``test_mode`` changing within about 1 ns before a rising edge of
+       the clock it leaves gives a runt, at entry and at exit.
+     - minor
+     - The test controller changes ``test_mode`` only while ``clk_scan``
+       is stopped low and resets the block after test mode.
+     - clocking section, integration notes
+   * - M-4
+     - A clock that stops high holds its mux; a switch away from it never
+       completes.
+     - note
+     - Every clock must stop low (interface and integration notes);
+       STATUS.SWITCHING stays high while a switch waits.
+     - clock unit testbench, switches with a stopped clock
+   * - M-5
+     - The rate register's clear reaches the latch through the
+       synchronizer's reset-to-output arc, which the timer does not time.
+     - minor
+     - The clear is launched by ``cap_clk`` and has about 7 ns before
+       the next rising edge; recovery at the synchronizer is timed.
+     - sign-off slack (recovery)
+   * - M-6
+     - The clocking section gave the wrong start-up count of the scan mux
+       and a wrong reason for its three stages, and called the rate
+       register a ``clk_hi`` register.
+     - note
+     - Corrected: ``core_clk`` starts at the sixth edge of the rate mux
+       output; the rate register is clocked by ``cap_clk``.
+     - clocking section
+   * - M-7
+     - A synchronizer of the scan mux on ``clk_scan`` in a scan chain
+       would toggle the core clock's enable while shifting.
+     - minor
+     - Every flop and latch of ``u_clocks`` is left out of the chains.
+     - scan shift check through every chain
+   * - M-8
+     - The clock unit testbench never gave the reset an edge at power-up.
+     - note
+     - Left as it is. Power-up of the whole block from unknown registers,
+       with ``clk_scan`` stopped, is the four-state reset check.
+     - four-state reset check, RTL and routed netlist

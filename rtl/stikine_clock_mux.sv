@@ -1,8 +1,10 @@
-// Glitch-free clock mux. Each input clock passes a latch-based gate whose enable comes out
-// of a synchronizer on that same clock, and the enable is loaded only while the other side's
-// enable is low. The deselected side's synchronizer is held cleared asynchronously, so a switch
-// never waits on a stopped clock, and the selected side starts STAGES edges later, which is
-// longer than the half period in which the other gate finishes its last phase.
+// Glitch-free clock mux with two NAND2 cells in the clock path. Each input clock is gated by a
+// NAND2 whose enable comes out of a latch that is open only while that clock is low, so the
+// enable never changes during a high phase and every output phase is a whole phase of one
+// input. The latch takes the output of a synchronizer on the same clock, which is loaded only
+// while the other side's enable is low and is held cleared asynchronously while its side is
+// deselected. A stopped clock rests low, which leaves its latch open, so a switch never waits
+// on it.
 module stikine_clock_mux #(
     parameter int STAGES0 = 2,
     parameter int STAGES1 = 2
@@ -21,8 +23,8 @@ module stikine_clock_mux #(
     logic clear1_n;
     logic release0;
     logic release1;
-    logic gated0;
-    logic gated1;
+    logic armed0;
+    logic armed1;
     logic gated0_n;
     logic gated1_n;
 
@@ -30,7 +32,7 @@ module stikine_clock_mux #(
     assign clear0_n = rst0_n & ~select;
     assign clear1_n = rst1_n & select;
 
-    // Handshake
+    // Handshake on the latched enables
     assign release0 = ~enable1;
     assign release1 = ~enable0;
 
@@ -40,7 +42,7 @@ module stikine_clock_mux #(
         .clk  (clk0),
         .rst_n(clear0_n),
         .d    (release0),
-        .q    (enable0)
+        .q    (armed0)
     );
 
     stikine_sync_bit #(
@@ -49,30 +51,32 @@ module stikine_clock_mux #(
         .clk  (clk1),
         .rst_n(clear1_n),
         .d    (release1),
-        .q    (enable1)
+        .q    (armed1)
     );
 
-    // Gates
-    sky130_fd_sc_hd__dlclkp_4 u_gate0 (
-        .CLK (clk0),
-        .GATE(enable0),
-        .GCLK(gated0)
+    // Enable latches, open while their clock is low
+    sky130_fd_sc_hd__dlxtn_1 u_hold0 (
+        .D     (armed0),
+        .GATE_N(clk0),
+        .Q     (enable0)
     );
 
-    sky130_fd_sc_hd__dlclkp_4 u_gate1 (
-        .CLK (clk1),
-        .GATE(enable1),
-        .GCLK(gated1)
+    sky130_fd_sc_hd__dlxtn_1 u_hold1 (
+        .D     (armed1),
+        .GATE_N(clk1),
+        .Q     (enable1)
     );
 
-    // Join, an OR built as a NAND2 of the inverted gated clocks
-    sky130_fd_sc_hd__clkinv_4 u_invert0 (
-        .A(gated0),
+    // Gates and join: clk_out = clk0 & enable0 | clk1 & enable1
+    sky130_fd_sc_hd__nand2_4 u_gate0 (
+        .A(clk0),
+        .B(enable0),
         .Y(gated0_n)
     );
 
-    sky130_fd_sc_hd__clkinv_4 u_invert1 (
-        .A(gated1),
+    sky130_fd_sc_hd__nand2_4 u_gate1 (
+        .A(clk1),
+        .B(enable1),
         .Y(gated1_n)
     );
 

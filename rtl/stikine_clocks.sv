@@ -2,7 +2,7 @@
 // rate_lo is set) and then a glitch-free scan mux that selects clk_scan in test mode, while the
 // capture and APB clocks pass plain test muxes. Each reset is asserted asynchronously and
 // released through a synchronizer on every clock that it serves, and test mode bypasses them.
-// A stopped clock is expected to rest low, which leaves its gate's latch open and cleared.
+// A stopped clock is expected to rest low, which leaves its enable latch open and cleared.
 module stikine_clocks (
     input  logic clk_hi,
     input  logic clk_lo,
@@ -151,8 +151,8 @@ module stikine_clocks (
         end
     end
 
-    // Scan mux. Leaving test mode, the functional side needs three clk_hi edges to outlast the
-    // last 20 ns phase of clk_scan by more than 6 ns.
+    // Scan mux. Leaving test mode, the functional side opens three edges of the rate mux output
+    // after the clk_scan enable has fallen.
     stikine_reset_sync u_sync_reset_rate (
         .clk      (rate_clk),
         .rst_n_in (rf_rst_n),
