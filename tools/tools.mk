@@ -7,7 +7,7 @@ SYNTHESIS = $(PIN) gatesyn tools/synth.tcl
 LAYOUT = $(PIN) laypnr -threads $(THREADS) -exit
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 include tools/eqcheck.mk
-export CTS_ARGS = -max_skew 0.3
+include tools/unit.mk
 
 # Every bench run in the four-state simulator, with the kit's cell models
 FOUR_STATE = build/four_state
