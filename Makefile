@@ -152,8 +152,20 @@ early: $(BUILD)/6_dplace.odb
 
 # Continuous integration: function checks, the flow through placement with
 # its floorplan check, equivalence of the placed netlist, early sign-off in
-# every mode, and the project's own checks
-ci: model-test function place check-floorplan check-floorplan-fails equivalence equivalence-fails early checks checks-fail
+# every mode, and the project's own checks. Each step runs even where an
+# earlier one failed, and the count is of the steps run here.
+CI_STEPS = model-test unit unit-fails function place check-floorplan check-floorplan-fails equivalence \
+    equivalence-fails early checks checks-fail
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Everything from a clean checkout: the layout to GDS, the hand-off views,
 # the project's own checks on the routed netlist, then the whole sign-off

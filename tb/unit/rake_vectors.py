@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
-"""Writes the vectors of the rake, combiner and equalizer unit tests from the reference model."""
+"""Writes the vectors of the rake, combiner, equalizer and picker unit tests from the reference model."""
 
 import argparse
+import glob
 import os
 import random
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+REPOSITORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, REPOSITORY)
 
 from model import stikine_model as model  # noqa: E402
 
 FINGERS = 8
+PICKER_FINGERS = 10
 
 
 def write_hex(path, values, bits):
@@ -115,6 +118,41 @@ def dfe_vectors(rng, folder):
     return len(plan)
 
 
+def random_cir(rng, case):
+    amplitude = [32767, 4000, 60][case % 3]
+    cir = [(rng.randint(-amplitude // 2, amplitude // 2), rng.randint(-amplitude // 2, amplitude // 2))
+           for _ in range(model.CIR_TAPS)]
+    # peaks at both ends, the most negative value, and equal magnitudes in the span
+    if case % 4 == 0:
+        cir[rng.randint(0, 7)] = (-32768, 32767)
+    elif case % 4 == 1:
+        cir[model.CIR_TAPS - 1 - rng.randint(0, 7)] = (32767, -32768)
+    elif case % 4 == 2:
+        peak = rng.randint(8, model.CIR_TAPS - 9)
+        for offset in range(-6, 7, 3):
+            cir[peak + offset] = (amplitude, -amplitude)
+    return cir
+
+
+def picker_vectors(rng, folder):
+    # the model cases' CIRs, then random ones; the testbench compares the first FINGERS entries
+    cirs = []
+    for path in sorted(glob.glob(os.path.join(REPOSITORY, "tests", "cases", "*_cir.hex"))):
+        with open(path) as text:
+            words = [int(line, 16) for line in text if line.strip() and not line.startswith("//")]
+        cirs.append(model.cir_from_words(words))
+    cirs += [random_cir(rng, case) for case in range(12)]
+    words, expect = [], []
+    for cir in cirs:
+        result = model.picker(cir, PICKER_FINGERS)
+        words += model.cir_words(cir)
+        expect += [result.peak, result.span_start]
+        expect += [(f.delay << 12) | ((f.w_i & 63) << 6) | (f.w_q & 63) for f in result.fingers]
+    write_hex(os.path.join(folder, "picker.cir.hex"), words, 64)
+    write_hex(os.path.join(folder, "picker.expect.hex"), expect, 17)
+    return len(cirs)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
@@ -122,8 +160,9 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.folder, exist_ok=True)
     rng = random.Random(args.seed)
-    counts = (rake_vectors(rng, args.folder), combiner_vectors(rng, args.folder), dfe_vectors(rng, args.folder))
-    print("packets: rake %d, combiner %d, equalizer %d" % counts)
+    counts = (rake_vectors(rng, args.folder), combiner_vectors(rng, args.folder), dfe_vectors(rng, args.folder),
+              picker_vectors(rng, args.folder))
+    print("packets: rake %d, combiner %d, equalizer %d; picker cases %d" % counts)
 
 
 if __name__ == "__main__":

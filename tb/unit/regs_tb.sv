@@ -45,8 +45,9 @@ module regs_tb;
   logic        cfg_ack = 1'b0;
   logic        cap_busy = 1'b0;
   logic        cfg_valid = 1'b0;
-  logic        rate_lo_active = 1'b0;
-  logic        rate_switching = 1'b0;
+  logic        rate_lo_active;
+  logic        rate_switching;
+  bit          switching_held = 1'b0;
   logic [9:0]  span_start = '0;
   logic [9:0]  peak = '0;
   logic        picker_done = 1'b0;
@@ -147,6 +148,33 @@ module regs_tb;
       end
     end
   end
+
+  // Rate register and core clock: the register loads the configured rate while no packet is in
+  // progress, and the core clock follows SWITCH_CYCLES later
+  localparam int SWITCH_CYCLES = 12;
+  logic rate_reg;
+  int   switch_count;
+
+  always_ff @(posedge cap_clk or negedge rf_rst_n) begin
+    if (!rf_rst_n) begin
+      rate_reg <= 1'b0;
+      rate_lo_active <= 1'b0;
+      switch_count <= 0;
+    end else begin
+      if (cfg_valid && !cap_busy && !core_busy)
+        rate_reg <= cap_cfg.rate_lo;
+      if (rate_reg == rate_lo_active) begin
+        switch_count <= 0;
+      end else if (switch_count == SWITCH_CYCLES) begin
+        rate_lo_active <= rate_reg;
+        switch_count <= 0;
+      end else begin
+        switch_count <= switch_count + 1;
+      end
+    end
+  end
+
+  assign rate_switching = (rate_reg != rate_lo_active) || switching_held;
 
   // the shadow holds while a request is in flight
   cfg_t shadow_sent;
@@ -253,9 +281,23 @@ module regs_tb;
       fail("cfg_valid low after the configuration was sent");
   endtask
 
+  // software waits for STATUS.SWITCHING to fall before it writes RATE
+  task automatic wait_rate_settled();
+    int guard;
+    guard = 0;
+    do begin
+      apb_access(1'b0, A_STATUS, 32'd0);
+      guard++;
+    end while ((read_error || read_data[2]) && guard < 40);
+    if (read_error || read_data[2])
+      fail($sformatf("STATUS still %h, pslverr %b, after %0d reads", read_data, read_error, guard));
+  endtask
+
   task automatic write_config(input int k, input logic [31:0] data);
     logic [31:0] masks [8];
     masks = '{32'h0, 32'h1, 32'h1, 32'h3ff, 32'h3ffff, 32'h7fff, 32'hffff, 32'hff1};
+    if (k == 2)
+      wait_rate_settled();
     write_reg(12'(4 * k), data, 1'b0);
     model[k] = data & masks[k];
   endtask
@@ -347,6 +389,7 @@ module regs_tb;
 
     // RATE is refused while busy or switching
     write_config(2, 32'h0);
+    wait_rate_settled();
     core_busy = 1'b1;
     cycles(4);
     write_reg(A_RATE, 32'h1, 1'b1);
@@ -356,18 +399,22 @@ module regs_tb;
     cycles(4);
     write_reg(A_RATE, 32'h1, 1'b1);
     cap_busy = 1'b0;
-    rate_switching = 1'b1;
+    switching_held = 1'b1;
     cycles(4);
     check_reg(A_STATUS, 32'hc, 1'b0);
     write_reg(A_RATE, 32'h1, 1'b1);
-    rate_switching = 1'b0;
-    rate_lo_active = 1'b1;
+    switching_held = 1'b0;
     cycles(4);
     check_reg(A_RATE, 32'h0, 1'b0);
-    check_reg(A_STATUS, 32'ha, 1'b0);
+    check_reg(A_STATUS, 32'h8, 1'b0);
+
+    // a RATE write shows as a switch at once, refused again until the core clock follows
     write_config(2, 32'h1);
+    check_reg(A_STATUS, 32'hc, 1'b0);
+    write_reg(A_RATE, 32'h0, 1'b1);
+    wait_rate_settled();
+    check_reg(A_STATUS, 32'ha, 1'b0);
     check_config_registers();
-    rate_lo_active = 1'b0;
 
     // events, clears, and a clear that meets a new event
     for (int e = 0; e < 5; e++) begin
@@ -416,7 +463,7 @@ module regs_tb;
     span_start = 10'd1;
     peak = 10'd2;
     check_reg(A_CIR_PEAK, {6'd0, 10'd994, 6'd0, 10'd1002}, 1'b0);
-    check_reg(A_STATUS, 32'h18, 1'b0);
+    check_reg(A_STATUS, 32'h1a, 1'b0);
     picker_done = 1'b0;
 
     // rf_rst_n alone: registers stay, state of the RF domains refused, configuration sent again

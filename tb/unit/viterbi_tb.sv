@@ -46,6 +46,7 @@ module viterbi_tb;
     .sv_data    (sb_sv_data),
     .sv_last    (sb_sv_last),
     .sv_ready   (sb_sv_ready),
+    .start      (start),
     .abort      (abort),
     .overflow   (overflow),
     .idle       (softbuf_idle)
