@@ -11,7 +11,7 @@ GDS_LAYOUTS = $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 # Every mode is timed from the tree on, scan shift included
 BACKEND = PLACE_SDCS='$(MODE_SDCS)' $(LAYOUT)
 
-.PHONY: cts groute route final gds clock-report clock-report-fails
+.PHONY: cts groute route final gds clock-report clock-report-fails clock-stages
 
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
@@ -21,7 +21,7 @@ gds: $(BUILD)/final.gds
 
 # Clock tree and repair after it
 $(STAMPS)/7_cts: flow/7_cts.tcl flow/clock_roots.tcl flow/scan.tcl $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BUILD)/6_dplace.odb FORCE
-	$(call stamp,$(MODE_SDCS) $(CTS_ARGS))
+	$(call stamp,$(MODE_SDCS))
 
 $(BUILD)/7_cts.odb: $(STAMPS)/7_cts
 	$(BACKEND) flow/7_cts.tcl > $(BUILD)/7_cts.log 2>&1 || { tail -20 $(BUILD)/7_cts.log; exit 1; }
@@ -65,6 +65,14 @@ CLOCK_REPORT = DB=$(BUILD)/final.odb $(BACKEND) scripts/clock_report.tcl
 clock-report: $(BUILD)/final.def
 	@$(CLOCK_REPORT) > $(BUILD)/clock_report.log 2>&1; status=$$?; \
 	grep -E '^(mode|hprf|bprf|scan_shift|clock_report)' $(BUILD)/clock_report.log; exit $$status
+
+# Latency by stage of the earliest and latest sink of each root, on any
+# database (DB=...), by default the routed one
+STAGES_DB ?= $(BUILD)/final.odb
+
+clock-stages:
+	@DB=$(STAGES_DB) $(BACKEND) scripts/clock_stages.tcl > $(BUILD)/clock_stages.log 2>&1 || { tail -20 $(BUILD)/clock_stages.log; exit 1; }
+	@sed -n '/^clock_stages: /,$$p' $(BUILD)/clock_stages.log
 
 # The report must fail on a skew limit that no tree meets
 clock-report-fails: $(BUILD)/final.def
