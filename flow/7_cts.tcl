@@ -276,12 +276,60 @@ proc build_drivers {inputs kind here} {
     }
 }
 
+# A clock gate drives its registers itself, so that a gated branch is no
+# deeper than a plain one. A bank too heavy for the clock-pin slew limit is
+# split by location, and each share gets a copy of the gate (same clock,
+# enable and test enable) at its centre.
+proc split_gate {inst pins} {
+    set block [ord::get_db_block]
+    set queue [cluster_pins $pins 1]
+    set groups {}
+    while {[llength $queue]} {
+        set group [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[leaf_load $group] > $::gate_load_max && [llength [lindex $group 2]] > 1} {
+            set halves [cluster_pins [lindex $group 2] 2]
+            if {[llength $halves] > 1} {
+                lappend queue {*}$halves
+                continue
+            }
+        }
+        lappend groups $group
+    }
+    set copies {}
+    set index 0
+    foreach group $groups {
+        lassign $group x y members
+        if {$index == 0} {
+            set copy $inst
+        } else {
+            set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy$index"]
+            foreach iterm [$inst getITerms] {
+                set name [[$iterm getMTerm] getName]
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm $name] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create $block "[[output_net $inst] getName]_copy$index"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach pin $members {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
+        incr index
+    }
+    return $copies
+}
+
 # Tree of a root. Leaves cover its plain loads, and drivers beside the root
-# carry the clock to the leaves of one region each. A clock gate stands among
-# its registers and drives leaves of its own beside it, since a gate is too
-# weak to meet the clock-pin slew limit on a bank of registers. Gates hang on
-# drivers of their own, so that gated and plain branches can be balanced
-# apart, and the largest stand beside the root with drivers of their own.
+# carry the clock to the leaves of one region each. Clock gates drive their
+# registers themselves and hang on drivers of their own, so that gated and
+# plain branches have the same depth and can be balanced apart.
 proc build_tree {root_name kind skip} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -303,25 +351,49 @@ proc build_tree {root_name kind skip} {
     set leaf_inputs [lmap leaf [build_leaves $plain $kind] {$leaf findITerm A}]
     set gate_inputs {}
     set large 0
+    set copies 0
     foreach gate $gates {
         set inst [$gate getInst]
         set gated [lsearch -all -inline -not -exact [[output_net $inst] getITerms] [$inst findITerm GCLK]]
-        set leaves [build_leaves $gated ${kind}_gate]
-        if {[llength $gated] <= $::large_gate_sinks} {
-            lappend gate_inputs $gate
-            continue
+        foreach copy [split_gate $inst $gated] {
+            lappend gate_inputs [$copy findITerm CLK]
         }
-        $inst setLocation $rx $ry
-        set count [expr {int(ceil(double([llength $leaves]) / $::leaves_per_gate_driver))}]
-        foreach group [cluster_pins [lmap leaf $leaves {$leaf findITerm A}] $count] {
-            insert_buffer -buffer_cell $::driver_buffer -load_pins [lmap pin [lindex $group 2] {iterm_name $pin}] \
-                -location $here -buffer_name ${kind}_gate_driver -net_name ${kind}_gate_driver
-        }
-        incr large
     }
     build_drivers $leaf_inputs $kind $here
     build_drivers $gate_inputs ${kind}_gated $here
-    puts [format "cts: %s tree, %d gates, %d of them beside the root" $kind [llength $gates] $large]
+    puts [format "cts: %s tree, %d gates driving their registers as %d copies" $kind [llength $gates] [llength $gate_inputs]]
+
+    # Root buffers beside the root, each for the drivers that serve one
+    # direction, where the root has more drivers than a NAND2 or mux cell
+    # drives at a clean slew
+    set drivers {}
+    foreach iterm [[output_net $root] getITerms] {
+        if {![$iterm isOutputSignal] && [iterm_name $iterm] ni $skip} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] > $::root_fanout_max} {
+        set points {}
+        foreach driver $drivers {
+            set loads [net_loads [output_net [$driver getInst]]]
+            set sx 0.0
+            set sy 0.0
+            foreach load $loads {
+                lassign [pin_xy $load] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+            }
+            lappend points [list [expr {round($sx / [llength $loads])}] [expr {round($sy / [llength $loads])}] $driver]
+        }
+        set count [expr {int(ceil(double([llength $drivers]) / $::root_fanout_max))}]
+        set index 0
+        foreach group [cluster_points $points $count] {
+            insert_buffer -buffer_cell $::driver_buffer -load_pins [lmap pin [lindex $group 2] {iterm_name $pin}] \
+                -location $here -buffer_name ${kind}_root_buffer_$index -net_name ${kind}_root_buffer_$index
+            incr index
+        }
+        puts [format "cts: %s root drives %d root buffers for %d drivers" $kind $index [llength $drivers]]
+    }
 }
 
 set sinks [sinks_by_root]
@@ -393,9 +465,10 @@ detailed_placement
 # The builder makes the APB tree
 estimate_parasitics -placement
 set tree_nets [list [[output_net [$block findInst [dict get $root_of apb]]] getName]]
+# Options that only the layout tool knows come from its hooks
 set cts_args {}
-if {[info exists ::env(CTS_ARGS)]} {
-    set cts_args $::env(CTS_ARGS)
+if {[info exists cts_tool_options]} {
+    set cts_args $cts_tool_options
 }
 unset_dont_use $cts_buffers
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $tree_nets \
@@ -430,10 +503,18 @@ foreach kind {core capture} {
     set root_net [output_net [$block findInst [dict get $root_of $kind]]]
     set branches {}
     set gated_means {}
+    set branch_inputs {}
     foreach load [$root_net getITerms] {
         if {[$load isOutputSignal] || [$load getInst] eq $front_tap} {
             continue
         }
+        if {[string match *_root_buffer_* [[$load getInst] getName]]} {
+            lappend branch_inputs {*}[net_loads [output_net [$load getInst]]]
+        } else {
+            lappend branch_inputs $load
+        }
+    }
+    foreach load $branch_inputs {
         set inst [$load getInst]
         set pins [sinks_below [output_net $inst]]
         if {[llength $pins]} {
@@ -506,6 +587,44 @@ foreach bit {0 7} {
         [expr {double([lindex [$register getLocation] 0] - [$core_box xMin]) / $dbu}] \
         [format "%.3f ns" [lindex [clock_arrival "[$register getName]/CLK" $slow_scene] 2]]]
 }
+
+# Trunks and upper tree levels, the clock nets that reach no register,
+# get wide and double-spaced wires, which the router keeps on met3 and met4
+# with the other clock nets. Leaf nets keep the default rule, since their
+# pins are on met1.
+create_ndr -name clock_trunk -width *2 -spacing *2
+set queue [lmap port {clk_hi clk_lo clk_scan pclk} {[$block findBTerm $port] getNet}]
+set seen {}
+set wide 0
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$net getName] in $seen} {
+        continue
+    }
+    lappend seen [$net getName]
+    set upper 1
+    foreach load [net_loads $net] {
+        set inst [$load getInst]
+        set master [$inst getMaster]
+        set pin [[$load getMTerm] getName]
+        if {[$master isBlock] || ([$master isSequential] && [$inst findITerm GCLK] eq "NULL")} {
+            set upper 0
+            continue
+        }
+        if {$pin in {A A0 A1 CLK} || ($pin eq "B" && [string match *u_join [$inst getName]])} {
+            set next [output_net $inst]
+            if {$next ne "NULL"} {
+                lappend queue $next
+            }
+        }
+    }
+    if {$upper} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr wide
+    }
+}
+puts "cts: $wide trunk and upper clock nets on the wide rule"
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1

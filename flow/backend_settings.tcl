@@ -7,14 +7,15 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_sink_cluster 32
 set cts_cluster_diameter 150
 set cts_buffer_distance 500
+# Skew target of the APB tree, which the builder makes
+set apb_tree_skew 0.3
 
 # Planned tree. A large buffer at each clock pin carries the port clock to
 # its mux. Below the core and capture roots, drivers beside the root carry
 # the clock to leaf buffers at the centres of about 20 registers, and to
-# the clock gates, which stand at the centre of their registers and drive
-# leaves of their own.
+# the clock gates, each of which drives the registers around it.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set capture_trunk_buffer sky130_fd_sc_hd__clkbuf_8
+set capture_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set capture_mux_name u_clocks.u_cap_mux
 set driver_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
@@ -27,17 +28,20 @@ set leaf_load_max 0.09
 set small_leaf_load_max 0.05
 set register_pin_cap 0.002
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set large_gate_sinks 48
+# Load that a clock gate drives itself, wire and register pins, at most
+# this much, which keeps its registers' clock slew near 130 ps at typical
+set gate_load_max 0.04
 # The mux cells are placed larger than the RTL's, since their delay is the
 # largest part of the core clock's insertion (0.2 ns less at these sizes)
 set mux_cell_sizes {
-    u_clocks.u_*_mux.u_gate? sky130_fd_sc_hd__dlclkp_4
-    u_clocks.u_*_mux.u_invert? sky130_fd_sc_hd__clkinv_4
+    u_clocks.u_*_mux.u_gate? sky130_fd_sc_hd__nand2_4
     u_clocks.u_*_mux.u_join sky130_fd_sc_hd__nand2_8
-    u_clocks.u_cap_mux sky130_fd_sc_hd__mux2_4
+    u_clocks.u_cap_mux sky130_fd_sc_hd__mux2_8
     u_clocks.u_apb_mux sky130_fd_sc_hd__mux2_4
 }
 set leaves_per_driver 10
+# Drivers that a root cell takes before root buffers stand between them
+set root_fanout_max 12
 # Estimated load of a driver beside the root, at most this much where the
 # group can be split, so that its leaves and gates see under 0.5 ns of slew
 # at ss and timing repair leaves its net alone
@@ -46,7 +50,6 @@ set driver_min_split 8
 set wire_cap 1.9e-4
 set local_wire_share 0.6
 set load_pin_cap 0.005
-set leaves_per_gate_driver 14
 set branch_pad_cell sky130_fd_sc_hd__clkbuf_2
 set capture_pad_cell sky130_fd_sc_hd__clkbuf_8
 set branch_tolerance 0.3

@@ -175,6 +175,11 @@ proc cluster_pins {pins count} {
     foreach pin $pins {
         lappend points [list {*}[pin_xy $pin] $pin]
     }
+    return [cluster_points $points $count]
+}
+
+# The same on {x y item} points
+proc cluster_points {points count} {
     set sorted [lsort -integer -index 0 $points]
     set centres {}
     for {set i 0} {$i < $count} {incr i} {
