@@ -319,5 +319,23 @@ foreach {edge patterns} $pin_edges {
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layers_vertical \
     -min_distance 1 -min_distance_in_tracks
 
+# Room for the front-end hold delay cells beside the west pins. The band
+# in front of the fe_data pins is kept partly empty, since hold repair puts
+# several delay cells on each bit there and twice found the rows full.
+set front_low inf
+set front_high -inf
+foreach port [$block getBTerms] {
+    if {[string match fe_data* [$port getName]]} {
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set front_low [expr {min($front_low, [$box yMin])}]
+        set front_high [expr {max($front_high, [$box yMax])}]
+    }
+}
+set band [odb::dbBlockage_create $block [$core xMin] [expr {round($front_low - $front_band_margin * $dbu)}] \
+    [expr {round([$core xMin] + $front_band_depth * $dbu)}] [expr {round($front_high + $front_band_margin * $dbu)}]]
+$band setMaxDensity $front_band_density
+puts [format "floorplan: front-end band %.1f um deep, %.1f-%.1f um, at most %d%% cells" $front_band_depth \
+    [expr {$front_low / $dbu - $front_band_margin}] [expr {$front_high / $dbu + $front_band_margin}] $front_band_density]
+
 write_db $build/1_floorplan.odb
 write_def $build/1_floorplan.def

@@ -58,6 +58,10 @@ set pin_edges {
 }
 # Length of edge over which the pins of an edge are spread
 set pin_spread {west 300.0}
+# Band in front of the fe_data pins kept partly free for hold delay cells
+set front_band_depth 40.0
+set front_band_margin 20.0
+set front_band_density 50
 set tap_distance 14
 
 # Scan
