@@ -174,5 +174,6 @@ signoff: gds handoff
 	@status=0; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	$(SIGNOFF_RUN) || status=1; \
 	exit $$status

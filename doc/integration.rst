@@ -3,12 +3,19 @@ Integration notes
 
 stikine_demod is one flat hard block with its own power grid on met4 and
 met5. Signals use met1 to met4 only, so the chip's router may cross the
-block on met5 away from the grid straps.
+block on met5 in the gaps between the supply straps. This note gives what
+the chip needs to place, power and time the block from the hand-off views
+alone.
+
+Figures marked **[final run]** are filled in from the final sign-off run of
+the layout. Every other figure names the run that measured it. The layout
+of the third whole sign-off run ("sign-off 3", commit 87ad444) predates the
+two-NAND2 clock mux, so its clock figures will move.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
+``make handoff`` writes every view from the routed database into
 ``build/stikine_demod/handoff/``.
 
 =================================== ==================================================
@@ -22,45 +29,309 @@ parasitics, per corner              ``stikine_demod_<corner>.spef``
 constraints, per mode               ``hprf.sdc``, ``bprf.sdc``, ``scan_shift.sdc``
 =================================== ==================================================
 
+Each SDC is one self-contained file. The sign-off constraints take the
+CIR, APB3, payload and scan budgets from the mean clock arrival of the
+registers behind each port, which a helper of the sign-off installation
+measures when the SDC is read. The hand-off copies carry that arrival as a
+number instead, measured on the routed block for setup (``-max``) at
+ss_100C_1v60 and for hold (``-min``) at ff_n40C_1v95, the corners at which
+the block is signed off. Each resolved line follows a comment that names
+its budget, the clock and the arrival used, for example (sign-off 3
+layout)::
+
+    # at_mean_arrival clk_hi at ss_100C_1v60: 5.4 ns budget + 3.657 ns mean clk_hi register arrival
+    set_input_delay -clock clk_hi -max 9.057 $cir_inputs
+
+The clocks are propagated unconditionally, since the hand-off comes from a
+built tree. Because the arrival differs by corner, the port budgets are
+exact only for setup at ss and hold at ff. At ss and tt the hold budgets
+are too tight by the difference in arrival (2.4 ns for ``clk_hi`` at ss),
+and the hand-off check on the sign-off 3 layout reads hold slacks down to
+-1.67 ns there. Hold is therefore checked at ff only, as in sign-off.
+
 Each timing view is written in a session with one corner loaded, from an
 SDC without the driving-cell lines, since a view written with several
-corners loaded takes the slow clock-to-output into the fast view.
+corners loaded takes the slow clock-to-output into the fast view. The
+views hold the block's timing without the on-chip-variation derates of its
+constraints, so the chip's own derates apply to them (see Timing views
+against the block).
+
+``make handoff-check`` loads the views as an integrator would. Each SDC is
+read in a plain OpenSTA session with the hand-off netlist, the kit's
+Liberty at the corner, the SRAM views and that corner's SPEF, at ss and ff
+for every mode and at tt for HPRF, and the block's own Liberty view must
+have every port of the netlist. Any warning or error is a failure, and so is
+any line that sources a file or calls the sign-off helper. The abstract is
+read in OpenROAD and checked for the outline of the layout's die, every
+netlist port as a pin on its edge and layer, the four clocks as clock pins,
+obstructions over the whole outline on met1 to met4 and none on met5, and
+both supplies on met4 and met5. ``make handoff-check-fails`` shows it fail on
+an SDC that names a missing pin, on one that sources the sign-off helper, on
+an abstract without the met4 supply pins and on one without the met2 cover.
+
+Outline and pins
+----------------
+
+The outline is 1,725.6 x 1,572.16 um with its origin at the lower left
+corner. The abstract covers li1 to met4 over the whole outline. Met5
+carries only the supply straps, which are pins.
+
+Pins stand on the edge that faces their interface. East and west pins are
+on met3, north and south pins on met2 or met4. The spans below are from the
+abstract of the sign-off 3 layout, and the abstract of the final run is
+the reference.
+
+=============== ====== ===================================================== ====== ============ ==================
+interface       edge   ports                                                 count  layer        span, um
+=============== ====== ===================================================== ====== ============ ==================
+front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 670 to 901
+                       out
+RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 636 to 902
+CIR port        north  ``cir_valid``, ``cir_addr[8:0]``, ``cir_data[63:0]``  74     met2, met4   x 704 to 727
+                       in
+APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 656
+                       ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in,
+                       ``apb_prdata[31:0]``, ``apb_pready``,
+                       ``apb_pslverr`` out
+payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 577 to 628
+                       ``pl_last`` out
+APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 517 to 523
+test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 735
+                       ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+=============== ====== ===================================================== ====== ============ ==================
+
+Port timing
+-----------
+
+The SDCs drive every input from a ``sky130_fd_sc_hd__buf_4`` and load
+every output with 10 fF. The front end is timed at the ``clk_hi``
+pin. The other budgets count from the mean clock arrival of the registers
+behind the port, so the chip's logic must meet them against its own clock
+at those registers.
+
+=============== ========= ============================ ============================ ======================
+interface       clock     input delay, max / min       output delay, max / min      counted from
+=============== ========= ============================ ============================ ======================
+front end       clk_hi    7.813 / 1.0 ns               7.813 / -0.5 ns              the clock pin
+CIR port        clk_hi    5.4 / 0.0 ns                 none                         mean register arrival
+APB3            pclk      10.4 / 0.0 ns                10.4 / 0.0 ns                mean register arrival
+payload stream  pclk      13.0 / 0.0 ns                13.0 / 0.0 ns                mean register arrival
+scan, shift     clk_scan  16.0 / 0.0 ns (40%)          16.0 / 0.0 ns (40%)          mean register arrival
+=============== ========= ============================ ============================ ======================
+
+The front-end budget is 65% of the ``clk_hi`` period each way. The gain
+word misses it by 1.04 ns at ss on the sign-off 3 layout (an open item of
+sign-off), because its registers are clocked 3.1 to 3.4 ns after the pin.
+
+``rf_rst_n`` and ``presetn`` are asynchronous and reach only
+synchronizers. ``test_mode`` and ``scan_en`` are static in every mode.
 
 Clocks
 ------
 
-``clk_hi`` and ``clk_lo`` must come from the same synthesizer divider chain
-with rising edges aligned: the block times the capture-to-core paths in
-BPRF as related clocks one ``clk_hi`` period apart. ``pclk`` and
-``clk_scan`` are asynchronous to them. Stopped clocks must rest low, since
-a clock gate latch that stops high keeps its last enable.
+======== ============================================ ========== ============================================
+clock    source                                       period     may stop
+======== ============================================ ========== ============================================
+clk_hi   RF synthesizer divided by 6, 83.2 MHz        12.019 ns  in scan shift
+clk_lo   RF synthesizer divided by 12, 41.6 MHz       24.038 ns  in scan shift
+pclk     crystal, 38.4 MHz, asynchronous              26.042 ns  in scan shift
+clk_scan test controller, 25 MHz                      40.0 ns    in functional use
+======== ============================================ ========== ============================================
 
-The insertion delay from each clock pin to the registers is budgeted at
-2.4 to 3.0 ns at ss (doc/clocking.rst). The chip's clock tree should
-balance the four clock pins to its own sinks with that latency in mind.
+The constraints assume a 50% duty cycle on every clock. ``clk_hi`` and
+``clk_lo`` must come from the same synthesizer divider chain with their
+rising edges aligned at the pins. The block times the BPRF paths between them as related clocks one
+``clk_hi`` period apart, and any skew between the two pins comes out of
+those paths' hold margin. In the hand-off views of the sign-off 3 layout
+that margin is 0.217 ns at ff where ``clk_lo`` launches and 1.038 ns where
+``clk_hi`` launches, so ``clk_hi`` must not reach its pin more than about
+0.2 ns after ``clk_lo`` **[final run]**. ``pclk`` and ``clk_scan`` are
+asynchronous to them and to each other.
 
-Ports
------
+A stopped clock must rest low. Each glitch-free mux keeps the enable of
+an input in a latch that is open while that input's clock is low. A clock
+that rests low therefore lets the mux clear its enable at once, while one
+that stops high keeps its enable, and a switch away from it never ends
+(Clocking and resets, Glitch-free mux).
 
-Every port is timed at the block's pins against the budgets of the
-specification: the front end at 7.813 ns (65% of the ``clk_hi`` period)
-each way with 1.0 ns input hold and 0.5 ns output hold, the CIR port at
-5.4 ns, APB3 at 10.4 ns and the payload stream at 13.0 ns each way, and the
-scan ports at 40% of the ``clk_scan`` period. Inputs are characterized with
-a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a 10 fF load.
+The chip's clock tree should treat each clock pin as a sink that is already
+this far from its registers. Insertion is at ss from the pin to the
+register clock pins, without the 17 synchronizers inside the muxes
+(0.79 to 1.24 ns on sign-off 3).
 
-Resets and test
----------------
+=========== ========= ========== ============ ========================== ======================
+mode        clock     registers  branch       sign-off 3, min/mean/max   final run, min/mean/max
+=========== ========= ========== ============ ========================== ======================
+hprf        clk_hi    4,774      core         3.238 / 3.696 / 4.431 ns   **[final run]**
+hprf, bprf  clk_hi    1,108      capture      3.309 / 3.514 / 3.877 ns   **[final run]**
+bprf        clk_lo    4,774      core         3.228 / 3.686 / 4.421 ns   **[final run]**
+hprf, bprf  pclk      262        APB          2.130 / 2.217 / 2.399 ns   **[final run]**
+scan_shift  clk_scan  4,774      core         2.959 / 3.417 / 4.138 ns   **[final run]**
+scan_shift  clk_scan  1,108      capture      3.101 / 3.306 / 3.658 ns   **[final run]**
+scan_shift  clk_scan  262        APB          2.434 / 2.520 / 2.718 ns   **[final run]**
+=========== ========= ========== ============ ========================== ======================
 
-``rf_rst_n`` and ``presetn`` are asynchronous, active low, at least 100 ns
-and 105 ns long with the clocks running. In scan shift the test controller
-holds both high, sets ``test_mode`` and ``scan_en``, and clocks the eight
-chains with ``clk_scan``. ``test_mode`` also bypasses the reset
-synchronizers, so a capture in test mode sees the reset pins directly.
+The figures are from the project's clock report on the sign-off 3 layout.
+The limits are 3.5 ns of insertion and 0.6 ns of skew, which sign-off 3
+misses, and the clocking plan aims inside them (Clocking and resets,
+Insertion budget). The timing views carry the insertion of every clock pin
+as its earliest and latest clock tree path, per corner.
 
 Power
 -----
 
-The block's supplies are ``vccd1`` and ``vssd1``. The met5 straps of its
-grid are the connection points. The static drop limit of 3% per rail is
-the block's share; the chip's own grid adds to it.
+The supplies are ``vccd1`` and ``vssd1``, each a pin on two layers. The
+counts are those of the abstract of the sign-off 3 layout.
+
+====== ======= ====== ==================================================== ==========
+pin    use     layer  shapes                                               count
+====== ======= ====== ==================================================== ==========
+vccd1  power   met5   horizontal straps across the core, 1.6 um wide,      57
+                      every 27.2 um
+vccd1  power   met4   vertical straps, 1.6 um wide, every 54.4 um, cut     50
+                      at the macros
+vssd1  ground  met5   as ``vccd1``, midway between its straps              57
+vssd1  ground  met4   as ``vccd1``, beside each of its straps              51
+====== ======= ====== ==================================================== ==========
+
+The met5 straps are the intended connection points. They cross every SRAM
+and drop onto its met4 supply ring. The met4 pins are the segments of the core
+grid's straps between the macros, and the abstract covers met4 whole
+around them.
+
+The static IR-drop limit is 3% of the supply per rail. It is the block's
+own share, and the chip's grid adds to it. The analysis counts each of the
+eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
+Sign-off 3 measured 114.07 mW and a drop of 0.082%. The final run measured
+**[final run]** mW and **[final run]** %.
+
+Modes
+-----
+
+Each timing mode stands for the pin and register settings below. HPRF and
+BPRF differ only in the RATE register, which software sets.
+
+=========== ============= =========== ================================= ===================================
+mode        ``test_mode`` ``scan_en`` resets                            core clock
+=========== ============= =========== ================================= ===================================
+hprf        0             0           as in functional use              ``clk_hi``, RATE.BPRF = 0
+bprf        0             0           as in functional use              ``clk_lo``, RATE.BPRF = 1
+scan_shift  1             1           both held high                    ``clk_scan``, every register
+=========== ============= =========== ================================= ===================================
+
+A scan capture (``test_mode`` high, ``scan_en`` low) has no constraints of
+its own in the hand-off.
+
+Scan
+~~~~
+
+The block has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
+Each chain stays under one clock root. The lengths are those of the
+sign-off 3 layout, and the hand-off netlist gives the order and polarity of
+every chain.
+
+======= ============================== ==========
+chain   clock root                     flops
+======= ============================== ==========
+0, 1    capture clock                  549 each
+2 to 5  core clock                     951 each
+6       core clock                     948
+7       APB clock                      218
+======= ============================== ==========
+
+The test controller runs a test as follows:
+
+#. With no packet in progress, hold ``rf_rst_n`` and ``presetn`` high and
+   raise ``test_mode``. The RF clocks and ``pclk`` may then stop, low.
+#. Give at least 16 ``clk_scan`` cycles before the first bit that counts,
+   so that the scan mux has handed the core clock to ``clk_scan``. It needs
+   two ``clk_scan`` edges after the functional side has closed, and the
+   project's shift check uses 16.
+#. Raise ``scan_en`` and shift at up to 25 MHz. ``test_mode`` also bypasses
+   the reset synchronizers, so a capture sees the reset pins directly.
+#. To leave test mode, lower ``scan_en`` and ``test_mode`` with the RF
+   clocks running. The functional side of the scan mux opens after three
+   ``clk_hi`` edges.
+#. Assert both resets, each for at least its minimum length, before
+   functional use. The shift leaves every register in an arbitrary state,
+   and the exit from test mode can shorten a clock phase.
+
+Resets
+------
+
+``rf_rst_n`` resets the capture and core domains, ``presetn`` the APB
+domain. Both are asynchronous and active low, and each is released through
+a synchronizer on every clock that it serves. ``rf_rst_n`` must stay low at
+least 100 ns (four ``clk_lo`` cycles) and ``presetn`` at least 105 ns (four
+``pclk`` cycles), with the clocks running. The core clock stops while
+``rf_rst_n`` is low and restarts about 12 ``clk_hi`` cycles after it rises.
+After either reset the configuration is sent to the capture domain again,
+and software waits for STATUS.CFG_VALID before it starts a packet.
+
+Rate switch
+-----------
+
+The rate is set by software through the RATE register, and the block moves
+its core clock between ``clk_hi`` and ``clk_lo`` without a phase shorter
+than 6.0 ns. ``clk_hi`` and ``clk_lo`` must both run during a switch.
+Software switches as follows:
+
+#. Wait until STATUS.BUSY is low, and keep the front end from starting a
+   packet until the switch has ended. A RATE write that races an
+   ``fe_start`` takes effect after that packet.
+#. Write RATE.BPRF (1 for BPRF, 0 for HPRF). The write is refused with
+   ``apb_pslverr`` while STATUS.BUSY or STATUS.SWITCHING is high or either
+   reset is asserted, and RATE is then unchanged, so software writes again
+   later.
+#. Poll STATUS until SWITCHING is low and RATE_BPRF shows the new rate.
+   Packets started from then on run at the new rate.
+
+The register map and the rules for the switch are in the interface
+specification (Registers, Rate switch).
+
+Timing views against the block
+------------------------------
+
+The table compares figures read from the hand-off timing views with the
+block's own timing of the same paths in the session that wrote each view.
+It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
+the hand-off views of the sign-off 3 layout, and it is regenerated, not
+typed, for every layout. The view figures are at 0 ns clock slew and a
+10 fF load. The block's figures come from the same session in HPRF, with
+the same load and no driver on the clock pins. Clock-to-output is from the
+rising clock edge to any bit of the bus, and latency from the clock pin to
+the earliest and the latest register. The earliest registers of
+``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in ``u_clocks``, before the
+tree.
+
+============ ================== ======== ======== ========= =========
+corner       path               view min view max block min block max
+============ ================== ======== ======== ========= =========
+ss_100C_1v60 clk_hi to fe_gain  4.283    4.565    4.080     4.799
+ss_100C_1v60 pclk to apb_prdata 4.078    6.215    3.906     6.524
+ss_100C_1v60 clk_hi latency     0.746    4.143    0.709     4.351
+ss_100C_1v60 clk_lo latency     0.717    0.718    0.681     0.754
+ss_100C_1v60 clk_scan latency   0.748    0.748    0.710     0.785
+ss_100C_1v60 pclk latency       2.051    2.205    1.948     2.315
+tt_025C_1v80 clk_hi to fe_gain  2.276    2.381    2.167     2.503
+tt_025C_1v80 pclk to apb_prdata 2.170    3.235    2.080     3.399
+tt_025C_1v80 clk_hi latency     0.412    2.194    0.391     2.304
+tt_025C_1v80 clk_lo latency     0.392    0.393    0.373     0.412
+tt_025C_1v80 clk_scan latency   0.412    0.412    0.392     0.433
+tt_025C_1v80 pclk latency       1.113    1.201    1.057     1.261
+ff_n40C_1v95 clk_hi to fe_gain  1.465    1.532    1.395     1.611
+ff_n40C_1v95 pclk to apb_prdata 1.408    2.040    1.350     2.143
+ff_n40C_1v95 clk_hi latency     0.270    1.423    0.257     1.494
+ff_n40C_1v95 clk_lo latency     0.257    0.258    0.245     0.271
+ff_n40C_1v95 clk_scan latency   0.270    0.270    0.257     0.284
+ff_n40C_1v95 pclk latency       0.729    0.787    0.692     0.827
+============ ================== ======== ======== ========= =========
+
+The block's figures carry the 5% late and early derates of its
+constraints, and the views do not. The latest gain-word output at ss, for
+example, is 4.565 ns in the view, and 4.565 x 1.05 = 4.793 ns is within
+10 ps of the block's 4.799 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach
+only registers inside ``u_clocks``, which is why their latency is short. The views also leave out
+path exceptions given with ``-through`` or ``-to``, so they are
+pessimistic where such an exception bounds a port path, as on the scan
+outputs in the functional modes.

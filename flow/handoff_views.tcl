@@ -88,6 +88,42 @@ if {$view eq "abstract"} {
     }
     puts "views: $straps supply straps on $top_layer, all of them pins"
 
+    # The met4 straps of the core grid become supply pins beside the met5
+    # ones. The abstract covers met4 whole, so without them the chip could
+    # reach the grid on met5 alone.
+    set strap_layer met4
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set bpin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+        set count 0
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {[$layer getName] eq $strap_layer} {
+                    odb::dbBox_create $bpin $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                    incr count
+                }
+            }
+        }
+        if {$count == 0} {
+            error "views: [$net getName] has no $strap_layer strap"
+        }
+        $bpin setPlacementStatus FIRM
+        puts "views: $count $strap_layer straps of [$net getName] as pins"
+    }
+
+    # Clock ports
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] eq "CLOCK"} {
+            $bterm setSigType CLOCK
+        }
+    }
+
     set lef_file $out_dir/$::env(DESIGN).lef
     write_abstract_lef -bloat_occupied_layers $lef_file
     set in [open $lef_file]
@@ -154,5 +190,30 @@ read_sdc $::env(HANDOFF_SDC)
 
 report_wns
 report_worst_slack -min
+
+# The block's own timing of paths that the view models, for their comparison
+set paths [open $::env(BUILD)/handoff_$view.paths w]
+puts $paths "corner $view"
+foreach {bus clock} {fe_gain clk_hi apb_prdata pclk} {
+    set launch [all_registers -clock $clock -clock_pins]
+    set arrival {}
+    foreach side {min max} {
+        with_output_to_variable text {report_checks -from $launch -to [get_ports $bus*] -path_delay $side -digits 3}
+        if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> time]} {
+            error "views: no $side path from $clock registers to $bus: $text"
+        }
+        lappend arrival $time
+    }
+    puts $paths "output $bus $clock [join $arrival]"
+}
+foreach clock [all_clocks] {
+    with_output_to_variable text {report_clock_latency -clock $clock -digits 3}
+    if {![regexp -line {^\s*(\S+)\s+(\S+)\s+latency$} $text -> early late]} {
+        error "views: no latency of [get_name $clock]: $text"
+    }
+    puts $paths "latency [get_name $clock] $early $late"
+}
+close $paths
+
 write_timing_model -library_name $::env(DESIGN)_$view -cell_name $::env(DESIGN) \
     $out_dir/$::env(DESIGN)_$view.lib
