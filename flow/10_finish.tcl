@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/backend_settings.tcl
 set build $::env(BUILD)
 
-read_db $build/9_droute.odb
+read_db $build/11_eco.odb
 
 # Filler cells in every gap. Decap cells are left out, because after
 # routing they can break spacing to the wires over them.

@@ -11,11 +11,12 @@ GDS_LAYOUTS = $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 # Every mode is timed from the tree on, scan shift included
 BACKEND = PLACE_SDCS='$(MODE_SDCS)' $(LAYOUT)
 
-.PHONY: cts groute route final gds clock-report clock-report-fails clock-stages
+.PHONY: cts groute route eco final gds clock-report clock-report-fails clock-stages
 
 cts: $(BUILD)/7_cts.odb
 groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_droute.odb
+eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 
@@ -43,8 +44,16 @@ $(BUILD)/9_droute.odb: $(STAMPS)/9_droute
 	$(BACKEND) flow/9_droute.tcl > $(BUILD)/9_droute.log 2>&1 || { tail -20 $(BUILD)/9_droute.log; exit 1; }
 	@grep -E 'DRT-0199|violations|^(wns|tns|worst)' $(BUILD)/9_droute.log | tail -6
 
+# ECO on the routed database for the last misses, if any
+$(STAMPS)/11_eco: flow/11_eco.tcl $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BUILD)/9_droute.odb FORCE
+	$(call stamp,$(MODE_SDCS))
+
+$(BUILD)/11_eco.odb: $(STAMPS)/11_eco
+	$(BACKEND) flow/11_eco.tcl > $(BUILD)/11_eco.log 2>&1 || { tail -20 $(BUILD)/11_eco.log; exit 1; }
+	@grep -E '^eco:|DRT-0199|violations' $(BUILD)/11_eco.log | tail -6
+
 # Fill and the final views
-$(STAMPS)/10_finish: flow/10_finish.tcl flow/settings.tcl flow/backend_settings.tcl $(BUILD)/9_droute.odb FORCE
+$(STAMPS)/10_finish: flow/10_finish.tcl flow/settings.tcl flow/backend_settings.tcl $(BUILD)/11_eco.odb FORCE
 	$(call stamp)
 
 $(BUILD)/final.def: $(STAMPS)/10_finish
@@ -81,3 +90,15 @@ clock-report-fails: $(BUILD)/final.def
 	    echo "clock report passed a skew limit of 1 ps"; exit 1; fi
 	@grep -q 'clock_report: FAIL .*skew' $(BUILD)/tests/clock_report.log || { echo "clock report failed for another reason"; exit 1; }
 	@echo "fails as expected: skew limit of 1 ps"
+
+# Layout picture of the routed block, large for the run records and small for the README
+CLOCK_PORTS = clk_hi clk_lo clk_scan pclk
+
+.PHONY: picture
+picture: $(BUILD)/layout.png $(BUILD)/layout_small.png
+
+$(BUILD)/layout.png $(BUILD)/layout_small.png &: scripts/layout_picture.py $(BUILD)/final.def
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py --def $(BUILD)/final.def --lef $(GDS_LEFS) \
+	    --clocks $(CLOCK_PORTS) --image $(BUILD)/layout.png 1600 --image $(BUILD)/layout_small.png 500 \
+	    > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
+	@tail -4 $(BUILD)/layout_picture.log
