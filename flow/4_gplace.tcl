@@ -26,6 +26,15 @@ puts [format "gplace: starting utilization %.1f%% (cells %.0f um2, core less mac
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# The front-end band has served global placement. The detailed placer takes
+# any blockage as a hard one, so it goes, and its free space is left to the
+# legalizer and to hold repair.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Trial figures by scene
 estimate_parasitics -placement
 foreach scene $scenes {
