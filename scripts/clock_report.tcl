@@ -121,6 +121,51 @@ foreach scene $slow_scenes {
     }
 }
 
+# Clock gating at the glitch-free muxes. Each mode holds the enables of the
+# muxes' NAND2 gates by case analysis, which also drops the timer's gating
+# checks there. With one mux's enables released, its latches gate their own
+# clocks again, and the check must hold on both sides in setup and hold.
+if {$routed} {
+    extract_parasitics -ext_model_file [dict get $rc_rules fast]
+    set fast_spef [file join [file dirname $::env(DB)] clock_report.fast.spef]
+    write_spef $fast_spef
+    foreach scene [lsearch -all -inline $scenes *_fast] {
+        read_spef -corner $scene $fast_spef
+    }
+}
+set gating_muxes {hprf {rate scan} bprf {rate scan} scan_shift {scan}}
+foreach {mode muxes} $gating_muxes {
+    foreach mux $muxes {
+        set enables [get_pins u_clocks.u_${mux}_mux.u_gate?/B]
+        set_mode $mode
+        foreach pin $enables {
+            unset_case_analysis $pin
+        }
+        foreach scene [list ${mode}_slow ${mode}_fast] {
+            foreach {kind delay} {setup max hold min} {
+                set worst ""
+                foreach path_end [find_timing_paths -to $enables -path_delay $delay -scenes $scene -group_path_count 4] {
+                    set slack [get_property $path_end slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+                if {$worst eq ""} {
+                    puts "clock_report: FAIL $scene $mux mux: no gating $kind check found"
+                    set failed 1
+                    continue
+                }
+                puts [format "%-10s gating %-5s %s mux %-5s slack %7.3f ns" $mode $kind $mux [string range $scene [string length $mode]+1 end] $worst]
+                if {$worst < 0} {
+                    puts [format "clock_report: FAIL %s %s mux: gating %s slack %.3f ns" $scene $mux $kind $worst]
+                    set failed 1
+                }
+            }
+        }
+        read_mode_constraints
+    }
+}
+
 if {$failed} {
     error "clock_report: limits missed"
 }

@@ -103,6 +103,12 @@ what = "unread_input"
 names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest writable field is PAYLOAD_DELAY[17:0], so no register takes bits 18 to 31 of a write"
 
+# Enable latches of the glitch-free clock muxes
+[[allow]]
+what = "latch"
+names = ["u_clocks.u_rate_mux.u_hold0", "u_clocks.u_rate_mux.u_hold1", "u_clocks.u_scan_mux.u_hold0", "u_clocks.u_scan_mux.u_hold1"]
+reason = "each mux input's enable comes out of a latch that is open only while that clock is low, so the enable never changes during a high phase and the NAND2 gate passes whole phases"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
