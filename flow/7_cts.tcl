@@ -10,9 +10,10 @@ source flow/corner_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock roots at the centroid of their sinks. Each root takes its mux cells
-# along (gates, joins and enable synchronizers), so that the tree starts where
-# its registers are and only the port clock crosses the die.
+# Clock roots at the centroid of their sinks, the capture root aside. Each
+# root takes its mux cells along (gates, joins and enable synchronizers), so
+# that the tree starts where its registers are and only the port clock
+# crosses the die.
 set sinks [sinks_by_root]
 set names [name_roots $sinks]
 dict for {root kind} $names {
@@ -35,6 +36,16 @@ dict for {root kind} $names {
     }
     set x [expr {round($x / [llength $pins])}]
     set y [expr {round($y / [llength $pins])}]
+
+    # The capture mux stands at the clk_hi pin instead. Its front tap then
+    # reaches the gain and fe_data registers beside the pins without a wire
+    # across the capture unit and back, and the capture drivers carry the
+    # clock east.
+    if {$kind eq "capture"} {
+        set box [[lindex [[$block findBTerm clk_hi] getBPins] 0] getBBox]
+        set x [expr {round([[$block getCoreArea] xMin] + $capture_root_inset * $dbu)}]
+        set y [$box yMin]
+    }
 
     # The core muxes also take the registers clocked ahead of every root
     # (mux synchronizers, rate status), which would else stretch the port

@@ -44,8 +44,9 @@ set leaves_per_driver 10
 set root_fanout_max 12
 # Estimated load of a driver beside the root, at most this much where the
 # group can be split, so that its leaves and gates see under 0.5 ns of slew
-# at ss and timing repair leaves its net alone
-set driver_load_max 0.32
+# at ss and timing repair leaves its net alone (at 0.32 pF one driver to
+# the far east needed a repair buffer, 0.67 ns, after global routing)
+set driver_load_max 0.25
 set driver_min_split 8
 set wire_cap 1.9e-4
 set local_wire_share 0.6
@@ -55,13 +56,16 @@ set capture_pad_cell sky130_fd_sc_hd__clkbuf_8
 set branch_tolerance 0.3
 
 # Insertion window of the plan, and the specification's limits at ss
-set insertion_window {2.4 3.0}
+set insertion_window {2.2 3.0}
 set insertion_max 3.5
 set skew_max 0.6
 
 # The capture tree is padded below its root, the front tap aside, up to the
 # core's mean less this lead
 set capture_lead 0.15
+# The capture mux and its cluster stand this far inside the core's west
+# edge, level with the clk_hi pin
+set capture_root_inset 20.0
 # The front-end port registers hang on a tap of their own near the west
 # pins, padded up to this much ahead of the latest clk_hi register, inside
 # the skew limit of 0.6 ns, with pads enough to reach it
@@ -73,6 +77,9 @@ set front_pad_limit 10
 set setup_margin 0.05
 set hold_margin 0.1
 set hold_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+# ECO on the routed database, with a little margin for the new wires
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 
 # Global route
 set route_adjustments {met1 0.3 met2 0.3 met3 0.15 met4 0.15}
