@@ -3,7 +3,7 @@ stikine_demod interface
 
 This document specifies what is seen at the ports and in the registers,
 fully enough to verify the block from. The signal processing is in the
-specification (doc/specification.rst).
+stikine_demod specification.
 
 Ports
 -----
@@ -39,14 +39,22 @@ port                      dir   edge   clock      meaning
 
 In functional use ``test_mode`` and ``scan_en`` are low and ``clk_scan``
 may be stopped. In scan shift the test controller holds both resets high.
+After leaving test mode it asserts both resets, each for at least its
+minimum length (see Resets), before functional use. The shift leaves every
+register in an arbitrary state and the exit from test mode can shorten a
+clock phase, so nothing is defined until these resets have ended.
 
 Registers
 ---------
 
 APB3 with no wait states: ``apb_pready`` is high in every access phase,
-except while the APB domain is in reset: from ``presetn`` falling until up
+except while the APB domain is in reset. From ``presetn`` falling until up
 to 4 pclk cycles after it rises (the reset synchronizer), ``apb_pready`` is
-low and no transfer completes.
+low and no transfer completes. A transfer whose access phase falls in that
+time waits and completes once ``apb_pready`` rises, on the registers as the
+reset left them, so a read returns the reset value and a write is made
+after the reset.
+
 Addresses are byte addresses of 32-bit words. Bits not listed read 0 and
 ignore writes. A write to a read-only register is ignored without error.
 
@@ -63,31 +71,47 @@ offset  name              access reset        fields
 0x01C   DFE               RW     0x00000441   [0] ENABLE, [7:4] STEP, [11:8] SOFT_SHIFT
 0x020   STATUS            RO     see below    [0] BUSY, [1] RATE_BPRF, [2] SWITCHING, [3] CFG_VALID, [4] PICKER_DONE
 0x024   ERRORS            W1C    0            [0] DELAY_SHORT, [1] START_REJECTED, [2] CIR_DROPPED, [3] OVERFLOW, [4] RESET_ABORT
-0x028   PACKETS           RO     0            [15:0] packets completed, wrapping
+0x028   PACKETS           RO     0            [15:0] packets completed without error, wrapping
 0x02C   CIR_PEAK          RO     0            [9:0] peak tap, [25:16] span start S
 ======= ================= ====== ============ =====================================================
 
 ``apb_pslverr`` is raised, and nothing is written, for:
 
-- an address not in the table;
+- an address not in the table, which includes every address with
+  ``apb_paddr[1:0]`` not zero;
 - a write to RATE while STATUS.BUSY or STATUS.SWITCHING is high, or while
   either reset is asserted;
 - any access to STATUS or CIR_PEAK while either reset is asserted (they
   show state of the capture and core domains).
+
+For these rules a reset counts as asserted until its release has passed the
+synchronizer on pclk, up to 3 pclk cycles after the pin rises.
+
+An ERRORS flag is set by its event and cleared by writing 1 to it. An event
+that arrives in the same cycle as a write that clears its flag leaves the
+flag set.
 
 Configuration
 ~~~~~~~~~~~~~
 
 CTRL, RATE, PAYLOAD_LEN, PAYLOAD_DELAY, SCRAMBLE_SEED, AGC and DFE form the
 configuration. A write to any of them sends the whole configuration to the
-capture domain under a handshake (about 8 pclk cycles). Writes during a
-transfer are sent after it. After either reset ends, the configuration is
-sent again without a write, and STATUS.CFG_VALID rises when it has arrived
-and the rate register and the core clock run at its rate. A packet uses the configuration that was in the capture domain
-when its ``fe_start`` was accepted, so a write during a packet takes
-effect for the next packet. PAYLOAD_DELAY must cover the picker's run
-(560 ``clk_hi`` cycles, 3,360 chips); the check is made at chip
-PAYLOAD_DELAY, whatever the span start.
+capture domain under a handshake, which takes about 8 pclk cycles. A write
+during a transfer is sent after it, and the configuration is in the capture
+domain at most 16 pclk cycles after the last write. After either reset
+ends, the configuration is sent again without a write.
+
+STATUS.CFG_VALID rises when the configuration has arrived after a reset and
+the rate register and the core clock run at its rate. That takes at most
+2 us from the later of the two releases. CFG_VALID then stays high until
+the next reset, through rate switches too.
+
+A packet uses the configuration that was in the capture domain when its
+``fe_start`` was accepted. A write during a packet therefore takes effect
+for the next packet, and a write that completes after the ``fe_start`` word
+has been sampled never applies to that packet. PAYLOAD_DELAY must cover the
+picker's run (560 ``clk_hi`` cycles, 3,360 chips). The check is made at
+chip PAYLOAD_DELAY, whatever the span start.
 
 Status
 ~~~~~~
@@ -95,19 +119,23 @@ Status
 STATUS.BUSY is high from an accepted ``fe_start`` until the packet's last
 byte has entered the payload FIFO, or the packet has ended with an error.
 STATUS.RATE_BPRF shows the rate the core clock runs at, once a switch has
-completed. STATUS.SWITCHING is high while RATE, the rate register
-and the core clock do not all agree, so it rises with the RATE write itself
-and falls once the core clock runs at the new rate. STATUS.PICKER_DONE is high from the picker's end until the
-next accepted ``fe_start``, and CIR_PEAK is valid while it is high. Status
-reaches pclk through synchronizers, so it lags the capture and core
-domains by up to 3 pclk cycles.
+completed. STATUS.SWITCHING is high while RATE, the rate register and the
+core clock do not all agree, so it rises with the RATE write itself and
+falls once the core clock runs at the new rate. STATUS.PICKER_DONE is high
+from the picker's end until the next accepted ``fe_start``, and CIR_PEAK is
+valid while it is high.
+
+Status, ERRORS and PACKETS reach pclk through synchronizers, so they lag
+the capture and core domains by up to 3 pclk cycles. From 4 pclk cycles
+after a packet's last byte has been offered on the stream, STATUS.BUSY
+reads low and PACKETS has counted the packet.
 
 Packet sequence
 ---------------
 
 1. Software writes the configuration, sets CTRL.ENABLE and waits for
    STATUS.CFG_VALID and, after a RATE change, for STATUS.RATE_BPRF to show
-   the new rate.
+   the new rate and STATUS.SWITCHING to fall.
 2. The preamble accumulator writes the CIR (``cir_valid`` with an address
    and two taps). Writes may come at any time except while the picker
    runs. A write to an address written before replaces it.
@@ -119,25 +147,39 @@ Packet sequence
    chip, the packet ends with ERRORS.DELAY_SHORT and no byte is sent.
 5. From aligned chip 0 (chip PAYLOAD_DELAY + S) the payload is demodulated
    and decoded. Bytes leave on the stream in order, and the packet's last
-   byte has ``pl_last`` high.
+   byte has ``pl_last`` high. With ``pl_ready`` high throughout, the last
+   byte is offered at most 25 us (HPRF) or 50 us (BPRF) after the packet's
+   last chip has reached the pins.
 6. STATUS.BUSY falls after the last byte has entered the FIFO, and PACKETS
    counts the packet. The next ``fe_start`` may come in the following
-   cycle.
+   cycle. Once the packet's last byte has been offered on the stream, or
+   STATUS.BUSY reads low, the packet is no longer in progress for the next
+   ``fe_start``.
 
-An ``fe_start`` that is not accepted sets ERRORS.START_REJECTED and has no
-other effect. Refusals within 8 ``clk_hi`` cycles of one another may be
-reported as one event; the flag is the same. A packet in progress is not disturbed by it.
+An ``fe_start`` that is not accepted sets ERRORS.START_REJECTED, except
+around a reset (see Resets), and has no other effect. Refusals within 8 ``clk_hi`` cycles of one another may be
+reported as one event, and the flag is the same. A packet in progress is
+not disturbed by it.
+
+A packet that ends with an error (DELAY_SHORT, OVERFLOW or RESET_ABORT) is
+not counted in PACKETS, and STATUS.BUSY falls when it ends.
 
 AGC
 ~~~
 
 From an accepted ``fe_start`` to the packet's end the AGC sums
-``|I| + |Q|`` over the six chips of every word. After each 64 words it
-compares the sum divided by 64 with TARGET: above TARGET + 4 the gain falls
-by 1, below TARGET - 4 it rises by 1, within 0 to 255. ``fe_gain`` holds
-its value between packets and resets to 0x80. The first block of 64 words
-starts with the ``fe_start`` word, and a block left unfinished at the
-packet's end is dropped. The gain word does not affect the decoding.
+``|I| + |Q|`` over the six chips of every word, in blocks of 64 words. The
+first block starts with the ``fe_start`` word, and a block left unfinished
+at the packet's end is dropped. After each block the AGC compares the sum
+divided by 64, rounded down, with TARGET. Above TARGET + 4 the gain falls
+by 1 and below TARGET - 4 it rises by 1, within 0 to 255. The gain word
+does not affect the decoding.
+
+``fe_gain`` shows AGC.INIT by the third ``clk_hi`` edge after the edge that
+samples the ``fe_start`` word, and each step by the seventh edge after the
+edge that samples the last word of its block. It holds its value between
+packets, is 0x80 while ``rf_rst_n`` is low, and keeps 0x80 after that
+reset until the next packet.
 
 Rate switch
 -----------
@@ -147,24 +189,41 @@ selects the core clock. It loads RATE.BPRF from the configuration while no
 packet is in progress and no ``fe_start`` arrives in that cycle. The
 glitch-free mux then moves the core clock in a few cycles of each clock,
 during which STATUS.SWITCHING is high. No ``core_clk`` phase is shorter
-than 6.0 ns. A RATE write that races an ``fe_start`` in the capture domain
-takes effect after that packet.
+than 6.0 ns. A switch requested while the block is idle shows as complete
+(RATE_BPRF at the new rate, SWITCHING low) within 2 us of the RATE write.
+A RATE write of the rate in use starts no switch.
+
+A RATE write that races an ``fe_start`` in the capture domain takes effect
+after that packet, without another write. An ``fe_start`` accepted while
+STATUS.SWITCHING is high runs at the rate that the rate register holds at
+that moment, which may still be the old one, so software waits for the
+switch to end before it starts a packet.
 
 Payload stream
 --------------
 
 ``pl_data`` and ``pl_last`` are stable while ``pl_valid`` is high and
-``pl_ready`` low, and ``pl_valid`` stays high until the byte is taken. The
-FIFO holds 16 bytes. With ``pl_ready`` low the decoder stops once its
-buffers are full, and the front end keeps filling the soft buffer. A stall
-of up to 5 us never loses data in either mode. A longer one can fill both
-soft banks: the packet then ends with ERRORS.OVERFLOW, the bytes already
-decoded are delivered, and a closing byte follows.
+``pl_ready`` low, and ``pl_valid`` stays high until the byte is taken,
+except in a reset of the pclk domain. The stream opens a packet with the
+first of its bytes that is taken, and closes it with the byte that has
+``pl_last`` high.
 
-A closing byte is 0x00 with ``pl_last`` high. It ends a packet on the
-stream when the packet ends with an error after at least one of its bytes
-has entered the FIFO, so that the stream always closes each packet it
-opened.
+The FIFO holds 16 bytes. With ``pl_ready`` low the decoder stops once its
+buffers are full, and the front end keeps filling the soft buffer. No data
+is lost in either mode as long as ``pl_ready`` is low for at most 5 us at a
+time and high in at least a quarter of the pclk cycles of any 20 us. A
+longer stall can fill both soft banks. The packet then ends with
+ERRORS.OVERFLOW, the bytes already decoded are delivered, and a closing
+byte follows. The block holds fewer than 256 bytes of a packet (both soft
+banks, the survivors, the reorder buffer and the FIFO), so a stall that
+lasts from a packet's first byte until after its last chip always ends a
+packet of 256 bytes or more with OVERFLOW.
+
+A closing byte is 0x00 with ``pl_last`` high. When a packet ends with an
+error after at least one of its bytes has entered the FIFO, a closing byte
+follows its bytes through the FIFO, so that the stream always closes each
+packet it opened. After ``rf_rst_n`` alone the FIFO is emptied instead, and
+the closing byte comes from the port (see Resets).
 
 Resets
 ------
@@ -184,49 +243,82 @@ arrived again, which waits until the core clock runs and the core has left
 reset (about 100 ns after the release). While ``presetn`` is low
 ``apb_pready`` and ``pl_valid`` are low.
 
+An ``fe_start`` or CIR write sampled while either reset is asserted, or by
+the first ``clk_hi`` edge after the later of the two releases, sets no flag
+when it is refused or dropped, because the crossing of the error events is
+still in reset.
+
 =============================== ============================================= =============================================
 what                            ``rf_rst_n`` alone                            ``presetn`` alone
 =============================== ============================================= =============================================
-packet in progress              ends; ERRORS.RESET_ABORT is set               ends; ERRORS.RESET_ABORT is set after presetn
-                                                                              rises (the register was cleared)
+packet in progress              ends, and ERRORS.RESET_ABORT is set           ends, and ERRORS.RESET_ABORT is set after
+                                                                              presetn rises (the register was cleared)
 payload FIFO                    emptied                                       emptied
 byte on the port                held until taken                              withdrawn (the receiver is on pclk too)
-open stream                     closed by a closing byte once the held byte   not closed (the receiver is reset with pclk)
-                                is taken
+stream after the reset          no other byte while ``rf_rst_n`` is low,      nothing more of the packet, which stays
+                                then a closing byte if the packet is open     open (the receiver is reset with pclk)
+                                on the stream, once the held byte is taken
 registers                       keep their values                             return to reset values
 rate register                   returns to HPRF, then loads RATE once the     loads the reset RATE (HPRF) when idle
                                 configuration has arrived
 CIR store                       keeps its contents                            keeps its contents
-``fe_start`` after the reset    refused (START_REJECTED) until CFG_VALID      refused until CTRL.ENABLE is set again
-``pl_valid``                    low until both sides have left reset          low until both sides have left reset
+picker                          stops, and PICKER_DONE stays low until the    a run in progress finishes, and PICKER_DONE
+                                next run ends                                 and CIR_PEAK show it after the reset
+``fe_gain``                     0x80 until the next packet                    stops with the packet and holds its value
+``fe_start`` after the reset    refused (START_REJECTED) until CFG_VALID      refused (START_REJECTED) until CTRL.ENABLE
+                                                                              is set again
+``pl_valid``                    low until both sides have left reset, except  low until both sides have left reset
+                                for the held byte
 =============================== ============================================= =============================================
 
 With both resets together every state returns to its reset value, and
-nothing is sent on the stream. RESET_ABORT reflects the packet in flight as the APB domain saw
-it through its synchronizers. A packet that ended within two cycles before
-a reset of the pclk domain may still be reported as RESET_ABORT, and a
-packet accepted within 4 pclk cycles (about 105 ns) before ``rf_rst_n``
-falls may end without it, because the reset clears both ends of the status
-crossing before the packet's start has reached pclk. The core clock stops while ``rf_rst_n`` is low and
-restarts about 12 ``clk_hi`` cycles after it rises.
+nothing is sent on the stream. The rules above for the first ``clk_hi``
+cycles after ``rf_rst_n`` rises apply as well.
+
+RESET_ABORT reflects the packet in flight as the APB domain saw it through
+its synchronizers. A packet that ended within two cycles before a reset of
+the pclk domain may still be reported as RESET_ABORT, and a packet accepted
+within 4 pclk cycles (about 105 ns) before ``rf_rst_n`` falls may end
+without it, because the reset clears both ends of the status crossing
+before the packet's start has reached pclk. The core clock stops while
+``rf_rst_n`` is low and restarts about 12 ``clk_hi`` cycles after it rises.
 
 Where requests meet
 -------------------
 
-====================================================== =====================================================
-case                                                   outcome
-====================================================== =====================================================
-CIR write while the picker runs                        dropped; ERRORS.CIR_DROPPED
-CIR write in the cycle ``fe_start`` is accepted        written (writes are dropped from the next cycle)
-CIR write while idle or after the picker has finished  written; it affects the next packet only
-two CIR writes to one address                          the later one stands
-``fe_start`` during a packet                           refused; START_REJECTED; the packet goes on
-``fe_start`` in the cycle the configuration arrives    refused, since CFG_VALID is not yet high (after a
-                                                       reset), or takes the configuration held before (otherwise)
-RATE write while busy or switching                     PSLVERR, RATE unchanged
-RATE write racing ``fe_start``                         the packet runs at the old rate, the new rate follows
-configuration write during a packet                    applies to the next packet
-APB access to STATUS or CIR_PEAK during a reset        PSLVERR
-``pl_ready`` low up to 5 us                            no loss
-``pl_ready`` low for longer                            may end the packet with OVERFLOW and a closing byte
-====================================================== =====================================================
+======================================================================== ====================================================
+case                                                                     outcome
+======================================================================== ====================================================
+CIR write with the ``fe_start`` word or in the cycle after it            written, and used by that packet
+CIR write from 2 cycles after the ``fe_start`` word to the picker's end  dropped, and ERRORS.CIR_DROPPED is set
+CIR write while idle or after the picker has finished                    written, and it affects the next packet only
+two CIR writes to one address                                            the later one stands
+``fe_start`` during a packet                                             refused with START_REJECTED, and the packet goes on
+``fe_start`` in the cycle the configuration arrives                      refused, since CFG_VALID is not yet high (after a
+                                                                         reset), or takes the configuration held before
+                                                                         (otherwise)
+``fe_start`` while STATUS.SWITCHING is high                              accepted at the rate register's rate, which may
+                                                                         still be the old one
+configuration write during a packet or racing its ``fe_start``           applies to the next packet
+RATE write while busy, switching or in a reset                           PSLVERR, and RATE is unchanged
+RATE write racing ``fe_start``                                           PSLVERR if STATUS.BUSY already reads high,
+                                                                         otherwise taken. The packet runs at the old rate,
+                                                                         and the new rate follows it without another write.
+RATE write of the rate in use                                            taken, and no switch starts
+other APB accesses during a rate switch                                  complete without wait states, and STATUS shows
+                                                                         SWITCHING high
+write clearing an ERRORS flag as its event arrives                       the flag stays set
+APB transfer when ``presetn`` falls                                      waits in its access phase and completes after the
+                                                                         reset, on the reset values
+APB transfer while ``rf_rst_n`` is low                                   completes without wait states, with PSLVERR for
+                                                                         STATUS, CIR_PEAK and a RATE write
+``fe_start`` or CIR write during a reset                                 ignored or refused as in Resets, and no flag is set
+reset during a configuration transfer                                    the configuration is sent again after the reset
+reset during a rate switch                                               the switch ends. After ``rf_rst_n`` alone the core
+                                                                         clock restarts in HPRF and then moves to RATE.
+reset while the stream carries a packet                                  as in the table of Resets
+``pl_ready`` low up to 5 us                                              no loss
+``pl_ready`` low for longer                                              may end the packet with OVERFLOW and a closing byte,
+                                                                         and does so for 256 bytes or more stalled from the
+                                                                         first byte until after the last chip
+======================================================================== ====================================================

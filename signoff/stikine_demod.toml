@@ -5,10 +5,14 @@ patience = 3
 # clk_lo is clk_hi divided by 12 at the synthesizer, rising edges aligned
 related_clocks = [["clk_hi", "clk_lo"]]
 
+# Build folder of the layout to judge (signoff run ... -D build=FOLDER)
+[vars]
+build = "build/stikine_demod"
+
 [files]
-synth = "build/stikine_demod/synth.v"
-def = "build/stikine_demod/final.def"
-gds = "build/stikine_demod/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "hprf"
@@ -115,5 +119,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan; scan_out is tied low in the RTL"
 
+# Power over the steady state of the workload run's 336-byte HPRF packet at
+# 27.2 Mb/s, the window of its net rate, which the run prints as
+# power_from_ns and power_to_ns. The mode (the first, hprf) and the run (the
+# one named *workload*) are the defaults, so that the BPRF power
+# configuration can set its own.
 [power]
-mode = "hprf"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -129,6 +129,12 @@ module stikine_tb;
   logic [8:0]  cir_queue_addr[$];
   logic [63:0] cir_queue_data[$];
 
+  // CIR writes tied to an accepted fe_start, by cycle from the fe_start word
+  bit          start_cir_on[3];
+  logic [8:0]  start_cir_addr[3];
+  logic [63:0] start_cir_data[3];
+  int          start_cir_cycle;
+
   // Bench image of the CIR store and its noise floor
   int cir_i[1024];
   int cir_q[1024];
@@ -156,6 +162,7 @@ module stikine_tb;
   int      tx_i[8];
   int      tx_q[8];
   realtime tx_end_time;
+  bit      tx_bprf;
   int      noise_on;
 
   // Front-end words of a model case, sent from the fe_start word on instead of the transmitter's chips
@@ -164,8 +171,10 @@ module stikine_tb;
   bit          replay_next;
   bit          replay;
 
-  // Time the last byte of the latest packet was first offered on the stream
+  // Time the last byte of the latest packet was first offered on the stream, and whether pl_ready stayed high since
+  // its fe_start
   realtime last_offered_at;
+  bit      ready_full;
 
   // fe_start requests
   bit      start_request;
@@ -185,15 +194,16 @@ module stikine_tb;
   logic [8:0]  rf_taken_cir_addr;
   logic [63:0] rf_taken_cir_data;
 
-  // AGC model, one per window alignment (the fe_start word first, or the word after)
+  // AGC model. fe_gain is read while word 4 is driven (three edges after the fe_start word is sampled) and
+  // eight words after each block (seven edges after its last word is sampled).
+  localparam int AGC_INIT_WORD = 4;
+  localparam int AGC_STEP_WORDS = 8;
   bit agc_on;
   int agc_init;
   int agc_target;
-  int agc_sum[2];
-  int agc_low[2];
-  int agc_high[2];
-  bit agc_lost[2];
-  int agc_sample_word[2];
+  int agc_sum;
+  int agc_gain;
+  int agc_sample_word;
   int agc_stop_word;
   int gain_hold;
   bit gain_hold_valid;
@@ -211,45 +221,26 @@ module stikine_tb;
   endfunction
 
   task automatic agc_word(input int word_sum);
-    int window_word;
-    for (int a = 0; a < 2; a++) begin
-      if (tx_word >= a && tx_word < agc_stop_word) begin
-        agc_sum[a] += word_sum;
-        window_word = (tx_word - a) % 64;
-        if (window_word == 63) begin
-          if (agc_sum[a] < 64 * (agc_target - 4)) begin
-            agc_low[a] = (agc_low[a] < 255) ? agc_low[a] + 1 : 255;
-            agc_high[a] = (agc_high[a] < 255) ? agc_high[a] + 1 : 255;
-          end else if (agc_sum[a] >= 64 * (agc_target + 5)) begin
-            agc_low[a] = (agc_low[a] > 0) ? agc_low[a] - 1 : 0;
-            agc_high[a] = (agc_high[a] > 0) ? agc_high[a] - 1 : 0;
-          end else if (agc_sum[a] > 64 * (agc_target + 4)) begin
-            // Between the exact and the truncated mean the step is open
-            agc_low[a] = (agc_low[a] > 0) ? agc_low[a] - 1 : 0;
-          end
-          agc_sum[a] = 0;
-          agc_sample_word[a] = tx_word + 32;
-        end
+    if (tx_word < agc_stop_word) begin
+      agc_sum += word_sum;
+      if (tx_word % 64 == 63) begin
+        // Block mean rounded down
+        if (agc_sum / 64 > agc_target + 4)
+          agc_gain = (agc_gain > 0) ? agc_gain - 1 : 0;
+        else if (agc_sum / 64 < agc_target - 4)
+          agc_gain = (agc_gain < 255) ? agc_gain + 1 : 255;
+        agc_sum = 0;
+        agc_sample_word = tx_word + AGC_STEP_WORDS;
       end
     end
   endtask
 
   task automatic agc_check();
-    int gain;
-    gain = int'(fe_gain);
-    for (int a = 0; a < 2; a++) begin
-      if (!agc_lost[a] && (tx_word == agc_sample_word[a] || tx_word == 16)) begin
-        if ($isunknown(fe_gain) || gain < agc_low[a] || gain > agc_high[a])
-          agc_lost[a] = 1'b1;
-        else begin
-          agc_low[a] = gain;
-          agc_high[a] = gain;
-        end
-        if (agc_lost[0] && agc_lost[1]) begin
-          fail($sformatf("fe_gain: seen %0d, expected %0d..%0d at word %0d after fe_start (AGC INIT %0d, TARGET %0d)",
-                         gain, agc_low[a], agc_high[a], tx_word, agc_init, agc_target));
-          agc_on = 1'b0;
-        end
+    if (tx_word == agc_sample_word || tx_word == AGC_INIT_WORD) begin
+      if ($isunknown(fe_gain) || int'(fe_gain) != agc_gain) begin
+        fail($sformatf("fe_gain: seen %0d, expected %0d at word %0d after fe_start (AGC INIT %0d, TARGET %0d)", fe_gain,
+                       agc_gain, tx_word, agc_init, agc_target));
+        agc_on = 1'b0;
       end
     end
   endtask
@@ -286,6 +277,8 @@ module stikine_tb;
         start_time = $realtime;
         start_accepted_at = $realtime - 1.0 + hi_period;
         last_offered_at = -1.0;
+        ready_full = (ready_percent >= 100 && !stall);
+        tx_bprf = rate_bprf;
         tx_amp = next_amp;
         tx_delay = next_delay;
         tx_count = channel_count;
@@ -299,6 +292,7 @@ module stikine_tb;
         end
         tx_word = 0;
         tx_on = 1'b1;
+        start_cir_cycle = 0;
         replay = replay_next;
         replay_next = 1'b0;
         if (gain_hold_valid && fe_gain !== 8'(gain_hold))
@@ -306,18 +300,19 @@ module stikine_tb;
         gain_hold_valid = 1'b0;
         agc_on = 1'b1;
         agc_stop_word = 1 << 30;
-        for (int a = 0; a < 2; a++) begin
-          agc_sum[a] = 0;
-          agc_low[a] = agc_init;
-          agc_high[a] = agc_init;
-          agc_lost[a] = 1'b0;
-          agc_sample_word[a] = -1;
-        end
+        agc_sum = 0;
+        agc_gain = agc_init;
+        agc_sample_word = -1;
       end
     end
 
     // CIR port
-    if (release_cycle == 1 && rf_ignored_cir) begin
+    if (start_cir_cycle >= 0 && start_cir_on[start_cir_cycle]) begin
+      cir_valid = 1'b1;
+      cir_addr = start_cir_addr[start_cir_cycle];
+      cir_data = start_cir_data[start_cir_cycle];
+      start_cir_on[start_cir_cycle] = 1'b0;
+    end else if (release_cycle == 1 && rf_ignored_cir) begin
       cir_valid = 1'b1;
       cir_addr = rf_ignored_cir_addr;
       cir_data = rf_ignored_cir_data;
@@ -336,6 +331,8 @@ module stikine_tb;
       cir_addr = 9'($urandom);
       cir_data = {$urandom, $urandom};
     end
+    if (start_cir_cycle >= 0)
+      start_cir_cycle = (start_cir_cycle < 2) ? start_cir_cycle + 1 : -1;
 
     // Six chips through the channel
     word_sum = 0;
@@ -445,12 +442,17 @@ module stikine_tb;
       return;
     end
     if (received == length - 1 && data === expect_bytes[received] && (kind != PKT_OVERFLOW || data == 8'h00)) begin
+      // With pl_ready high throughout, the last byte comes within a bound of the packet's last chip
+      if (kind == PKT_EXACT && ready_full && !tx_on &&
+          last_offered_at - tx_end_time > (tx_bprf ? LAST_BYTE_BPRF_NS : LAST_BYTE_HPRF_NS))
+        fail($sformatf("pl_last: offered %0.1f ns after the packet's last chip (%s, %0d bytes)", last_offered_at - tx_end_time,
+                       tx_bprf ? "BPRF" : "HPRF", length));
       close_packet();
       return;
     end
     if (data === 8'h00 && kind != PKT_EXACT) begin
-      if (kind == PKT_OVERFLOW && received == 0)
-        fail("closing byte with no byte of the packet delivered before it");
+      if (received == 0)
+        fail("closing byte for a packet that the stream never opened");
       closing_bytes++;
       close_packet();
       return;
@@ -538,6 +540,8 @@ module stikine_tb;
       else
         pl_ready = ($urandom_range(0, 99) < ready_percent);
       ready_force = 1'b0;
+      if (pl_ready !== 1'b1)
+        ready_full = 1'b0;
     end
   end
 
@@ -761,15 +765,16 @@ module stikine_tb;
     end
   endtask
 
-  // The configuration crosses in about 8 pclk cycles, so we wait 30
+  // The configuration is in the capture domain at most 16 pclk cycles after the last write
   task automatic settle_config();
-    while ($realtime - config_time < 30 * pclk_period)
+    while ($realtime - config_time < 16 * pclk_period)
       @(posedge pclk);
   endtask
 
   task automatic do_set_rate(input bit bprf);
     logic [31:0] status;
     realtime started;
+    bit changed;
     // RATE is refused while busy or switching, so wait for both to clear
     started = $realtime;
     forever begin
@@ -781,18 +786,29 @@ module stikine_tb;
         break;
       end
     end
+    changed = (model_reg[REG_RATE >> 2][0] != bprf);
+    started = $realtime;
     reg_write(REG_RATE, {31'b0, bprf});
     rate_bprf = bprf;
-    started = $realtime;
+
+    // SWITCHING rises with the write itself, so a second RATE write is refused while other accesses go on
+    if (changed) begin
+      reg_write_expect(REG_RATE, {31'b0, ~bprf}, 1'b1);
+      reg_check(REG_RATE, {31'b0, bprf}, "RATE during a switch");
+    end
     forever begin
       read_status(status);
       if (status[ST_RATE_BPRF] === bprf && status[ST_SWITCHING] === 1'b0 && status[ST_CFG_VALID] === 1'b1)
         break;
-      if ($realtime - started > 4000.0) begin
-        fail($sformatf("rate switch to %s not complete after 4 us (STATUS 0x%02x)", bprf ? "BPRF" : "HPRF", status));
+      if ($realtime - started > SWITCH_NS) begin
+        fail($sformatf("rate switch to %s not complete %0.0f ns after the RATE write (STATUS 0x%02x)", bprf ? "BPRF" : "HPRF",
+                       SWITCH_NS, status));
         break;
       end
     end
+    if (changed)
+      $display("%0.1f ns: rate switch to %s complete %0.1f ns after the RATE write", $realtime, bprf ? "BPRF" : "HPRF",
+               $realtime - started);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1098,13 +1114,16 @@ module stikine_tb;
   endtask
 
   // Net rate over whole pairs of blocks, from the first byte of the second block to the first byte of the block 2k
-  // later, for the largest k whose block left before the packet's last chip was driven
-  task automatic report_figure(input string name);
+  // later, for the largest k whose block left before the packet's last chip was driven. The same window, as
+  // power_from_ns and power_to_ns, is the steady state that power is taken over.
+  task automatic report_figure(input string mode);
+    string name;
     int blocks;
     int k;
     int last_block;
     realtime span;
     real rate;
+    name = {mode, "_mbps"};
     if (packet_length < 256)
       fail($sformatf("%s: packet of %0d bytes, at least 256 needed", name, packet_length));
     if (tx_on || tx_end_time < start_time)
@@ -1126,6 +1145,8 @@ module stikine_tb;
     $display("%s: k %0d, block 1 at %0.1f ns, block %0d at %0.1f ns, %0.1f ns apart, last chip at %0.1f ns", name, k,
              byte_time[32], last_block, byte_time[32 * last_block], span, tx_end_time);
     $display("FIGURE %s %0.3f", name, rate);
+    $display("FIGURE power_from_ns %0.1f", byte_time[32]);
+    $display("FIGURE power_to_ns %0.1f", byte_time[32 * last_block]);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1262,7 +1283,6 @@ module stikine_tb;
       close_packet();
     held_valid = 1'b0;
     reset_model();
-    picker_expect = picker_state();
   endtask
 
   // fe_gain is back at its reset value when rf_rst_n rises, and holds it until the next packet
@@ -1302,8 +1322,7 @@ module stikine_tb;
     address = 9'(low >> 1);
     word = cir_word(low >> 1);
     peak_moved = 1'b1;
-    $display("%0.3f ns: CIR word %0d to be written in the third cycle after rf_rst_n, peak %0d to %0d", $realtime, low >> 1, peak,
-             cir_peak());
+    $display("%0.3f ns: CIR word %0d to be written, peak %0d to %0d", $realtime, low >> 1, peak, cir_peak());
   endtask
 
   // Pulse one or both resets at a random phase, with accesses in the first cycles after
@@ -1379,7 +1398,7 @@ module stikine_tb;
     if (model_reg[REG_RATE >> 2][0] != bprf)
       reg_write(REG_RATE, {31'b0, bprf});
     rate_bprf = bprf;
-    do_wait_status(ST_CFG_VALID, 1'b1, 3000.0, "CFG_VALID");
+    do_wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID");
     do_set_rate(bprf);
   endtask
 
@@ -1581,7 +1600,7 @@ module stikine_tb;
     check_config_registers();
     check_counters();
     reg_write(REG_CTRL, 32'h1);
-    wait_status(ST_CFG_VALID, 1'b1, 3000.0, "CFG_VALID after reset");
+    wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after reset");
     wait_cir_written();
   endtask
 
@@ -1590,7 +1609,7 @@ module stikine_tb;
     record_times = 1'b1;
     byte_time.delete();
     run_packet(336, $urandom_range(0, 100));
-    report_figure("hprf_mbps");
+    report_figure("hprf");
     record_times = 1'b0;
     new_channel(9, 400);
     program_cir();
@@ -1605,7 +1624,7 @@ module stikine_tb;
     record_times = 1'b1;
     byte_time.delete();
     run_packet(272, $urandom_range(0, 100));
-    report_figure("bprf_mbps");
+    report_figure("bprf");
     record_times = 1'b0;
     ready_percent = 70;
     lengths = '{33, 1, 16, 32};
@@ -1675,22 +1694,43 @@ module stikine_tb;
         apb_access(1'b1, REG_RATE, {31'b0, ~rate_bprf}, data, error, 1'b0);
       end
     join
-    if (!error)
+    if (!error) begin
+      // Taken: STATUS shows the switch at once, and the packet keeps the old rate
       model_reg[REG_RATE >> 2] = {31'b0, ~rate_bprf};
+      read_status(data);
+      if (data[ST_BUSY] !== 1'b1 || data[ST_SWITCHING] !== 1'b1 || data[ST_RATE_BPRF] !== rate_bprf)
+        fail($sformatf("STATUS: 0x%02x after a RATE write taken during a packet, expected BUSY and SWITCHING high, RATE_BPRF %0b",
+                       data, rate_bprf));
+    end
     wait_closed(target, packet_time(16, 4000));
     pclk_cycles(4);
     expect_packets++;
     check_peak();
     check_counters();
     if (!error) begin
+      // The new rate follows the packet with no further write
       rate_bprf = ~rate_bprf;
-      set_rate(rate_bprf);
+      wait_status(ST_SWITCHING, 1'b0, SWITCH_NS, "SWITCHING after the packet");
+      check_idle();
     end
     $display("RATE write racing fe_start: %s", error ? "refused" : "taken after the packet");
     run_packet(16, 0);
 
     // Writing the rate in use changes nothing
     reg_write(REG_RATE, {31'b0, rate_bprf});
+    run_packet(16, 0);
+
+    // rf_rst_n in the middle of a switch: the core comes up in HPRF and then follows RATE
+    reg_write(REG_RATE, {31'b0, ~rate_bprf});
+    rate_bprf = ~rate_bprf;
+    pclk_cycles($urandom_range(0, 12));
+    pulse_reset(1'b1, 1'b0, 100.0, 0.0, 1'b0);
+    expect_reset_abort(1'b0);
+    pclk_cycles(8);
+    check_config_registers();
+    check_counters();
+    recover(rate_bprf);
+    check_after_reset();
     run_packet(16, 0);
     set_rate(1'b0);
   endtask
@@ -1774,6 +1814,21 @@ module stikine_tb;
     cir_queue_addr.push_back(9'(packet_peak >> 1));
     cir_queue_data.push_back(cir_word(packet_peak >> 1));
     run_packet(16, 0);
+
+    // CIR writes with the fe_start word and in the cycle after are taken for that packet, and from the second
+    // cycle after they are dropped
+    for (int cycle = 1; cycle >= 0; cycle--) begin
+      move_peak(start_cir_addr[cycle], start_cir_data[cycle]);
+      start_cir_on[cycle] = 1'b1;
+      if (cycle == 1) begin
+        start_cir_addr[2] = 9'(511 - $urandom_range(0, 20));
+        start_cir_data[2] = {16'h7000, 16'h7000, 16'h7000, 16'h7000};
+        start_cir_on[2] = 1'b1;
+        expect_errors[ER_CIR_DROPPED] = 1'b1;
+      end
+      run_packet(16, 0);
+      clear_errors();
+    end
 
     // PAYLOAD_DELAY short of the picker: no byte, DELAY_SHORT
     reg_write(REG_PAYLOAD_DELAY, 32'd2000);
@@ -1959,7 +2014,7 @@ module stikine_tb;
     cir_queue_addr.delete();
     cir_queue_data.delete();
     reg_check(REG_RATE, 32'h0, "RATE after a write during rf_rst_n");
-    wait_status(ST_CFG_VALID, 1'b1, 3000.0, "CFG_VALID after rf_rst_n");
+    wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after rf_rst_n");
     // No packet was in progress and fe_start came while rf_rst_n was low, so no error is set
     check_counters();
     check_after_reset();
@@ -1970,8 +2025,6 @@ module stikine_tb;
   // presetn alone
   task automatic test_reset_apb();
     int threshold;
-    logic [31:0] data;
-    bit error;
 
     for (int round = 0; round < 3; round++) begin
       if (round == 1)
@@ -1994,8 +2047,8 @@ module stikine_tb;
       check_counters();
       clear_errors();
       // RATE is back to HPRF, so the core follows once idle
-      wait_status(ST_RATE_BPRF, 1'b0, 4000.0, "RATE_BPRF back to HPRF");
-      wait_status(ST_CFG_VALID, 1'b1, 3000.0, "CFG_VALID after presetn");
+      wait_status(ST_RATE_BPRF, 1'b0, SWITCH_NS, "RATE_BPRF back to HPRF");
+      wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after presetn");
       refused_start();
       pclk_cycles(20);
       expect_errors[ER_START_REJECTED] = 1'b1;
@@ -2003,10 +2056,13 @@ module stikine_tb;
       clear_errors();
       recover(1'b0);
       check_after_reset();
+      // A picker run that presetn met has finished, and CIR_PEAK shows it again
+      wait_picker();
+      check_peak();
       run_packet(16, 0);
     end
 
-    // An access held over presetn completes after it
+    // A write held over presetn waits in its access phase and is made after the reset
     fork
       begin
         pclk_cycles(1);
@@ -2017,7 +2073,7 @@ module stikine_tb;
         presetn = 1'b1;
       end
       begin
-        reg_read(REG_PAYLOAD_LEN, data, error);
+        reg_write(REG_PAYLOAD_LEN, 32'd77);
         #1;
       end
     join
@@ -2182,6 +2238,8 @@ module stikine_tb;
     tx_min_tap = 0;
     tx_count = 0;
     tx_end_time = 0.0;
+    tx_bprf = 1'b0;
+    ready_full = 1'b0;
     noise_on = 1;
     replay_count = 0;
     replay_next = 1'b0;
@@ -2201,17 +2259,19 @@ module stikine_tb;
     rf_taken_cir = 1'b0;
     rf_taken_cir_addr = 9'b0;
     rf_taken_cir_data = 64'b0;
+    start_cir_cycle = -1;
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      start_cir_on[cycle] = 1'b0;
+      start_cir_addr[cycle] = 9'b0;
+      start_cir_data[cycle] = 64'b0;
+    end
     agc_on = 1'b0;
     agc_init = 0;
     agc_target = 0;
     agc_stop_word = 0;
-    for (int a = 0; a < 2; a++) begin
-      agc_sum[a] = 0;
-      agc_low[a] = 0;
-      agc_high[a] = 0;
-      agc_lost[a] = 1'b0;
-      agc_sample_word[a] = -1;
-    end
+    agc_sum = 0;
+    agc_gain = 0;
+    agc_sample_word = -1;
     gain_hold = 0;
     gain_hold_valid = 1'b0;
     expect_bytes.delete();

@@ -35,6 +35,14 @@ package stikine_tb_pkg;
   localparam int PICKER_CHIPS = 3360;
   localparam int PICKER_CYCLES = 560;
 
+  // Longest rate switch, from the RATE write to STATUS showing it done, and longest wait for CFG_VALID after a reset
+  localparam real SWITCH_NS = 2000.0;
+  localparam real CFG_VALID_NS = 2000.0;
+
+  // Longest time from a packet's last chip at the pins to its last byte on the stream, with pl_ready high
+  localparam real LAST_BYTE_HPRF_NS = 25000.0;
+  localparam real LAST_BYTE_BPRF_NS = 50000.0;
+
   // Expected stream outcome of a packet
   typedef enum int {
     PKT_EXACT,

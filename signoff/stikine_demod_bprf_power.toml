@@ -1,0 +1,8 @@
+# Power of the BPRF workload: the block's configuration, in the bprf mode and on the bprf run
+include = "signoff/stikine_demod.toml"
+
+# The window (power_from_ns to power_to_ns) comes from the included [power] and is the steady
+# state of the run's 272-byte BPRF packet, as that run prints it
+[power]
+mode = "bprf"
+workload = "test=bprf,seed=12"
