@@ -21,8 +21,13 @@ proc misses {} {
     regexp {worst slack max (\S+)} $text -> setup
     with_output_to_variable text {report_worst_slack -min}
     regexp {worst slack min (\S+)} $text -> hold
+    foreach sdc $::env(PLACE_SDCS) {
+        set_mode [file rootname [file tail $sdc]]
+        unset_case_analysis [get_ports {scan_en test_mode}]
+    }
     with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     set electrical [regexp -all -line {\(VIOLATED\)} $text]
+    read_mode_constraints
     return [list $setup $hold $electrical]
 }
 lassign [misses] setup hold electrical
@@ -42,11 +47,19 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_cells
+
+# Limits last, with the case analysis on the scan enable and test mode
+# lifted, since it hides the slew on their cones
+foreach sdc $::env(PLACE_SDCS) {
+    set_mode [file rootname [file tail $sdc]]
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+repair_design {*}$repair_design_options
+read_mode_constraints
 
 set changed {}
 set locked {}

@@ -8,12 +8,12 @@ source flow/timing.tcl
 # enable gets its tree below and the clocks theirs.
 buffer_ports -inputs -outputs
 
-# Electrical repair. The scan enable is held constant in every mode, which
-# hides the slew on its cone, so its case analysis is lifted until the
-# tree is built and legalized.
+# Electrical repair. The scan enable and test mode are held constant in
+# every mode, which hides the slew on their cones, so their case analysis
+# is lifted until the tree is built and legalized.
 foreach sdc $::env(PLACE_SDCS) {
     set_mode [file rootname [file tail $sdc]]
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 estimate_parasitics -placement
 repair_design {*}$repair_design_options

@@ -83,9 +83,10 @@ foreach master $npc_padded_masters {
 }
 detailed_placement
 
-# Gain word registers beside their pins on the west edge, and at the
-# largest size, since their output path leaves no time for a wire across
-# the capture unit
+# Gain word registers beside their pins on the west edge, since their
+# output path leaves no time for a wire across the capture unit. The
+# smallest size has the shortest clock-to-output into the port buffer's
+# light load (0.73 ns at ss, against 0.92 ns at size 4).
 set gain_registers {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set register [register_of_port "fe_gain\[$bit\]"]
@@ -93,7 +94,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
     set pin [$block findBTerm "fe_gain\[$bit\]"]
     set box [[lindex [$pin getBPins] 0] getBBox]
     $register setLocation [expr {[[$block getCoreArea] xMin] + 10 * $dbu}] [$box yMin]
-    $register swapMaster [[ord::get_db] findMaster [regsub {_[0-9]+$} [[$register getMaster] getName] _4]]
+    $register swapMaster [[ord::get_db] findMaster [regsub {_[0-9]+$} [[$register getMaster] getName] $gain_register_size]]
 }
 foreach master $npc_padded_masters {
     set_placement_padding -masters $master -left $conb_padding -right $conb_padding
@@ -602,8 +603,11 @@ foreach bit {0 7} {
 # Trunks and upper tree levels, the clock nets that reach no register,
 # get wide and double-spaced wires, which the router keeps on met3 and met4
 # with the other clock nets. Leaf nets keep the default rule, since their
-# pins are on met1.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# pins are on met1. Timing repair takes these nets for long signal wires
+# and hung buf_16 pairs on two far drivers (0.84 ns), so they are left
+# untouched by repair from here on. The rule widens met3 and met4 only: a
+# rule on every layer drew bar-shaped contacts at the cell pins (ct.1_b).
+create_ndr -name clock_trunk -width $trunk_rule_layers -spacing $trunk_rule_layers
 set queue [lmap port {clk_hi clk_lo clk_scan pclk} {[$block findBTerm $port] getNet}]
 set seen {}
 set wide 0
@@ -632,6 +636,7 @@ while {[llength $queue]} {
     }
     if {$upper} {
         assign_ndr -ndr clock_trunk -net [$net getName]
+        $net setDoNotTouch 1
         incr wide
     }
 }
@@ -648,10 +653,11 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
-# Limits once more on what timing repair left, with the scan enable's case analysis lifted
+# Limits once more on what timing repair left, with the case analysis on
+# the scan enable and test mode lifted
 foreach sdc $::env(PLACE_SDCS) {
     set_mode [file rootname [file tail $sdc]]
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_design {*}$repair_design_options
 read_mode_constraints

@@ -31,11 +31,13 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 # Timing repair sizes cells down and strings new buffers, so limits are
-# repaired once more on what it left. The scan enable's case analysis is
-# lifted for it, because it hides the slew on that cone.
+# repaired once more on what it left. The case analysis on the scan enable
+# and test mode is lifted for it, because it hides the slew on their cones
+# (test_mode reaches the capture mux at the west pins, 28 pins over the
+# slew limit on the second layout of this round).
 foreach sdc $::env(PLACE_SDCS) {
     set_mode [file rootname [file tail $sdc]]
-    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports {scan_en test_mode}]
 }
 repair_design {*}$repair_design_options
 read_mode_constraints

@@ -9,6 +9,8 @@ set cts_cluster_diameter 150
 set cts_buffer_distance 500
 # Skew target of the APB tree, which the builder makes
 set apb_tree_skew 0.3
+# Width and spacing of the trunk rule, twice the minimum on met3 and met4
+set trunk_rule_layers {met3 0.6 met4 0.6}
 
 # Planned tree. A large buffer at each clock pin carries the port clock to
 # its mux. Below the core and capture roots, drivers beside the root carry
@@ -70,6 +72,7 @@ set capture_root_inset 20.0
 # pins, padded up to this much ahead of the latest clk_hi register, inside
 # the skew limit of 0.6 ns, with pads enough to reach it
 set front_lead 0.55
+set gain_register_size _1
 set pad_limit 6
 set front_pad_limit 10
 
