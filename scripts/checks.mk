@@ -53,10 +53,11 @@ checks-fail: $(CHECK_NETLIST)
 	@sed '/u_agc\.gain\[0\]/,/);/s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/' $(CHECK_NETLIST) > $(MUTANTS)/gain_no_reset.v
 	$(call expect_fail,xreset_gain,$(PIN) scripts/xreset.sh --netlist $(MUTANTS)/gain_no_reset.v --out $(MUTANTS)/xreset_gain)
 
-	@# Rate mux gates replaced by AND gates
-	@sed '/u_rate_mux\.u_gate[01] /,/);/{s/dlclkp_2/and2_2/;s/\.CLK(/.A(/;s/\.GATE(/.B(/;s/\.GCLK(/.X(/}' \
-	    $(CHECK_NETLIST) > $(MUTANTS)/rate_gate_and.v
-	$(call expect_fail,rate_switch_gate,$(PIN) scripts/rate_switch.sh --netlist $(MUTANTS)/rate_gate_and.v --out $(MUTANTS)/rate_switch_gate)
+	@# Rate mux enable latches held open, so an enable follows its synchronizer at the rising edge
+	@sed '/u_rate_mux\.u_hold[01] /,/);/s/\.GATE_N([^)]*)/.GATE_N(1'"'"'b0)/' \
+	    $(CHECK_NETLIST) > $(MUTANTS)/rate_latch_open.v
+	@! cmp -s $(CHECK_NETLIST) $(MUTANTS)/rate_latch_open.v || { echo "rate_latch_open: the netlist has no rate mux latch"; exit 1; }
+	$(call expect_fail,rate_switch_latch,$(PIN) scripts/rate_switch.sh --netlist $(MUTANTS)/rate_latch_open.v --out $(MUTANTS)/rate_switch_latch)
 
 	@# Sign bit of the first soft bank tied low
 	@sed '/u_softbuf\.u_bank0\.u_sram /,/);/s/\.din0({ [^,]*,/.din0({ 1'"'"'b0,/' $(CHECK_NETLIST) > $(MUTANTS)/soft_sign.v
