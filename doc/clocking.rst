@@ -146,22 +146,54 @@ setup uncertainty of 0.361 ns leave ``12.019 - 7.813 - 0.361 = 3.845 ns``
 for insertion, clock-to-output and the port buffer, or 3.66 ns after the
 5% late derate. A register into a buffer and the 10 fF port takes about
 0.97 ns at ss, so the ``fe_gain`` registers must be clocked by 2.7 ns.
-The core branch spends about 1.9 ns before its tree (input buffer and two
-muxes). We therefore aim every synthesizer-clocked register and macro
-clock pin at a window of 2.4 to 3.0 ns, with the ``fe_gain`` registers at
-its early end near the west pins. This keeps the skew across ``clk_hi``
-and ``clk_lo`` registers within the 0.6 ns limit and the insertion within
-3.5 ns in each mode.
+With the 0.6 ns skew limit, no other ``clk_hi`` or ``clk_lo`` register or
+macro clock pin may then arrive after about 3.3 ns, in any mode.
+
+The core clock reaches its root in about 1.2 ns at ss. The trunk buffer
+at the pin and its wire to the mux cluster take 0.4 ns, and each glitch-
+free mux 0.4 ns in its two NAND2 cells. Below the root, a root buffer, a
+driver and a leaf buffer or clock gate make three levels of 0.3 to
+0.55 ns each. The capture clock passes a second buffer at the pin and one
+``mux2`` and reaches its root at about the same time. We therefore aim
+every register and macro clock pin under the two roots at a window of
+2.2 to 3.0 ns at ss, with the ``fe_gain`` registers at its early end near
+the west pins. This keeps the skew across ``clk_hi`` and ``clk_lo``
+registers within the 0.6 ns limit and the insertion within 3.5 ns in each
+mode. The clock-tree record gives the latency of every stage, before and
+after, for the earliest and latest sink of each root.
+
+The core's mux cluster stands at the centroid of the core's registers,
+and the clock pins stay on the west edge among the front-end pins, about
+60 um from the cluster's row. The trunk's 0.4 to 0.5 ns is almost all its
+buffer charging the wire. With the cluster at the pins, the root would
+have to cross the same distance behind a NAND2, which is slower. The
+capture mux is different: its earliest registers, the front-end port
+registers, stand beside the pins. With the capture mux at the centroid of
+its registers, 400 um east, the clock crossed to it and back to the front
+tap, and the gain registers were clocked at 3.07 ns on the routed layout.
+The capture mux therefore stands at the ``clk_hi`` pin, and the capture
+drivers carry the clock east.
 
 The front-end inputs are held only 1.0 ns after the pin clock, so their
-port registers get delay cells for hold against the same insertion.
+port registers get delay cells for hold against the capture insertion. A
+band 40 um deep in front of the ``fe_data`` pins is kept half empty by
+global placement, so that these cells find room beside the registers.
 
-The tree is planned rather than left to the builder: drivers and leaf
-buffers are clustered by location under the core mux, large clock gates
-stand beside the root, and the gain registers sit on an early tap near the
-west pins. No clock gate clocks more than 32 registers, so that every gate
-is the last level of its branch (the rake's window is gated in banks of
-four chips and each finger has its own stage gates).
+The tree is planned rather than left to the builder. Leaf buffers serve
+about 20 plain registers each, and every clock gate drives its registers
+itself. A bank too heavy for the clock-pin slew limit is split by location
+between copies of its gate, so that a gated branch is no deeper than a
+plain one. Drivers beside the root carry the clock to the leaves and
+gates of one region each, and the root reaches its drivers through root
+buffers, one for each direction. The gain registers sit on an early tap
+near the west pins, and its target at the tree is 0.25 ns earlier than
+the skew window alone would give, because the routed wires add that much
+more to the front tap and its leaves than to the rest of the tree.
+Trunks, mux nets and every other clock net that
+reaches no register are routed on met3 and met4 with a double-width,
+double-spaced rule, so that routing adds little to the estimate, and
+timing repair leaves them alone, since it took two long drivers for
+signal wires and buffered them.
 
 Resets
 ------

@@ -230,6 +230,13 @@ u_regs         pclk                APB3 register file and its crossings
 ``cap`` is ``clk_hi`` (``clk_scan`` in test mode). ``core`` is ``clk_hi`` in
 HPRF and ``clk_lo`` in BPRF. Unit interfaces are in doc/units.rst.
 
+The block was planned at about 38,000 cells. ``FINGERS`` = 6, the lowest
+setting, is the one nearest that size, and synthesis counts 41,340 cells
+there for the frozen RTL (run record "First synthesis and the finger
+count", and the RTL freeze) and 41,639 with the two-NAND2 clock mux, whose
+netlist maps a little differently. The planned size is corrected to that
+count. The design is neither padded nor cut to move it.
+
 Latency
 -------
 
