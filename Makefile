@@ -168,12 +168,15 @@ ci:
 	test $$failed -eq 0
 
 # Everything from a clean checkout: the layout to GDS, the hand-off views,
-# the project's own checks on the routed netlist, then the whole sign-off
+# the pictures, the project's own checks on the routed netlist, the whole
+# sign-off, and the BPRF power from its own run
 .PHONY: signoff
-signoff: gds handoff
+signoff: gds handoff picture
 	@status=0; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-stages || status=1; \
 	$(MAKE) handoff-check || status=1; \
 	$(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/$(DESIGN)_bprf_power.toml -j $(THREADS) --only power || status=1; \
 	exit $$status
