@@ -187,4 +187,14 @@ foreach scene $slow_scenes {
         }
     }
 }
+# The gain word registers, whose clock sets the tightest port budget
+foreach scene $slow_scenes {
+    set mode [string range $scene 0 end-5]
+    set register [register_of_port "fe_gain\[0\]"]
+    set sink "[$register getName]/CLK"
+    set arrival [clock_arrival $sink $scene]
+    puts [format "%s fe_gain register, %.3f ns" $mode [lindex $arrival 2]]
+    puts [format "  %-30s %-34s %-26s %7s %7s %8s" stage instance cell wire cell arrival]
+    print_trace [clock_trace $sink $scene]
+}
 puts "clock_stages: done"
