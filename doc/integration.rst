@@ -7,11 +7,6 @@ block on met5 in the gaps between the supply straps. This note gives what
 the chip needs to place, power and time the block from the hand-off views
 alone.
 
-Figures marked **[final run]** are filled in from the final sign-off run of
-the layout. Every other figure names the run that measured it. The layout
-of the third whole sign-off run ("sign-off 3", commit 87ad444) predates the
-two-NAND2 clock mux, so its clock figures will move.
-
 Hand-off views
 --------------
 
@@ -36,18 +31,19 @@ measures when the SDC is read. The hand-off copies carry that arrival as a
 number instead, measured on the routed block for setup (``-max``) at
 ss_100C_1v60 and for hold (``-min``) at ff_n40C_1v95, the corners at which
 the block is signed off. Each resolved line follows a comment that names
-its budget, the clock and the arrival used, for example (sign-off 3
-layout)::
+its budget, the clock and the arrival used, for example (release run,
+layout of commit ba32ccc)::
 
-    # at_mean_arrival clk_hi at ss_100C_1v60: 5.4 ns budget + 3.657 ns mean clk_hi register arrival
-    set_input_delay -clock clk_hi -max 9.057 $cir_inputs
+    # at_mean_arrival clk_hi at ss_100C_1v60: 5.4 ns budget + 2.613 ns mean clk_hi register arrival
+    set_input_delay -clock clk_hi -max 8.013 $cir_inputs
 
 The clocks are propagated unconditionally, since the hand-off comes from a
 built tree. Because the arrival differs by corner, the port budgets are
 exact only for setup at ss and hold at ff. At ss and tt the hold budgets
-are too tight by the difference in arrival (2.4 ns for ``clk_hi`` at ss),
-and the hand-off check on the sign-off 3 layout reads hold slacks down to
--1.67 ns there. Hold is therefore checked at ff only, as in sign-off.
+are too tight by the difference in arrival (1.68 ns for ``clk_hi`` at ss
+in HPRF), and the hand-off check of the release run (layout of commit
+ba32ccc) reads hold slacks down to -1.03 ns there. Hold is therefore
+checked at ff only, as in sign-off.
 
 Each timing view is written in a session with one corner loaded, from an
 SDC without the driving-cell lines, since a view written with several
@@ -72,31 +68,31 @@ an abstract without the met4 supply pins and on one without the met2 cover.
 Outline and pins
 ----------------
 
-The outline is 1,725.6 x 1,572.16 um with its origin at the lower left
-corner. The abstract covers li1 to met4 over the whole outline. Met5
-carries only the supply straps, which are pins.
+In the abstract of the release run (layout of commit ba32ccc) the outline
+is 1,727.44 x 1,572.16 um with its origin at the lower left corner. The
+abstract covers li1 to met4 over the whole outline. Met5 carries only the
+supply straps, which are pins.
 
 Pins stand on the edge that faces their interface. East and west pins are
-on met3, north and south pins on met2 or met4. The spans below are from the
-abstract of the sign-off 3 layout, and the abstract of the final run is
-the reference.
+on met3, north and south pins on met2 or met4. The spans below are read
+from the same abstract.
 
 =============== ====== ===================================================== ====== ============ ==================
 interface       edge   ports                                                 count  layer        span, um
 =============== ====== ===================================================== ====== ============ ==================
 front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 670 to 901
                        out
-RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 636 to 902
+RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 636 to 901
 CIR port        north  ``cir_valid``, ``cir_addr[8:0]``, ``cir_data[63:0]``  74     met2, met4   x 704 to 727
                        in
 APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 656
                        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in,
                        ``apb_prdata[31:0]``, ``apb_pready``,
                        ``apb_pslverr`` out
-payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 577 to 628
+payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 582 to 631
                        ``pl_last`` out
-APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 517 to 523
-test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 735
+APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 515 to 521
+test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 737
                        ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
 =============== ====== ===================================================== ====== ============ ==================
 
@@ -120,8 +116,9 @@ scan, shift     clk_scan  16.0 / 0.0 ns (40%)          16.0 / 0.0 ns (40%)      
 =============== ========= ============================ ============================ ======================
 
 The front-end budget is 65% of the ``clk_hi`` period each way. The gain
-word misses it by 1.04 ns at ss on the sign-off 3 layout (an open item of
-sign-off), because its registers are clocked 3.1 to 3.4 ns after the pin.
+word meets it with 0.196 ns to spare at ss in the release run (layout of
+commit ba32ccc), the least setup slack of the block, because its registers
+are clocked 2.69 ns after the pin.
 
 ``rf_rst_n`` and ``presetn`` are asynchronous and reach only
 synchronizers. ``test_mode`` and ``scan_en`` are static in every mode.
@@ -140,13 +137,17 @@ clk_scan test controller, 25 MHz                      40.0 ns    in functional u
 
 The constraints assume a 50% duty cycle on every clock. ``clk_hi`` and
 ``clk_lo`` must come from the same synthesizer divider chain with their
-rising edges aligned at the pins. The block times the BPRF paths between them as related clocks one
-``clk_hi`` period apart, and any skew between the two pins comes out of
-those paths' hold margin. In the hand-off views of the sign-off 3 layout
-that margin is 0.217 ns at ff where ``clk_lo`` launches and 1.038 ns where
-``clk_hi`` launches, so ``clk_hi`` must not reach its pin more than about
-0.2 ns after ``clk_lo`` **[final run]**. ``pclk`` and ``clk_scan`` are
-asynchronous to them and to each other.
+rising edges aligned at the pins. The block times the BPRF paths between
+them as related clocks one ``clk_hi`` period apart, and any skew between
+the two pins comes out of those paths' hold margin. The margin was
+measured in one OpenSTA session on the hand-off views of the release run
+(layout of commit ba32ccc), with the kit's and the SRAMs' Liberty at
+ff_n40C_1v95, that corner's SPEF and ``bprf.sdc``. After the 0.05 ns hold
+uncertainty of the constraints it is 0.192 ns where ``clk_lo`` launches
+and 0.151 ns where ``clk_hi`` launches. ``clk_hi`` must therefore not
+reach its pin more than 0.19 ns after ``clk_lo``, and ``clk_lo`` not more
+than 0.15 ns after ``clk_hi``. ``pclk`` and ``clk_scan`` are asynchronous
+to them and to each other.
 
 A stopped clock must rest low. Each glitch-free mux keeps the enable of
 an input in a latch that is open while that input's clock is low. A clock
@@ -156,32 +157,35 @@ that stops high keeps its enable, and a switch away from it never ends
 
 The chip's clock tree should treat each clock pin as a sink that is already
 this far from its registers. Insertion is at ss from the pin to the
-register clock pins, without the 17 synchronizers inside the muxes
-(0.79 to 1.24 ns on sign-off 3).
+register clock pins, without the 21 flops and latches inside the muxes
+(0.857 to 1.279 ns).
 
-=========== ========= ========== ============ ========================== ======================
-mode        clock     registers  branch       sign-off 3, min/mean/max   final run, min/mean/max
-=========== ========= ========== ============ ========================== ======================
-hprf        clk_hi    4,774      core         3.238 / 3.696 / 4.431 ns   **[final run]**
-hprf, bprf  clk_hi    1,108      capture      3.309 / 3.514 / 3.877 ns   **[final run]**
-bprf        clk_lo    4,774      core         3.228 / 3.686 / 4.421 ns   **[final run]**
-hprf, bprf  pclk      262        APB          2.130 / 2.217 / 2.399 ns   **[final run]**
-scan_shift  clk_scan  4,774      core         2.959 / 3.417 / 4.138 ns   **[final run]**
-scan_shift  clk_scan  1,108      capture      3.101 / 3.306 / 3.658 ns   **[final run]**
-scan_shift  clk_scan  262        APB          2.434 / 2.520 / 2.718 ns   **[final run]**
-=========== ========= ========== ============ ========================== ======================
+=========== ========= ========== ============ ==========================
+mode        clock     registers  branch       insertion, min/mean/max
+=========== ========= ========== ============ ==========================
+hprf        clk_hi    4,774      core         2.389 / 2.634 / 3.028 ns
+hprf, bprf  clk_hi    1,108      capture      2.388 / 2.541 / 2.823 ns
+bprf        clk_lo    4,774      core         2.443 / 2.688 / 3.084 ns
+hprf, bprf  pclk      262        APB          1.947 / 1.961 / 2.068 ns
+scan_shift  clk_scan  4,774      core         2.456 / 2.701 / 3.098 ns
+scan_shift  clk_scan  1,108      capture      2.581 / 2.734 / 3.026 ns
+scan_shift  clk_scan  262        APB          2.207 / 2.221 / 2.341 ns
+=========== ========= ========== ============ ==========================
 
-The figures are from the project's clock report on the sign-off 3 layout.
-The limits are 3.5 ns of insertion and 0.6 ns of skew, which sign-off 3
-misses, and the clocking plan aims inside them (Clocking and resets,
-Insertion budget). The timing views carry the insertion of every clock pin
-as its earliest and latest clock tree path, per corner.
+The figures are from the project's clock report on the release run
+(layout of commit ba32ccc). The limits are 3.5 ns of insertion and 0.6 ns
+of skew (Clocking and resets, Insertion budget), and the release run meets
+both, with a skew across the ``clk_hi`` and ``clk_lo`` registers of
+0.495 ns in HPRF and 0.549 ns in BPRF. The timing views carry the
+insertion of every clock pin as its earliest and latest clock tree path,
+per corner.
 
 Power
 -----
 
 The supplies are ``vccd1`` and ``vssd1``, each a pin on two layers. The
-counts are those of the abstract of the sign-off 3 layout.
+counts are those of the abstract of the release run (layout of commit
+ba32ccc).
 
 ====== ======= ====== ==================================================== ==========
 pin    use     layer  shapes                                               count
@@ -202,8 +206,9 @@ around them.
 The static IR-drop limit is 3% of the supply per rail. It is the block's
 own share, and the chip's grid adds to it. The analysis counts each of the
 eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
-Sign-off 3 measured 114.07 mW and a drop of 0.082%. The final run measured
-**[final run]** mW and **[final run]** %.
+The release run (layout of commit ba32ccc) measured 126.23 mW and a drop
+of 0.072%. The BPRF workload, in a power run of its own on the same
+layout, takes 88.73 mW.
 
 Modes
 -----
@@ -227,8 +232,8 @@ Scan
 
 The block has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Each chain stays under one clock root. The lengths are those of the
-sign-off 3 layout, and the hand-off netlist gives the order and polarity of
-every chain.
+release run (layout of commit ba32ccc), and the hand-off netlist gives the
+order and polarity of every chain.
 
 ======= ============================== ==========
 chain   clock root                     flops
@@ -295,43 +300,43 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of the sign-off 3 layout, and it is regenerated, not
-typed, for every layout. The view figures are at 0 ns clock slew and a
-10 fF load. The block's figures come from the same session in HPRF, with
-the same load and no driver on the clock pins. Clock-to-output is from the
-rising clock edge to any bit of the bus, and latency from the clock pin to
-the earliest and the latest register. The earliest registers of
-``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in ``u_clocks``, before the
-tree.
+the hand-off views of the release run (layout of commit ba32ccc), and it
+is regenerated, not typed, for every layout. The view figures are at 0 ns
+clock slew and a 10 fF load. The block's figures come from the same
+session in HPRF, with the same load and no driver on the clock pins.
+Clock-to-output is from the rising clock edge to any bit of the bus, and
+latency from the clock pin to the earliest and the latest register. The
+earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
+``u_clocks``, before the tree.
 
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  4.283    4.565    4.080     4.799
-ss_100C_1v60 pclk to apb_prdata 4.078    6.215    3.906     6.524
-ss_100C_1v60 clk_hi latency     0.746    4.143    0.709     4.351
-ss_100C_1v60 clk_lo latency     0.717    0.718    0.681     0.754
-ss_100C_1v60 clk_scan latency   0.748    0.748    0.710     0.785
-ss_100C_1v60 pclk latency       2.051    2.205    1.948     2.315
-tt_025C_1v80 clk_hi to fe_gain  2.276    2.381    2.167     2.503
-tt_025C_1v80 pclk to apb_prdata 2.170    3.235    2.080     3.399
-tt_025C_1v80 clk_hi latency     0.412    2.194    0.391     2.304
-tt_025C_1v80 clk_lo latency     0.392    0.393    0.373     0.412
-tt_025C_1v80 clk_scan latency   0.412    0.412    0.392     0.433
-tt_025C_1v80 pclk latency       1.113    1.201    1.057     1.261
-ff_n40C_1v95 clk_hi to fe_gain  1.465    1.532    1.395     1.611
-ff_n40C_1v95 pclk to apb_prdata 1.408    2.040    1.350     2.143
-ff_n40C_1v95 clk_hi latency     0.270    1.423    0.257     1.494
-ff_n40C_1v95 clk_lo latency     0.257    0.258    0.245     0.271
-ff_n40C_1v95 clk_scan latency   0.270    0.270    0.257     0.284
-ff_n40C_1v95 pclk latency       0.729    0.787    0.692     0.827
+ss_100C_1v60 clk_hi to fe_gain  3.346    3.542    3.194     3.723
+ss_100C_1v60 pclk to apb_prdata 3.727    6.028    3.553     6.311
+ss_100C_1v60 clk_hi latency     0.812    2.811    0.772     2.952
+ss_100C_1v60 clk_lo latency     0.784    0.785    0.745     0.824
+ss_100C_1v60 clk_scan latency   0.899    0.899    0.854     0.944
+ss_100C_1v60 pclk latency       1.868    1.890    1.774     1.985
+tt_025C_1v80 clk_hi to fe_gain  1.772    1.876    1.691     1.972
+tt_025C_1v80 pclk to apb_prdata 1.971    3.170    1.879     3.331
+tt_025C_1v80 clk_hi latency     0.438    1.513    0.416     1.589
+tt_025C_1v80 clk_lo latency     0.428    0.429    0.407     0.451
+tt_025C_1v80 clk_scan latency   0.485    0.485    0.460     0.509
+tt_025C_1v80 pclk latency       1.013    1.026    0.963     1.077
+ff_n40C_1v95 clk_hi to fe_gain  1.150    1.218    1.097     1.280
+ff_n40C_1v95 pclk to apb_prdata 1.269    1.953    1.210     2.052
+ff_n40C_1v95 clk_hi latency     0.285    0.992    0.271     1.042
+ff_n40C_1v95 clk_lo latency     0.282    0.283    0.268     0.297
+ff_n40C_1v95 clk_scan latency   0.312    0.312    0.296     0.328
+ff_n40C_1v95 pclk latency       0.669    0.677    0.635     0.711
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 4.565 ns in the view, and 4.565 x 1.05 = 4.793 ns is within
-10 ps of the block's 4.799 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach
-only registers inside ``u_clocks``, which is why their latency is short. The views also leave out
-path exceptions given with ``-through`` or ``-to``, so they are
-pessimistic where such an exception bounds a port path, as on the scan
-outputs in the functional modes.
+example, is 3.542 ns in the view, and 3.542 x 1.05 = 3.719 ns is within
+4 ps of the block's 3.723 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+registers inside ``u_clocks``, which is why their latency is short. The
+views also leave out path exceptions given with ``-through`` or ``-to``,
+so they are pessimistic where such an exception bounds a port path, as on
+the scan outputs in the functional modes.

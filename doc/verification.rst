@@ -148,11 +148,19 @@ check-rate-switch    zero-delay netlist, eight switches each way, no ``core_clk`
 check-scan-shift     a pattern through every chain, RF clocks stopped                 scan-stitched netlist
 check-floorplan      utilization, keep-outs, pin edges, macro orientation, chains,    placed layout, settings
                      routing layers
+clock-report         insertion at most 3.5 ns and skew at most 0.6 ns per mode and    routed layout
+                     root, clock gating at both glitch-free muxes
+handoff-check        each hand-off SDC, SPEF and Liberty view loaded alone, the       hand-off views
+                     abstract's outline, pins, obstructions and supplies
 ==================== ================================================================ ===========================
 
+``make signoff`` runs these on the routed netlist and layout as well.
+
 ``make checks-fail`` builds a bad input for each check (a late soft value,
-the scan mux without its deselect clear, an unreset gain register, AND
-gates in place of the clock gates, a broken chain) and expects it to fail.
+the scan mux without its deselect clear, an unreset gain register, the
+rate mux's enable latches held open, a broken chain) and expects it to
+fail; ``make clock-report-fails`` and ``make handoff-check-fails`` do the
+same for the clock report and the hand-off check.
 
 Known gaps
 ----------

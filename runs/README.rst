@@ -16,4 +16,7 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-23  clock tree trials            clock tree        -1.06    -7.5     +0.10   n/a        n/a   n/a         2026-12-23-clock-tree.rst
 2026-12-23  second whole sign-off        GDS, sign-off     -0.99    -7.6     +0.084  0          0     0.497       2026-12-23-signoff-2.rst
 2026-12-23  third whole sign-off         GDS, sign-off     -1.04    -7.9     +0.075  0          0     0.494       2026-12-23-signoff-3.rst
+2026-12-23  NAND2 mux, tree trials       tree, routed x 6  -0.49    n/a      +0.05   0          0     0.489       2026-12-23-clock-network.rst
+2026-12-23  fourth whole sign-off        GDS, sign-off     +0.196   0.0      +0.095  0          0     0.489       2026-12-23-signoff-4.rst
+2026-12-23  release 1.0, clean clone     GDS, sign-off     +0.196   0.0      +0.095  0          0     0.489       2026-12-23-release.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
