@@ -178,6 +178,11 @@ The front-end inputs are held only 1.0 ns after the pin clock, so their
 port registers get delay cells for hold against the capture insertion. A
 band 40 um deep in front of the ``fe_data`` pins is kept half empty by
 global placement, so that these cells find room beside the registers.
+At the new insertion the front registers are clocked about 2.5 ns after
+the pin at ss, so each ``fe_data`` bit needs about 1.3 ns of delay beyond
+its input buffer (2.2 ns before the mux was rebuilt). The release layout
+has up to four delay cells on a bit, and its worst hold slack at ss,
++0.174 ns, is on such a path.
 
 The tree is planned rather than left to the builder. Leaf buffers serve
 about 20 plain registers each, and every clock gate drives its registers
