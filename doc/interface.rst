@@ -48,11 +48,16 @@ Registers
 ---------
 
 APB3 with no wait states: ``apb_pready`` is high in every access phase,
-except while the APB domain is in reset. From ``presetn`` falling until up
-to 4 pclk cycles after it rises (the reset synchronizer), ``apb_pready`` is
-low and no transfer completes. A transfer whose access phase falls in that
-time waits and completes once ``apb_pready`` rises, on the registers as the
-reset left them, so a read returns the reset value and a write is made
+except while the APB domain is in reset. ``apb_pready`` falls with
+``presetn`` and rises through the two-stage reset synchronizer: it is low
+at the first two rising pclk edges after ``presetn`` rises and high from
+the third. Where ``presetn`` rises within a flop's recovery time before an
+edge, that edge may not count, and ``apb_pready`` is then high from the
+fourth. A transfer therefore completes at the third edge after the release
+at the earliest and the fourth at the latest, and an access phase at the
+first or second edge waits. A transfer whose access phase falls in the
+reset waits and completes once ``apb_pready`` rises, on the registers as
+the reset left them, so a read returns the reset value and a write is made
 after the reset.
 
 Addresses are byte addresses of 32-bit words. Bits not listed read 0 and
@@ -89,7 +94,14 @@ synchronizer on pclk, up to 3 pclk cycles after the pin rises.
 
 An ERRORS flag is set by its event and cleared by writing 1 to it. An event
 that arrives in the same cycle as a write that clears its flag leaves the
-flag set.
+flag set: the flag is set at the pclk edge at which its event arrives, and a
+clearing write whose access phase ends at that same edge leaves it set,
+while one that ends at the next edge clears it. Most events cross from the
+capture and core domains and arrive 2 to 4 pclk cycles after they happen.
+RESET_ABORT for ``rf_rst_n`` alone is decided on the pclk side: with a
+packet in progress, it arrives at the third rising pclk edge after
+``rf_rst_n`` falls (the fourth where the fall is within a flop's recovery
+time before the first edge).
 
 Configuration
 ~~~~~~~~~~~~~
@@ -208,6 +220,17 @@ except in a reset of the pclk domain. The stream opens a packet with the
 first of its bytes that is taken, and closes it with the byte that has
 ``pl_last`` high.
 
+The decoder hands a packet's bytes to the FIFO in blocks of 32, bytes 32k
+to 32k+31 of the packet (the last block may be shorter), one byte per core
+cycle once the block is decoded. That is faster than pclk in both modes,
+and the FIFO offers its next byte in the cycle after a byte is taken. So
+within a block ``pl_valid`` does not fall: once the block's first byte has
+been offered, each later byte of the block is offered in the cycle after
+the byte before it was taken, after a stall as well, whatever ``pl_ready``
+does. With ``pl_ready`` high, a block leaves at one byte per pclk cycle.
+Between blocks, and in a packet that ends with an error or a reset, the
+stream may pause.
+
 The FIFO holds 16 bytes. With ``pl_ready`` low the decoder stops once its
 buffers are full, and the front end keeps filling the soft buffer. No data
 is lost in either mode as long as ``pl_ready`` is low for at most 5 us at a
@@ -275,13 +298,29 @@ With both resets together every state returns to its reset value, and
 nothing is sent on the stream. The rules above for the first ``clk_hi``
 cycles after ``rf_rst_n`` rises apply as well.
 
-RESET_ABORT reflects the packet in flight as the APB domain saw it through
-its synchronizers. A packet that ended within two cycles before a reset of
-the pclk domain may still be reported as RESET_ABORT, and a packet accepted
-within 4 pclk cycles (about 105 ns) before ``rf_rst_n`` falls may end
-without it, because the reset clears both ends of the status crossing
-before the packet's start has reached pclk. The core clock stops while
-``rf_rst_n`` is low and restarts about 12 ``clk_hi`` cycles after it rises.
+RESET_ABORT reflects the packet in flight as each side saw it when the
+reset reached it. Where the order of a packet's end and a reset is free,
+either outcome is allowed:
+
+- ``rf_rst_n`` alone: RESET_ABORT is set when the packet is in progress
+  when ``rf_rst_n`` falls, and whenever a closing byte closes the packet on
+  the stream (its last byte had not been offered). It is not set for a
+  packet whose last byte was offered more than two pclk cycles before the
+  fall; for one offered within those two cycles it may be set. A packet
+  accepted within 4 pclk cycles (about 105 ns) before ``rf_rst_n`` falls
+  may end without it, because the reset clears both ends of the status
+  crossing before the packet's start has reached pclk.
+- ``presetn`` alone: the packet is in flight until its last byte has
+  entered the FIFO, which is when STATUS.BUSY falls in the capture domain.
+  RESET_ABORT is set for a ``presetn`` that falls before that, not set for
+  one that falls two ``clk_hi`` cycles or more after it, and may be set for
+  one in between. From the ports: the last byte enters the FIFO after the
+  first byte of the packet's last block has entered it, which is no
+  earlier than 4 pclk cycles before that first byte is offered when the
+  FIFO was empty before it, and before STATUS.BUSY reads low.
+
+The core clock stops while ``rf_rst_n`` is low and restarts about 12
+``clk_hi`` cycles after it rises.
 
 Where requests meet
 -------------------
@@ -307,7 +346,7 @@ RATE write racing ``fe_start``                                           PSLVERR
 RATE write of the rate in use                                            taken, and no switch starts
 other APB accesses during a rate switch                                  complete without wait states, and STATUS shows
                                                                          SWITCHING high
-write clearing an ERRORS flag as its event arrives                       the flag stays set
+write clearing an ERRORS flag as its event arrives                       the flag stays set (a write one edge later clears it)
 APB transfer when ``presetn`` falls                                      waits in its access phase and completes after the
                                                                          reset, on the reset values
 APB transfer while ``rf_rst_n`` is low                                   completes without wait states, with PSLVERR for
