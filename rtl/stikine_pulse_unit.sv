@@ -120,6 +120,10 @@ module stikine_pulse_unit
       .gclk        (chip_clk[f])
     );
 
+    // BPRF bypasses the chip register, so its gate stays shut and the stage costs no power
+    a_chip_shut: assert property (@(posedge chip_clk[f]) disable iff (!rst_n) !mode_lo || scan_en)
+      else $error("pulse unit: chip stage of finger %0d clocked in BPRF", f);
+
     stikine_clock_gate u_gate_product (
       .clk         (clk),
       .enable      (product_enable),

@@ -318,4 +318,10 @@ module stikine_regs
     end
   end
 
+  // the request toggles once per send and never otherwise, so the capture side loads each configuration once
+  a_cfg_send: assert property (@(posedge clk) disable iff (!xrst_n) cfg_send |=> cfg_req != $past(cfg_req))
+    else $error("regs: configuration sent without a request toggle");
+  a_cfg_hold: assert property (@(posedge clk) disable iff (!xrst_n) !cfg_send |=> cfg_req == $past(cfg_req))
+    else $error("regs: configuration request toggled with nothing to send");
+
 endmodule

@@ -283,6 +283,10 @@ module stikine_viterbi (
   a_no_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
     dec_valid |-> ({1'b0, written[12:8]} <= blocks_traced + 6'd1));
 
+  // a packet starts only with the trellis idle, so the metric restart never meets a step
+  a_start_alone: assert property (@(posedge clk) disable iff (!rst_n) start |-> !bm_valid && !acs_fire)
+    else $error("viterbi: packet start with a trellis step pending");
+
   // the stream marks the packet's last value
   a_last_value: assert property (@(posedge clk) disable iff (!rst_n)
     accept |-> (sv_last == (have_first && (taken == step_last))));

@@ -119,6 +119,16 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after the floorplan; scan_out is tied low in the RTL"
 
+# Two mutants of the draw change nothing at the ports, and the draw reads the RTL without its assertions. Each
+# is planted here as a fault, which the assertion that states the intended behaviour must catch in the bench runs.
+[[fault]]
+patch = "tests/faults/cfg_req_toggle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/chip_gate_bprf.patch"
+fails = "bench"
+
 # Power over the steady state of the workload run's 336-byte HPRF packet at
 # 27.2 Mb/s, the window of its net rate, which the run prints as
 # power_from_ns and power_to_ns. The mode (the first, hprf) and the run (the
