@@ -7,14 +7,14 @@ set_case_analysis 0 [get_ports test_mode]
 # The test controller holds scan_en low outside scan shift
 set_case_analysis 0 [get_ports scan_en]
 
-# The rate mux passes clk_lo: the enable of its clk_hi NAND2 rests low, the other high
+# The rate mux passes clk_lo, the core clock in BPRF: the enable of its clk_hi NAND2 (u_gate0) rests
+# low and that of its clk_lo NAND2 (u_gate1) high, so the core tree is timed on clk_lo alone
 set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate0/B}]
-# The rate mux passes clk_lo: the enable of its clk_hi NAND2 rests low, the other high
 set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate1/B}]
 
-# The scan mux passes the rate mux output: the enable of its clk_scan NAND2 rests low, the other high
+# The scan mux passes the rate mux output in functional operation: the enable of its functional
+# NAND2 (u_gate0) rests high and that of its clk_scan NAND2 (u_gate1) low
 set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate0/B}]
-# The scan mux passes the rate mux output: the enable of its clk_scan NAND2 rests low, the other high
 set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate1/B}]
 
 source [file join $constraints memories.tcl]

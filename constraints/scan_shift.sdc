@@ -11,15 +11,14 @@ set_case_analysis 1 [get_ports rf_rst_n]
 # The test controller holds both resets inactive during shift
 set_case_analysis 1 [get_ports presetn]
 
-# The scan mux passes clk_scan: the enable of its functional NAND2 rests low, the other high
+# The scan mux passes clk_scan, which clocks every register in shift: the enable of its functional
+# NAND2 (u_gate0) rests low and that of its clk_scan NAND2 (u_gate1) high
 set_case_analysis 0 [get_pins {u_clocks.u_scan_mux.u_gate0/B}]
-# The scan mux passes clk_scan: the enable of its functional NAND2 rests low, the other high
 set_case_analysis 1 [get_pins {u_clocks.u_scan_mux.u_gate1/B}]
 
-# The rate mux reaches only the closed functional gate. Fix it on clk_hi, its state after
-# reset, so that the few registers behind it have one clock.
+# The rate mux reaches only the closed functional gate. It is fixed on clk_hi, its state after reset
+# (clk_hi NAND2 enable high, clk_lo NAND2 enable low), so that the few registers behind it have one clock
 set_case_analysis 1 [get_pins {u_clocks.u_rate_mux.u_gate0/B}]
-# The rate mux reaches only the closed functional gate, and its clk_lo side stays closed
 set_case_analysis 0 [get_pins {u_clocks.u_rate_mux.u_gate1/B}]
 
 source [file join $constraints memories.tcl]
