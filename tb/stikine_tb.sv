@@ -75,6 +75,9 @@ module stikine_tb;
   realtime watchdog_ns;
   int      errors;
   bit      bench_ready;
+  string   window_part;
+  int      part;
+  int      parts;
 
   // Error report
   function automatic void fail(input string message);
@@ -151,6 +154,7 @@ module stikine_tb;
 
   // Transmitter state
   byte     next_amp[];
+  bit      next_last_hop;
   int      next_delay;
   bit      tx_on;
   int      tx_word;
@@ -171,14 +175,16 @@ module stikine_tb;
   bit          replay_next;
   bit          replay;
 
-  // Time the last byte of the latest packet was first offered on the stream, and whether pl_ready stayed high since
-  // its fe_start
+  // Times the first and the last byte of the latest packet were first offered on the stream, and whether pl_ready
+  // stayed high since its fe_start
+  realtime first_offered_at;
   realtime last_offered_at;
   bit      ready_full;
 
   // fe_start requests
   bit      start_request;
   bit      start_accept;
+  bit      start_at_once;
   int      starts_driven;
   realtime start_time;
   realtime start_accepted_at;
@@ -276,6 +282,7 @@ module stikine_tb;
       if (start_accept) begin
         start_time = $realtime;
         start_accepted_at = $realtime - 1.0 + hi_period;
+        first_offered_at = -1.0;
         last_offered_at = -1.0;
         ready_full = (ready_percent >= 100 && !stall);
         tx_bprf = rate_bprf;
@@ -406,6 +413,8 @@ module stikine_tb;
   bit           ready_force;
   logic [7:0]   held_data;
   logic         held_last;
+  bit           block_due;
+  int           block_due_index;
 
   task automatic close_packet();
     for (int b = 0; b < expect_length[0]; b++)
@@ -507,13 +516,28 @@ module stikine_tb;
     valid = pl_valid;
     data = pl_data;
     last = pl_last;
+
+    // Inside a block of a packet that ends without error, the byte after one taken is offered in the next cycle
+    if (block_due && presetn === 1'b1 && rf_rst_n === 1'b1 && expect_kind.size() > 0 && expect_kind[0] == PKT_EXACT &&
+        valid !== 1'b1)
+      fail($sformatf("pl_valid: %b in the cycle after byte %0d was taken, inside block %0d of a %0d-byte packet", valid,
+                     block_due_index, block_due_index / BLOCK_BYTES, expect_length[0]));
+    block_due = 1'b0;
+
     if (!reset_apb || !presetn) begin
       held_valid = 1'b0;
     end else if (valid === 1'b1 && pl_ready === 1'b1) begin
       if (held_valid && held_checked && (data !== held_data || last !== held_last))
         fail($sformatf("pl_data/pl_last changed while not taken: 0x%02x/%b became 0x%02x/%b", held_data, held_last, data, last));
+      if (first_offered_at < 0.0)
+        first_offered_at = $realtime;
       if (last === 1'b1 && last_offered_at < 0.0)
         last_offered_at = $realtime;
+      if (expect_length.size() > 0 && expect_kind[0] == PKT_EXACT && last !== 1'b1 &&
+          received % BLOCK_BYTES != BLOCK_BYTES - 1 && received + 1 < expect_length[0]) begin
+        block_due = 1'b1;
+        block_due_index = received;
+      end
       take_byte(data, last);
       held_valid = 1'b0;
     end else begin
@@ -522,6 +546,8 @@ module stikine_tb;
       held_valid = (valid === 1'b1);
       held_data = data;
       held_last = last;
+      if (valid === 1'b1 && first_offered_at < 0.0)
+        first_offered_at = $realtime;
       if (valid === 1'b1 && last === 1'b1 && last_offered_at < 0.0)
         last_offered_at = $realtime;
     end
@@ -554,8 +580,9 @@ module stikine_tb;
   // APB master (pclk)
 
   bit      apb_taken;
-  int      apb_release_waits;
   int      release_edges;
+  realtime pclk_rise_at;
+  bit      release_on_edge;
 
   // pclk edges since presetn rose
   always @(posedge pclk or negedge presetn) begin
@@ -564,6 +591,13 @@ module stikine_tb;
     else if (release_edges < 1000)
       release_edges <= release_edges + 1;
   end
+
+  always @(posedge pclk)
+    pclk_rise_at = $realtime;
+
+  // A release within a recovery time of a pclk edge, on either side, may or may not count that edge
+  always @(posedge presetn)
+    release_on_edge = ($realtime - pclk_rise_at < RECOVERY_NS) || (pclk_rise_at + pclk_period - $realtime < RECOVERY_NS);
 
   task automatic do_apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, input bit immediate);
@@ -598,13 +632,20 @@ module stikine_tb;
       sample_reset = presetn;
       sample_edges = release_edges;
       @(posedge pclk);
-      // The synchronizer may hold pready low up to the fourth pclk edge after presetn rises
-      if (!sample_reset || !presetn) begin
+      // After presetn rises pready is low at the first two pclk edges and high from the third, or from the fourth
+      // where the release met an edge
+      if (!sample_reset) begin
         if (sample_ready !== 1'b0)
           fail($sformatf("apb_pready: %b while presetn is low", sample_ready));
+      end else if (!presetn) begin
+        // presetn fell after the sample, so the transfer waits
+      end else if (sample_edges + 1 <= 2 && !release_on_edge && sample_ready !== 1'b0) begin
+        fail($sformatf("apb_pready: %b in the access phase to 0x%03x at pclk edge %0d after presetn rose, expected low",
+                       sample_ready, addr, sample_edges + 1));
+        break;
       end else if (sample_ready === 1'b1)
         break;
-      else if ($isunknown(sample_ready) || sample_edges + 1 > apb_release_waits) begin
+      else if ($isunknown(sample_ready) || sample_edges + 1 >= (release_on_edge ? 4 : 3)) begin
         fail($sformatf("apb_pready: %b in the access phase to 0x%03x at pclk edge %0d after presetn rose", sample_ready, addr,
                        sample_edges + 1));
         break;
@@ -961,6 +1002,7 @@ module stikine_tb;
           next_amp[64 * m + 32 * c0 + 8 * hop + i] = (c1 ^ z) ? -8'sd1 : 8'sd1;
         end
       end
+      next_last_hop = hop;
     end
   endtask
 
@@ -994,7 +1036,8 @@ module stikine_tb;
     next_delay = int'(model_reg[REG_PAYLOAD_DELAY >> 2]);
     agc_init = int'(model_reg[REG_AGC >> 2][7:0]);
     agc_target = int'(model_reg[REG_AGC >> 2][15:8]);
-    wait_cir_written();
+    if (!start_at_once || cir_queue_addr.size() > 0)
+      wait_cir_written();
     payload = new[length];
     foreach (payload[b]) begin
       payload[b] = 8'($urandom);
@@ -1527,6 +1570,10 @@ module stikine_tb;
     op_call(17, 0, 0, 0, 0.0, 0.0);
   endtask
 
+  task automatic end_window(input bit bprf, input int part, input int parts);
+    op_call(18, int'(bprf), part, parts, 0.0, 0.0);
+  endtask
+
   always begin
     wait (op_request);
     case (op_code)
@@ -1548,6 +1595,7 @@ module stikine_tb;
       15: do_wait_closed(op_a, op_t);
       16: do_check_after_reset();
       17: do_replay_case(op_s);
+      18: do_end_window(op_a != 0, op_b, op_c);
       default: fail($sformatf("unknown operation %0d", op_code));
     endcase
     op_request = 1'b0;
@@ -1740,6 +1788,10 @@ module stikine_tb;
     bit error;
     int target;
     logic [8:0] far_address;
+    realtime phase;
+    realtime edge0;
+    realtime write_end;
+    int end_edge;
 
     // Addresses outside the map and read-only writes
     reg_write_expect(12'h030, 32'h1, 1'b1);
@@ -1884,6 +1936,47 @@ module stikine_tb;
     wait_closed(target, packet_time(20, 4000));
     after_packet(1'b1);
     run_packet(17, 0);
+
+    // RESET_ABORT for rf_rst_n alone arrives at the third pclk edge after the fall, during the picker here. A
+    // clearing write whose access phase ends at the second or the third edge leaves it set, and one ending at the
+    // fourth clears it.
+    for (int trial = 0; trial < 9; trial++) begin
+      phase = 2.0 + 11.0 * (trial / 3);
+      end_edge = 2 + trial % 3;
+      stage_packet(16, 0);
+      launch_packet(PKT_EXACT);
+      pclk_cycles(8);
+      edge0 = $realtime;
+      fork
+        begin
+          #(phase);
+          do_rf_pulse_now();
+        end
+        begin
+          pclk_cycles(end_edge - 2);
+          #(1.0);
+          apb_access(1'b1, REG_ERRORS, 32'h10, data, error, 1'b1);
+          write_end = $realtime - 1.0;
+        end
+      join
+      write_end -= edge0;
+      if (error || write_end - end_edge * pclk_period > 0.01 || write_end - end_edge * pclk_period < -0.01)
+        fail($sformatf("bench: ERRORS write ended %0.3f ns after the edge before the reset, pslverr %0b", write_end, error));
+      pclk_cycles(4);
+      reg_read(REG_ERRORS, data, error);
+      $display("%0.3f ns: rf_rst_n %0.1f ns after a pclk edge, ERRORS write ending at edge %0d after it, ERRORS 0x%02x",
+               edge0 + phase, phase, end_edge, data);
+      if (error || data[ER_RESET_ABORT] !== (end_edge <= 3))
+        fail($sformatf("ERRORS.RESET_ABORT: %b after a clearing write ending at edge %0d after rf_rst_n fell, expected %0b",
+                       data[ER_RESET_ABORT], end_edge, end_edge <= 3));
+      expect_errors[ER_RESET_ABORT] = (end_edge <= 3);
+      do_close_aborted();
+      check_counters();
+      clear_errors();
+      wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after rf_rst_n");
+      check_after_reset();
+    end
+    run_packet(16, 0);
   endtask
 
   task automatic test_stall();
@@ -1900,8 +1993,8 @@ module stikine_tb;
       stage_packet(mode == 0 ? 128 : 48, 0);
       target = packets_closed + 1;
       launch_packet(PKT_EXACT);
-      wait (received > 0);
-      #($urandom_range(0, 2000) * 1.0);
+      // In the middle of the second block, which then drains at a byte per cycle
+      wait (received >= BLOCK_BYTES + (mode == 0 ? 8 : 4));
       stall = 1'b1;
       #(5000.0);
       stall = 1'b0;
@@ -2025,6 +2118,15 @@ module stikine_tb;
   // presetn alone
   task automatic test_reset_apb();
     int threshold;
+    realtime phase;
+    realtime edge0;
+    realtime done_at;
+    int start;
+    logic ready_seen[4];
+    logic [31:0] data;
+    bit error;
+    string setup_names[3];
+    setup_names = '{"in the reset", "at the first edge", "at the second edge"};
 
     for (int round = 0; round < 3; round++) begin
       if (round == 1)
@@ -2062,6 +2164,64 @@ module stikine_tb;
       run_packet(16, 0);
     end
 
+    // presetn released at several phases of pclk: pready is low just before the first two edges and high before the
+    // third, and a transfer completes at the third edge whether its setup came in the reset, at the first edge or at
+    // the second
+    for (int trial = 0; trial < 15; trial++) begin
+      phase = 1.5 + 5.75 * (trial / 3);
+      start = trial % 3;
+      @(posedge pclk);
+      #(1.0);
+      presetn = 1'b0;
+      on_apb_assert();
+      fork
+        begin
+          if (start == 0) begin
+            apb_access(1'b1, REG_PAYLOAD_LEN, 32'(100 + trial), data, error, 1'b1);
+            done_at = $realtime - 1.0;
+          end
+        end
+        begin
+          pclk_cycles(5);
+          edge0 = $realtime;
+          #(phase);
+          presetn = 1'b1;
+          if (start == 2) begin
+            @(posedge pclk);
+            #(1.0);
+          end
+          if (start != 0) begin
+            apb_access(1'b0, REG_ID, 32'h0, data, error, 1'b1);
+            done_at = $realtime - 1.0;
+          end
+        end
+        begin
+          pclk_cycles(5);
+          for (int n = 1; n <= 3; n++) begin
+            #(pclk_period - (n == 1 ? 0.5 : 0.0));
+            ready_seen[n] = apb_pready;
+          end
+        end
+      join
+      if (release_on_edge)
+        fail("bench: presetn released on a pclk edge");
+      for (int n = 1; n <= 3; n++)
+        if (ready_seen[n] !== (n == 3))
+          fail($sformatf("apb_pready: %b just before pclk edge %0d after presetn rose %0.2f ns after an edge, expected %0b",
+                         ready_seen[n], n, phase, n == 3));
+      if (done_at - edge0 - 3.0 * pclk_period > 0.01 || done_at - edge0 - 3.0 * pclk_period < -0.01)
+        fail($sformatf("APB transfer set up %s ended %0.1f ns after the edge before presetn rose, not at the third after",
+                       setup_names[start], done_at - edge0));
+      if (error || (start == 0 ? 1'b0 : data !== ID_VALUE))
+        fail($sformatf("APB transfer after presetn: pslverr %0b, data 0x%08x", error, data));
+      if (start == 0)
+        model_reg[REG_PAYLOAD_LEN >> 2] = 32'(100 + trial);
+    end
+    $display("%0.1f ns: 15 transfers around presetn released at 5 phases of pclk", $realtime);
+    check_config_registers();
+    recover(1'b0);
+    check_after_reset();
+
     // A write held over presetn waits in its access phase and is made after the reset
     fork
       begin
@@ -2082,6 +2242,8 @@ module stikine_tb;
     recover(1'b0);
     check_after_reset();
     run_packet(16, 0);
+
+    test_abort_window_apb(4);
   endtask
 
   // Minimum-length resets in each cycle of the crossings
@@ -2160,6 +2322,8 @@ module stikine_tb;
     run_packet(16, 0);
     set_rate(1'b0);
     run_packet(16, 0);
+
+    test_abort_window_rf(4);
   endtask
 
   // Model cases back to back. The first is a noisy one, so that its bytes also depend on the decoder's start state
@@ -2176,6 +2340,329 @@ module stikine_tb;
       replay_case(names[n]);
     end
     set_rate(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packet ends against resets
+
+  // Calibration packet, timed from its fe_start acceptance: first and last byte offered, STATUS.BUSY read low
+  realtime cal_first;
+  realtime cal_last;
+  realtime cal_busy;
+
+  // Edge that registers the last chip read for the packet just accepted: aligned chip 8N + 29 in HPRF and
+  // 64(T-1) + 32 + 8t + 38 in BPRF
+  function automatic realtime last_chip_edge(input int length, input bit bprf, input bit hop);
+    int chip;
+    if (bprf)
+      chip = 64 * (8 * length + 1) + 32 + 8 * int'(hop) + 38;
+    else
+      chip = 16 * (8 * length + 6) + 29;
+    chip += tx_delay + span_start(packet_peak);
+    return start_accepted_at + (chip / 6) * hi_period;
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment < $realtime)
+      fail($sformatf("bench: %0.3f ns already past", moment));
+    else
+      #(moment - $realtime);
+  endtask
+
+  // STATUS read back to back until a bit shows the value
+  task automatic do_poll_status(input int bit_index, input bit value, input realtime timeout, input string what);
+    logic [31:0] status;
+    bit error;
+    realtime started;
+    started = $realtime;
+    forever begin
+      apb_access(1'b0, REG_STATUS, 32'h0, status, error, 1'b1);
+      if (error)
+        fail("apb_pslverr: STATUS read with both resets high");
+      else if (status[bit_index] === value)
+        return;
+      if ($realtime - started > timeout) begin
+        fail($sformatf("STATUS bit %0d (%s) did not become %0b within %0.0f ns (STATUS 0x%02x)", bit_index, what, value,
+                       timeout, status));
+        return;
+      end
+    end
+  endtask
+
+  // rf_rst_n alone for its minimum length, from now
+  task automatic do_rf_pulse_now();
+    reset_abort_open = 1'b0;
+    rf_rst_n = 1'b0;
+    on_rf_assert();
+    #(100.0);
+    on_rf_release();
+  endtask
+
+  // The packet at the head ended with rf_rst_n: nothing of it reached the stream, or a closing byte follows
+  task automatic do_close_aborted();
+    if (expect_length.size() == 0)
+      return;
+    if (received == 0)
+      close_packet();
+    else
+      do_wait_closed(packets_closed + 1, 10000.0);
+  endtask
+
+  // rf_rst_n in each clk_hi cycle from the edge that registers a packet's last chip to the latency limit plus two
+  // core cycles, this run's part of them. The next packet starts as soon as CFG_VALID reads high and must decode
+  // exactly.
+  task automatic do_end_window(input bit bprf, input int part, input int parts);
+    int cycles;
+    int first;
+    int last;
+    int length;
+    int next_length;
+    int target;
+    realtime chip_edge;
+    realtime fall;
+    cycles = bprf ? 2 * (LATENCY_BPRF + 2) + 1 : LATENCY_HPRF + 3;
+    first = (part - 1) * cycles / parts;
+    last = part * cycles / parts - 1;
+    if (rate_bprf != bprf)
+      do_set_rate(bprf);
+    ready_percent = 100;
+
+    // A peak near tap 0 keeps PAYLOAD_DELAY short. BPRF leaves the equalizer out, and its packets are long on the
+    // air, so short ones serve there.
+    new_channel(9, 16);
+    program_cir();
+    length = bprf ? 1 : 16;
+    next_length = bprf ? 4 : 16;
+    do_stage_packet(length, 0);
+    for (int cycle = first; cycle <= last; cycle++) begin
+      do_launch_packet(PKT_EXACT);
+      chip_edge = last_chip_edge(length, bprf, next_last_hop);
+      do_stage_packet(next_length, 0);
+      fall = chip_edge + cycle * hi_period + $urandom_range(1000, int'(hi_period * 1000.0) - 1000) / 1000.0;
+      wait_until(fall);
+      $display("%0.3f ns: rf_rst_n %0.3f ns after the edge that registers the last chip (clk_hi cycle %0d)", $realtime,
+               $realtime - chip_edge, cycle);
+      do_rf_pulse_now();
+      expect_reset_abort(1'b1);
+      do_close_aborted();
+      pclk_cycles(4);
+      do_poll_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after rf_rst_n");
+      target = packets_closed + 1;
+      start_at_once = 1'b1;
+      do_launch_packet(PKT_EXACT);
+      start_at_once = 1'b0;
+      do_stage_packet(length, 0);
+      do_wait_closed(target, packet_time(next_length, int'(model_reg[REG_PAYLOAD_DELAY >> 2])));
+      do_after_packet(1'b1);
+      do_clear_errors();
+    end
+    $display("end window %s, part %0d of %0d: rf_rst_n in clk_hi cycles %0d to %0d of 0 to %0d after the last chip",
+             bprf ? "BPRF" : "HPRF", part, parts, first, last, cycles - 1);
+  endtask
+
+  task automatic calibrate_end(input int length);
+    logic [31:0] status;
+    bit error;
+    int target;
+    realtime accepted;
+    ready_percent = 100;
+    new_channel(9, 16);
+    program_cir();
+    stage_packet(length, 0);
+    target = packets_closed + 1;
+    launch_packet(PKT_EXACT);
+    accepted = start_accepted_at;
+    wait_until(last_chip_edge(length, 1'b0, 1'b0));
+    cal_busy = -1.0;
+    while (cal_busy < 0.0 && $realtime - accepted < 100000.0) begin
+      apb_access(1'b0, REG_STATUS, 32'h0, status, error, 1'b1);
+      if (error)
+        fail("apb_pslverr: STATUS read with both resets high");
+      else if (status[ST_BUSY] === 1'b0)
+        cal_busy = $realtime - 1.0 - accepted;
+    end
+    wait_closed(target, 20000.0);
+    cal_first = first_offered_at - accepted;
+    cal_last = last_offered_at - accepted;
+    $display("%0.1f ns: %0d bytes, after fe_start first byte offered at %0.1f ns, last at %0.1f ns, BUSY read low at %0.1f ns",
+             $realtime, length, cal_first, cal_last, cal_busy);
+    // Reads end every two cycles, so the one before the first low read shows whether BUSY was high too long
+    if (cal_busy < 0.0)
+      fail("STATUS.BUSY: still high 100 us after fe_start");
+    else if (cal_busy - 2.0 * pclk_period > cal_last + 4.0 * pclk_period + 0.1)
+      fail($sformatf("STATUS.BUSY: high in a read %0.1f ns after the last byte was offered",
+                     cal_busy - 2.0 * pclk_period - cal_last));
+    after_packet(1'b1);
+  endtask
+
+  // RESET_ABORT outcomes of one sweep: trials and flags set, by zone
+  int zone_trials[3];
+  int zone_set[3];
+  int zone_counted[3];
+
+  function automatic string zone_name(input int zone);
+    if (zone == 0)
+      return "required";
+    if (zone == 1)
+      return "free";
+    return "forbidden";
+  endfunction
+
+  function automatic void zone_judge(input int zone, input logic flag, input string reset_name, input realtime fall,
+                                     input string where);
+    zone_trials[zone]++;
+    if (flag === 1'b1)
+      zone_set[zone]++;
+    $display("%0.3f ns: %s fell %s: RESET_ABORT %b (%s)", fall, reset_name, where, flag, zone_name(zone));
+    if ((zone == 0 && flag !== 1'b1) || (zone == 2 && flag !== 1'b0) || $isunknown(flag))
+      fail($sformatf("ERRORS.RESET_ABORT: %b for %s falling %s, %s there", flag, reset_name, where, zone_name(zone)));
+  endfunction
+
+  function automatic void zone_summary(input string reset_name);
+    $display("RESET_ABORT window, %s: %0d required (%0d set), %0d free (%0d set, %0d clear), %0d forbidden (%0d set)",
+             reset_name, zone_trials[0], zone_set[0], zone_trials[1], zone_set[1], zone_trials[1] - zone_set[1], zone_trials[2],
+             zone_set[2]);
+    if (reset_name == "rf_rst_n")
+      $display("PACKETS counted the packet in %0d required and %0d free trials", zone_counted[0], zone_counted[1]);
+    for (int zone = 0; zone < 3; zone++) begin
+      zone_trials[zone] = 0;
+      zone_set[zone] = 0;
+      zone_counted[zone] = 0;
+    end
+  endfunction
+
+  // rf_rst_n alone around the cycle in which a packet's last byte is first offered. RESET_ABORT is required where the
+  // last byte was never offered (a closing byte closes the packet), forbidden where it was offered more than two
+  // cycles before the fall, and free between.
+  task automatic test_abort_window_rf(input int length);
+    int target;
+    int closings;
+    int zone;
+    realtime fall;
+    realtime offered;
+    logic [31:0] data;
+    bit error;
+    ready_percent = 100;
+    new_channel(9, 16);
+    program_cir();
+    for (int cycle = 1 - length; cycle <= 4; cycle++) begin
+      stage_packet(length, 0);
+      target = packets_closed + 1;
+      launch_packet(PKT_EXACT);
+
+      // With pl_ready high the block leaves at a byte per cycle, so the last byte is offered length - 1 cycles after
+      // the first
+      wait (first_offered_at >= 0.0);
+      fall = first_offered_at + (length - 1 + cycle) * pclk_period;
+      wait_until(fall + $urandom_range(1000, int'(pclk_period * 1000.0) - 1000) / 1000.0);
+      fall = $realtime;
+      closings = closing_bytes;
+      do_rf_pulse_now();
+      wait_closed(target, 10000.0);
+      pclk_cycles(4);
+
+      // A closing byte shows the last byte was never offered; a last byte seen after the fall was held on the port
+      offered = last_offered_at;
+      if (closing_bytes != closings) begin
+        zone = 0;
+        offered = -1.0;
+      end else if (offered < 0.0) begin
+        zone = 0;
+        fail("pl_last: the packet closed without its last byte or a closing byte");
+      end else
+        zone = (fall - offered > 2.0 * pclk_period) ? 2 : 1;
+      reg_read(REG_ERRORS, data, error);
+      zone_judge(zone, data[ER_RESET_ABORT], "rf_rst_n", fall, (offered < 0.0) ? "before the last byte was offered" :
+                 $sformatf("%0.1f ns after the last byte was offered", fall - offered));
+      expect_errors[ER_RESET_ABORT] = data[ER_RESET_ABORT];
+
+      // PACKETS has counted the packet 4 cycles after its last byte was offered. Closer to the fall, the count may
+      // have crossed or not.
+      reg_read(REG_PACKETS, data, error);
+      if (offered >= 0.0 && fall - offered >= 4.0 * pclk_period)
+        expect_packets++;
+      else if (data[15:0] === 16'(expect_packets + 1)) begin
+        expect_packets++;
+        zone_counted[zone]++;
+      end
+      check_counters();
+      clear_errors();
+      pclk_cycles(4);
+      wait_status(ST_CFG_VALID, 1'b1, CFG_VALID_NS, "CFG_VALID after rf_rst_n");
+      check_after_reset();
+    end
+    zone_summary("rf_rst_n");
+  endtask
+
+  // presetn alone around the end of a packet. RESET_ABORT is required where the first byte of the packet's last block
+  // cannot have entered the FIFO yet (4 cycles before it is offered, less a pclk cycle for the offer and one for the
+  // calibration), forbidden from two clk_hi cycles after STATUS.BUSY read low, and free between.
+  task automatic test_abort_window_apb(input int length);
+    int zone;
+    bit fallen;
+    realtime accepted;
+    realtime fall;
+    realtime busy_low_at;
+    realtime required_before;
+    realtime forbidden_after;
+    realtime offset;
+    realtime since_edge;
+    logic [31:0] data;
+    bit error;
+    calibrate_end(length);
+    required_before = cal_first - 6.0 * pclk_period;
+    forbidden_after = cal_busy + pclk_period + 2.0 * hi_period;
+    for (offset = required_before - 2.0 * pclk_period; offset < forbidden_after + 2.0 * pclk_period;
+         offset += pclk_period) begin
+      stage_packet(length, 0);
+      launch_packet(PKT_EXACT);
+      accepted = start_accepted_at;
+      fallen = 1'b0;
+      busy_low_at = -1.0;
+      fork
+        begin
+          // Steps of one pclk cycle from the fe_start acceptance, kept 1 ns off the pclk edges
+          fall = accepted + offset;
+          since_edge = fall - pclk_rise_at - pclk_period * $floor((fall - pclk_rise_at) / pclk_period);
+          if (since_edge < 1.0)
+            fall += 1.0;
+          else if (pclk_period - since_edge < 1.0)
+            fall -= 1.0;
+          wait_until(fall);
+          fallen = 1'b1;
+          presetn = 1'b0;
+          on_apb_assert();
+          #(105.0);
+          presetn = 1'b1;
+        end
+        begin
+          // STATUS polled from the last chip until BUSY reads low or the reset comes
+          wait_until(last_chip_edge(length, 1'b0, 1'b0));
+          while (!fallen && busy_low_at < 0.0) begin
+            apb_access(1'b0, REG_STATUS, 32'h0, data, error, 1'b1);
+            if (!fallen && !error && data[ST_BUSY] === 1'b0)
+              busy_low_at = $realtime - 1.0;
+          end
+        end
+      join
+      if (busy_low_at >= 0.0 && fall - busy_low_at >= 2.0 * hi_period)
+        zone = 2;
+      else if (fall - accepted < required_before)
+        zone = 0;
+      else
+        zone = 1;
+      pclk_cycles(20);
+      reg_read(REG_ERRORS, data, error);
+      zone_judge(zone, data[ER_RESET_ABORT], "presetn", fall,
+                 (busy_low_at >= 0.0) ? $sformatf("%0.1f ns after STATUS.BUSY read low", fall - busy_low_at) :
+                 $sformatf("%0.1f ns after fe_start, calibrated first byte at %0.1f ns", fall - accepted, cal_first));
+      expect_errors[ER_RESET_ABORT] = data[ER_RESET_ABORT];
+      check_counters();
+      clear_errors();
+      recover(1'b0);
+      check_after_reset();
+    end
+    zone_summary("presetn");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2232,6 +2719,7 @@ module stikine_tb;
       tx_q[p] = 0;
     end
     next_delay = 0;
+    next_last_hop = 1'b0;
     tx_on = 1'b0;
     tx_word = 0;
     tx_delay = 0;
@@ -2246,9 +2734,11 @@ module stikine_tb;
     replay = 1'b0;
     start_request = 1'b0;
     start_accept = 1'b0;
+    start_at_once = 1'b0;
     starts_driven = 0;
     start_time = 0.0;
     start_accepted_at = 0.0;
+    first_offered_at = -1.0;
     last_offered_at = -1.0;
     rf_access_pending = 1'b0;
     rf_release_at = 0.0;
@@ -2283,6 +2773,8 @@ module stikine_tb;
     held_valid = 1'b0;
     held_data = 8'b0;
     held_last = 1'b0;
+    block_due = 1'b0;
+    block_due_index = 0;
     rf_hold_allowed = 1'b0;
     rf_flushed = 1'b0;
     byte_time.delete();
@@ -2307,7 +2799,8 @@ module stikine_tb;
     apb_request_error = 1'b0;
     apb_request_immediate = 1'b0;
     release_edges = 0;
-    apb_release_waits = 4;
+    pclk_rise_at = 0.0;
+    release_on_edge = 1'b0;
     config_time = 0.0;
     rate_bprf = 1'b0;
     picker_expect = 0;
@@ -2344,6 +2837,23 @@ module stikine_tb;
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Part PART of PARTS of an end-of-packet window (+end_hprf=PARTofPARTS)
+    for (int bprf = 0; bprf < 2; bprf++) begin
+      window_part = "";
+      if (bprf == 0)
+        void'($value$plusargs("end_hprf=%s", window_part));
+      else
+        void'($value$plusargs("end_bprf=%s", window_part));
+      if (window_part != "") begin
+        if ($sscanf(window_part, "%dof%d", part, parts) != 2 || part < 1 || part > parts)
+          fail($sformatf("bench: end window part %s is not PARTofPARTS", window_part));
+        else
+          end_window(bprf != 0, part, parts);
+      end
+    end
+    if (rate_bprf)
+      set_rate(1'b0);
 
     pclk_cycles(40);
     if (expect_length.size() > 0)

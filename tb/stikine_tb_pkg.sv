@@ -35,6 +35,16 @@ package stikine_tb_pkg;
   localparam int PICKER_CHIPS = 3360;
   localparam int PICKER_CYCLES = 560;
 
+  // Latency limit in core cycles, from the last chip at the pins to its soft value
+  localparam int LATENCY_HPRF = 12;
+  localparam int LATENCY_BPRF = 13;
+
+  // Bytes handed to the payload FIFO together (one traceback block)
+  localparam int BLOCK_BYTES = 32;
+
+  // A release this close to a pclk edge may or may not count that edge
+  localparam real RECOVERY_NS = 0.5;
+
   // Longest rate switch, from the RATE write to STATUS showing it done, and longest wait for CFG_VALID after a reset
   localparam real SWITCH_NS = 2000.0;
   localparam real CFG_VALID_NS = 2000.0;
