@@ -318,10 +318,11 @@ module stikine_regs
     end
   end
 
-  // the request toggles once per send and never otherwise, so the capture side loads each configuration once
-  a_cfg_send: assert property (@(posedge clk) disable iff (!xrst_n) cfg_send |=> cfg_req != $past(cfg_req))
+  // the request toggles once per send and never otherwise, so the capture side loads each configuration once;
+  // the sampled xrst_n leaves out the edge that releases the reset, at which the register is still held
+  a_cfg_send: assert property (@(posedge clk) disable iff (!xrst_n) xrst_n && cfg_send |=> cfg_req != $past(cfg_req))
     else $error("regs: configuration sent without a request toggle");
-  a_cfg_hold: assert property (@(posedge clk) disable iff (!xrst_n) !cfg_send |=> cfg_req == $past(cfg_req))
+  a_cfg_hold: assert property (@(posedge clk) disable iff (!xrst_n) xrst_n && !cfg_send |=> cfg_req == $past(cfg_req))
     else $error("regs: configuration request toggled with nothing to send");
 
 endmodule
