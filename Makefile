@@ -145,7 +145,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 early: $(BUILD)/6_dplace.odb
 	$(SIGNOFF_RUN) --early $(BUILD)/6_dplace.def --out build/signoff/early
@@ -155,7 +155,7 @@ early: $(BUILD)/6_dplace.odb
 # every mode, and the project's own checks. Each step runs even where an
 # earlier one failed, and the count is of the steps run here.
 CI_STEPS = model-test unit unit-fails function place check-floorplan check-floorplan-fails equivalence \
-    equivalence-fails early checks checks-fail
+    equivalence-fails early checks-placed checks-fail
 
 ci:
 	@passed=0; failed=0; \
@@ -174,6 +174,7 @@ ci:
 signoff: gds handoff picture
 	@status=0; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v || status=1; \
+	$(MAKE) checks-fail-routed || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-stages || status=1; \
 	$(MAKE) handoff-check || status=1; \

@@ -1,13 +1,21 @@
-# Project checks outside sign-off: latency, four-state reset, rate switch, scan shift
+# Project checks outside sign-off: latency, four-state reset, rate switch, scan shift, test-mode timing
 CHECKS = build/checks
 CHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_NETLIST ?= $(BUILD)/5_stitch.v
+TESTMODE_NETLIST ?= $(BUILD)/final.v
+TESTMODE_SPEF_SLOW ?= $(BUILD)/11_eco.slow.spef
+TESTMODE_SPEF_FAST ?= $(BUILD)/11_eco.fast.spef
+TESTMODE_DELAY = LAYOUT='$(LAYOUT)' $(PIN) scripts/testmode_delay.sh \
+    --spef-slow $(TESTMODE_SPEF_SLOW) --spef-fast $(TESTMODE_SPEF_FAST)
 SIMULATE ?= tools/simulate.sh
 export SIMULATE THREADS
 
-.PHONY: checks check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift checks-fail
+.PHONY: checks checks-placed check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift \
+    check-testmode-delay checks-fail checks-fail-routed
 
-checks: check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift
+# checks-placed needs no routed layout (CI); check-testmode-delay needs the routed netlist and its SPEF
+checks-placed: check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift
+checks: checks-placed check-testmode-delay
 
 check-latency:
 	$(PIN) python3 scripts/latency.py --out $(CHECKS)/latency
@@ -23,6 +31,10 @@ check-rate-switch: $(CHECK_NETLIST)
 
 check-scan-shift:
 	$(PIN) scripts/scan_shift.sh --netlist $(SCAN_NETLIST) --out $(CHECKS)/scan_shift
+
+# Routed netlist with SDF at both corners
+check-testmode-delay: $(MACRO_DIR)/views.done
+	$(TESTMODE_DELAY) --netlist $(TESTMODE_NETLIST) --out $(CHECKS)/testmode_delay
 
 # Each check must fail on a bad input, built here as a changed copy
 MUTANTS = $(CHECKS)/mutants
@@ -68,3 +80,13 @@ checks-fail: $(CHECK_NETLIST)
 	@$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/good.v --out $(MUTANTS)/scan_good | tail -1
 	$(call expect_fail,scan_cut,$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/cut.v --out $(MUTANTS)/scan_cut)
 	$(call expect_fail,scan_stopped,$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/stopped.v --out $(MUTANTS)/scan_stopped)
+
+# The bad input of the test-mode timing check, on the routed netlist
+checks-fail-routed: $(MACRO_DIR)/views.done
+	@mkdir -p $(MUTANTS)
+	@# Rate mux enable latches held open in the routed netlist, so an enable changes inside a high phase
+	@sed '/u_rate_mux\.u_hold[01] /,/);/s/\.GATE_N([^)]*)/.GATE_N(1'"'"'b0)/' \
+	    $(TESTMODE_NETLIST) > $(MUTANTS)/testmode_latch_open.v
+	@! cmp -s $(TESTMODE_NETLIST) $(MUTANTS)/testmode_latch_open.v || { echo "testmode_latch_open: the netlist has no rate mux latch"; exit 1; }
+	$(call expect_fail,testmode_latch,$(TESTMODE_DELAY) --netlist $(MUTANTS)/testmode_latch_open.v --out $(MUTANTS)/testmode_latch)
+	@grep -q 'misses: .*u_rate_mux\.u_gate' $(MUTANTS)/testmode_latch.log || { echo "testmode_latch failed for another reason"; exit 1; }
