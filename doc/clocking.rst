@@ -44,11 +44,29 @@ three on the functional side of the scan mux), whose input is the other
 side's latched enable, inverted. A side can therefore only open after the
 other side's enable has fallen at its own gate.
 
-The deselected side's synchronizer is held cleared asynchronously (its
-reset input is ``rst_n & ~select`` or ``rst_n & select``). A stopped clock
-rests low, which leaves its latch open, so the clear reaches the enable at
-once and a switch never waits on the stopped clock. A running clock passes
-the clear at its next low phase.
+In the rate mux the deselected side's synchronizer is held cleared
+asynchronously (its reset input is ``rst_n & ~select`` or
+``rst_n & select``). A stopped clock rests low, which leaves its latch
+open, so the clear reaches the enable at once and a switch never waits on
+the stopped clock. A running clock passes the clear at its next low phase.
+The clear is launched by ``cap_clk``, so it meets the latch at a known
+time (see below).
+
+The scan mux's ``select`` is ``test_mode``, which has no timing to any RF
+clock. An asynchronous clear of its functional side could reach the latch
+just before a rising edge of the rate mux output and cut that high phase
+to a runt, which the test-mode timing check showed on the routed layout of
+release 1.0 (0.22 ns high phases at ss, 0.10 ns at ff, for entries about
+1.3 to 1.9 ns before a rising edge at ss). So the functional side is not
+cleared by ``select``: ``~test_mode`` enters its three-stage synchronizer,
+and the enable falls at a low phase like any synchronous deselect. The
+``clk_scan`` side waits for that enable to fall, or for four ``clk_scan``
+edges after ``test_mode`` rises (a second synchronizer, cleared with its
+side), whichever comes first. Only a stopped rate clock can leave the
+functional enable high that long, and a clock stopped low keeps its own
+NAND2 shut. The ``clk_scan`` side is still cleared asynchronously when
+``test_mode`` falls, which the test controller does only with ``clk_scan``
+stopped low.
 
 A switch from ``clk0`` to ``clk1`` runs as follows:
 
@@ -115,13 +133,17 @@ Test mode
 
 The test controller changes ``test_mode`` only while ``clk_scan`` is
 stopped low, and asserts both resets after leaving test mode, before
-functional use. Entering test mode clears the functional side of the scan
-mux and closes it at the next low phase of the rate mux output. An entry
-within about 1 ns before a rising edge of that clock can leave a runt on
-``core_clk``, and the shift that follows loads every scan register. The
-``clk_scan`` side opens two ``clk_scan`` edges later. Leaving test mode,
-the functional side waits until the ``clk_scan`` enable has fallen and
-then three edges of the rate mux output. The capture and APB test muxes
+functional use. The RF clocks either run or rest low through test mode.
+Entering test mode, the functional side of the scan mux shifts its enable
+out in three edges of the rate mux output and closes at the next low
+phase, so ``core_clk`` passes up to four more whole phases of that clock
+and no phase is cut, wherever the entry falls. The ``clk_scan`` side opens
+two ``clk_scan`` edges after the functional enable has fallen, or six
+after ``clk_scan`` starts where the RF clocks are stopped. Leaving test
+mode, the functional side waits until the ``clk_scan`` enable has fallen
+and then three edges of the rate mux output. ``make check-testmode-delay``
+sweeps entry and exit over a period of the rate clock in 50 ps steps on the
+routed clock network with SDF at ss and ff, in HPRF and BPRF. The capture and APB test muxes
 are plain ``mux2`` cells, and the same resets after test mode cover them.
 
 Constraints

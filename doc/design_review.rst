@@ -10,7 +10,8 @@ specification and the interface specification. The glitch-free mux was
 rebuilt with two NAND2 cells in its clock path to meet the insertion
 budget, and the new mux was then checked against the requirements and its
 clocking section alone, by reasoning and by simulation with gate delays
-and skews (M-1 to M-8).
+and skews (M-1 to M-8). The test-mode timing check, run on the routed
+layout with SDF, then found M-9, fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,18 @@ and skews (M-1 to M-8).
      - Left as it is. Power-up of the whole block from unknown registers,
        with ``clk_scan`` stopped, is the four-state reset check.
      - four-state reset check, RTL and routed netlist
+   * - M-9
+     - ``test_mode`` rising within about 1.3 to 1.9 ns (ss) or 0.4 to
+       0.6 ns (ff) before a rising edge of the rate mux output cleared the
+       scan mux's functional enable through its open latch after the clock
+       had risen at the NAND2, leaving a 0.10 to 0.22 ns runt on
+       ``core_clk`` (test-mode timing check on the routed layout of
+       release 1.0; exit and the rate mux were clean).
+     - minor
+     - The functional side of the scan mux deselects through its own
+       synchronizer instead of an asynchronous clear; the ``clk_scan``
+       side stops waiting for it after four ``clk_scan`` edges, which
+       only a stopped rate clock (resting low, its gate shut) reaches.
+     - test-mode timing check (``make check-testmode-delay``), clock unit
+       testbench (entry at any point of a period, RF clocks stopped),
+       scan shift check with the RF clocks stopped

@@ -250,8 +250,9 @@ The test controller runs a test as follows:
    raise ``test_mode``. The RF clocks and ``pclk`` may then stop, low.
 #. Give at least 16 ``clk_scan`` cycles before the first bit that counts,
    so that the scan mux has handed the core clock to ``clk_scan``. It needs
-   two ``clk_scan`` edges after the functional side has closed, and the
-   project's shift check uses 16.
+   two ``clk_scan`` edges after the functional side has closed (three edges
+   of the rate clock after ``test_mode`` rises), or six where the RF clocks
+   stopped before that, and the project's shift check uses 16.
 #. Raise ``scan_en`` and shift at up to 25 MHz. ``test_mode`` also bypasses
    the reset synchronizers, so a capture sees the reset pins directly.
 #. To leave test mode, lower ``scan_en`` and ``test_mode`` with the RF

@@ -105,9 +105,9 @@ ran, and it fails if one never ran:
   ``clk_scan`` high phase that is held for 60 to 200 ns
 - each reset alone, and the resets in scan shift
 
-Test mode is entered at least 1 ns away from a ``clk_hi`` rising edge,
-because Clocking and resets (Glitch-free mux) accepts a shortened phase
-there. A switch
+Test mode is entered at a random point of a ``clk_hi`` period; the
+testbench has no delays, and the entry near a rising edge with cell and
+wire delays is the test-mode timing check's. A switch
 towards ``clk_lo`` with ``clk_hi`` stopped is not run, since the rate
 register runs on ``clk_hi``.
 

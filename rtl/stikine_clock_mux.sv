@@ -5,9 +5,16 @@
 // while the other side's enable is low and is held cleared asynchronously while its side is
 // deselected. A stopped clock rests low, which leaves its latch open, so a switch never waits
 // on it.
+//
+// With SYNC_DESELECT0 set, side 0 is not cleared by select: it shifts its enable out through
+// its own synchronizer, so a deselect that meets a rising edge of clk0 cannot cut a phase.
+// Side 1 then stops waiting for enable0 after WAIT1 edges of clk1, which only a stopped clk0
+// (resting low, its gate shut by its own level) can leave high that long.
 module stikine_clock_mux #(
     parameter int STAGES0 = 2,
-    parameter int STAGES1 = 2
+    parameter int STAGES1 = 2,
+    parameter bit SYNC_DESELECT0 = 1'b0,
+    parameter int WAIT1 = 4
 ) (
     input  logic clk0,
     input  logic clk1,
@@ -28,13 +35,31 @@ module stikine_clock_mux #(
     logic gated0_n;
     logic gated1_n;
 
-    // Deselected side held cleared
-    assign clear0_n = rst0_n & ~select;
+    logic waited1;
+
+    // Deselected side held cleared, or for side 0 with SYNC_DESELECT0 shifted out on clk0
     assign clear1_n = rst1_n & select;
 
+    if (SYNC_DESELECT0) begin : g_sync_deselect
+        assign clear0_n = rst0_n;
+        assign release0 = ~enable1 & ~select;
+
+        stikine_sync_bit #(
+            .STAGES(WAIT1)
+        ) u_sync_wait1 (
+            .clk  (clk1),
+            .rst_n(clear1_n),
+            .d    (1'b1),
+            .q    (waited1)
+        );
+    end else begin : g_clear_deselect
+        assign clear0_n = rst0_n & ~select;
+        assign release0 = ~enable1;
+        assign waited1 = 1'b0;
+    end
+
     // Handshake on the latched enables
-    assign release0 = ~enable1;
-    assign release1 = ~enable0;
+    assign release1 = ~enable0 | waited1;
 
     stikine_sync_bit #(
         .STAGES(STAGES0)

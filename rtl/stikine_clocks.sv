@@ -151,8 +151,10 @@ module stikine_clocks (
         end
     end
 
-    // Scan mux. Leaving test mode, the functional side opens three edges of the rate mux output
-    // after the clk_scan enable has fallen.
+    // Scan mux. Entering test mode, the functional side shifts its enable out on the rate mux
+    // output, and the clk_scan side opens once it has fallen, or after four clk_scan edges where
+    // the RF clocks are stopped. Leaving test mode, the functional side opens three edges of the
+    // rate mux output after the clk_scan enable has fallen.
     stikine_reset_sync u_sync_reset_rate (
         .clk      (rate_clk),
         .rst_n_in (rf_rst_n),
@@ -161,8 +163,10 @@ module stikine_clocks (
     );
 
     stikine_clock_mux #(
-        .STAGES0(3),
-        .STAGES1(2)
+        .STAGES0       (3),
+        .STAGES1       (2),
+        .SYNC_DESELECT0(1'b1),
+        .WAIT1         (4)
     ) u_scan_mux (
         .clk0   (rate_clk),
         .clk1   (clk_scan),

@@ -407,11 +407,11 @@ module clocks_tb;
         count(to_lo ? "rf_rst_n inside a switch to BPRF" : "rf_rst_n inside a switch to HPRF");
     endtask
 
-    // Test mode is entered away from clk_hi rising edges: an entry within a nanosecond of one
-    // may shorten that high phase, which the clocking notes accept.
+    // Test mode is entered at any point of a clk_hi period: the functional side shifts its
+    // enable out on its own clock, so no phase is cut.
     task automatic enter_test_mode();
         @(posedge clk_hi);
-        #(1.0 + $urandom_range(10000) * 1.0e-3);
+        #($urandom_range(12000) * 1.0e-3);
         test_mode = 1'b1;
     endtask
 
@@ -428,12 +428,13 @@ module clocks_tb;
         count("test mode left, clk_scan running");
     endtask
 
-    // Entry with clk_scan stopped: core_clk rests low until clk_scan runs
+    // Entry with clk_scan stopped: after at most four edges of the rate mux output (three
+    // synchronizer stages and the latch), core_clk rests low until clk_scan runs
     task automatic enter_with_scan_stopped();
         scan_run = 1'b0;
         #(2 * SCAN_HALF);
         enter_test_mode();
-        #(2 * LO_HALF + 0.1);
+        #(4 * 2 * LO_HALF + 0.1);
         expect_quiet(200.0, "test mode with clk_scan stopped");
         scan_run = 1'b1;
         check_period(2 * SCAN_HALF, "test mode after clk_scan starts");
