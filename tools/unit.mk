@@ -76,7 +76,7 @@ unit_edit_latch_open = s/\.GATE_N(clk[01])/.GATE_N(1'b0)/
 unit_reason_latch_open = not a whole input phase
 
 # Each side's synchronizer loaded without waiting for the other side's enable to fall
-unit_edit_no_handshake = s/assign release\([01]\) = ~enable[01];/assign release\1 = 1'b1;/
+unit_edit_no_handshake = s/assign release\([01]\) = ~enable[01]\( \& ~select\| | waited1\)*;/assign release\1 = 1'b1;/
 unit_reason_no_handshake = not a whole input phase
 
 # Deselected side no longer cleared
@@ -84,7 +84,7 @@ unit_edit_no_clear = s/assign clear\([01]\)_n = rst\([01]\)_n & ~*select;/assign
 unit_reason_no_clear = not complete after
 
 # Reset no longer clears either side
-unit_edit_no_reset_clear = s/assign clear\([01]\)_n = rst[01]_n & /assign clear\1_n = /
+unit_edit_no_reset_clear = s/assign clear\([01]\)_n = rst[01]_n & /assign clear\1_n = /; s/assign clear\([01]\)_n = rst[01]_n;/assign clear\1_n = 1'b1;/
 unit_reason_no_reset_clear = expected to rest low
 
 # unit_fault: fault name
