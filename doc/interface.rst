@@ -307,6 +307,9 @@ either outcome is allowed:
   the stream (its last byte had not been offered). It is not set for a
   packet whose last byte was offered more than two pclk cycles before the
   fall; for one offered within those two cycles it may be set. A packet
+  whose last byte had entered the FIFO before the fall is complete and
+  counts in PACKETS, even where its stream is then cut and closed with
+  RESET_ABORT. A packet
   accepted within 4 pclk cycles (about 105 ns) before ``rf_rst_n`` falls
   may end without it, because the reset clears both ends of the status
   crossing before the packet's start has reached pclk.

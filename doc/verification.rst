@@ -14,30 +14,54 @@ On every run the stream rules are checked at each pclk edge: data and
 ``pl_last`` stay stable while a byte waits, ``pl_last`` marks exactly the
 last byte, a closing byte (0x00 with ``pl_last``) appears only where an
 error or reset ended an open packet, and ``pl_valid`` is low while
-``presetn`` is low.
+``presetn`` is low. Inside a block of 32 bytes (bytes 32k to 32k+31 of the
+packet) the byte after a take must be offered at the next pclk edge,
+whatever ``pl_ready`` does; only block boundaries, a packet's last byte,
+closing bytes and packets cut by an error or a reset are exempt. Every APB
+access checks ``apb_pready`` against the release of ``presetn``: low at the
+first two pclk edges, a transfer complete at the third (the fourth only for
+a release within 0.5 ns of an edge).
 
 ============================= ===============================================================
 run                           content
 ============================= ===============================================================
 test=workload                 HPRF 336 and 64 bytes, ``pl_ready`` high; ``hprf_mbps`` and its
-                              window (``power_from_ns``, ``power_to_ns``); the power run
+                              window (``power_from_ns``, ``power_to_ns``); the power run;
+                              part 1 of 4 of the BPRF end-of-packet sweep (below)
 test=bprf                     BPRF 16 and 272 bytes; ``bprf_mbps`` and its window, printed
                               the same way; back-to-back short packets; the BPRF power run
-test=short (two seeds)        HPRF 1 to 97 bytes around the bank boundaries, back-to-back
+test=short (two seeds)        HPRF 1 to 97 bytes around the bank boundaries, back-to-back;
+                              parts 3 and 4 of the BPRF end-of-packet sweep
 test=switch                   eight rate switches each way with a second RATE write refused
                               in each, RATE refused while busy, RATE racing ``fe_start``
                               and the switch that follows the packet, ``rf_rst_n`` inside a
                               switch; ``clk_scan`` stopped
 test=errors                   register map rules, refused starts, CIR writes during the
                               picker and in the cycles after ``fe_start``, DELAY_SHORT,
-                              configuration written during a packet and racing ``fe_start``
-test=stall                    5 us stalls in both modes, backpressure, OVERFLOW
-test=reset_rf (two seeds)     ``rf_rst_n`` alone mid-packet, accesses in the first cycle after
+                              configuration written during a packet and racing ``fe_start``;
+                              the ERRORS race: a clearing write ending at the 2nd, 3rd and
+                              4th pclk edge after ``rf_rst_n`` falls (RESET_ABORT set, set,
+                              clear), three phases
+test=stall                    5 us stalls in both modes, one in the middle of a block so that
+                              the drain is checked byte by byte, backpressure, OVERFLOW;
+                              part 2 of the BPRF end-of-packet sweep
+test=reset_rf (two seeds)     ``rf_rst_n`` alone mid-packet, accesses in the first cycle after;
+                              the HPRF end-of-packet sweep, half each: ``rf_rst_n`` falling at
+                              each ``clk_hi`` cycle from the last chip to the latency limit
+                              plus two core cycles (15 HPRF, 31 BPRF trials), the next packet
+                              as soon as CFG_VALID reads high, every byte and ``pl_last``
+                              compared
 test=reset_apb                ``presetn`` alone mid-packet and during the picker, accesses in
                               the first cycle after, CIR_PEAK once the picker has finished,
-                              a write held over ``presetn``
+                              a write held over ``presetn``; the release of ``presetn`` at
+                              five phases, three set-up points each (15 resets); the
+                              RESET_ABORT window of ``presetn`` around a packet's end, from
+                              calibrated anchors, each fall in its zone (required, free or
+                              forbidden)
 test=reset_sweep              both resets at minimum length in each cycle of the
-                              configuration and start crossings
+                              configuration and start crossings; the RESET_ABORT window of
+                              ``rf_rst_n`` from three cycles before to four after the last
+                              byte is offered
 test=cases                    the model's cases (``tests/cases``, FINGERS = 6) through the
                               ports; noisy ones must give the model's decoded bytes, errors
                               included, so any deviation in the datapath changes bytes
@@ -146,6 +170,10 @@ check-xreset         four-state simulation from X, no control output unknown aft
 check-rate-switch    zero-delay netlist, eight switches each way, no ``core_clk``     synthesized netlist
                      phase under 6.0 ns, a 16-byte packet after each
 check-scan-shift     a pattern through every chain, RF clocks stopped                 scan-stitched netlist
+check-testmode-delay ``test_mode`` entry and exit swept in 50 ps steps over a period  routed netlist, SDF at ss
+                     of the rate clock, HPRF and BPRF: no ``core_clk`` phase shorter  and ff from its SPEF
+                     than its source's (less the steady-state distortion), no mux
+                     enable changing while its clock is high
 check-floorplan      utilization, keep-outs, pin edges, macro orientation, chains,    placed layout, settings
                      routing layers
 clock-report         insertion at most 3.5 ns and skew at most 0.6 ns per mode and    routed layout
@@ -156,29 +184,107 @@ handoff-check        each hand-off SDC, SPEF and Liberty view loaded alone, the 
 
 ``make signoff`` runs these on the routed netlist and layout as well.
 
+``make checks`` runs all of these; CI runs ``make checks-placed``, the
+same without the test-mode timing check, which needs the routed layout.
+The test-mode timing check cuts the clock network out of the routed
+netlist (the cells of ``u_clocks`` and the rate register that drives the
+rate mux, 121 cells, each net with its parasitics), writes SDF from the
+whole netlist, simulates with the cell models' delays and timing checks
+off, and measures phases at the scan mux output, so the tree below it is
+left out. ``scan_en`` stays low and no rate switch runs across test mode.
+``make checks-fail-routed`` holds the rate mux latches open in the routed
+netlist and sees it fail.
+
 ``make checks-fail`` builds a bad input for each check (a late soft value,
 the scan mux without its deselect clear, an unreset gain register, the
 rate mux's enable latches held open, a broken chain) and expects it to
 fail; ``make clock-report-fails`` and ``make handoff-check-fails`` do the
 same for the clock report and the hand-off check.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic.
+Release 1.0 caught 26 of 30 and 18 of 20 (one more proved equivalent);
+six survived. With the stream, APB-release and end-of-packet checks of the
+bench, the draw of this release catches 28 of 30 and 18 of 20 (``signoff
+run --only mutants``). The clock mux change of this release moved one
+mutant of the draw (a rate mux clear stuck low, caught before, gave way to
+the scan mux's new deselect term, also caught). What the six became:
+
+======================================== ================================================================
+survivor of release 1.0                  now
+======================================== ================================================================
+one-cycle gap on ``pl_valid`` after       caught by the stream rule inside a block (every run that
+each byte                                streams; the drain after a mid-block stall)
+APB reset synchronizer bypassed          caught by the release check: ``apb_pready`` high at the first
+                                         edge after ``presetn`` rises (five release phases)
+configuration request toggling with      survives the draw, which reads the RTL without assertions. The
+nothing to send                          register bank's assertion (one toggle per send, none otherwise)
+                                         states the intended behaviour; the same change, planted as a
+                                         sign-off fault (``tests/faults/cfg_req_toggle.patch``), fails the
+                                         bench on it
+finger's chip-stage gate enabled in      as above: the pulse unit's assertion (gate shut in BPRF, where the
+BPRF                                     register is bypassed), fault ``tests/faults/chip_gate_bprf.patch``
+equalizer ``soft_last`` without reset    equivalent, argued below; the bench's end-of-packet sweep enters
+                                         the cycles that leave it set
+metric restart at a trellis step         equivalent, argued below, with an assertion on in every run
+======================================== ================================================================
+
+``soft_last`` without reset: in the mutant the register keeps its value
+through a reset (the reset branch no longer assigns it) and loads
+``e_last`` at the first core edge after the release, the same edge at
+which ``soft_valid`` loads ``e_valid``. ``soft_valid`` is reset, and
+``e_valid`` and ``e_last`` are reset too, so from the reset until that
+edge ``soft_valid`` is low, and after it both registers hold the same
+values as in the design. The soft buffer reads ``soft_last`` only through
+``write_end`` under ``write``, which needs ``soft_valid``, and through
+``end_last``, loaded under the same ``write``. A stale ``soft_last`` is
+therefore never read, and no input sequence can show it. The bench sweeps
+``rf_rst_n`` over every ``clk_hi`` cycle from a packet's last chip to two
+core cycles past the latency limit in both modes, which covers the cycle
+in which ``soft_last`` is high, and the next packet decodes as the model
+says in every trial.
+
+Metric restart: the draw's change (the ACS array's metric register of
+state 47 taking the trellis step instead of the start value when the
+packet start and a step come in the same cycle) matters only when
+``start`` and ``acs_fire`` coincide. ``acs_fire`` needs ``bm_valid``,
+which is set only by a value accepted while the decoder is active and
+cleared by a step, by ``start`` and by an abort; a packet ends only
+after its last step has been taken and traced, or by an abort. The
+capture side accepts ``fe_start`` only with no packet in progress, which
+includes the core's busy flag, so ``start`` never meets a pending step.
+The Viterbi unit's assertion ``a_start_alone`` states this and holds in
+every bench run on the RTL (the netlists carry no assertions); a copy in which ``start`` forces a step fails
+it at the first packet. This is an argument and an assertion run, not a
+proof: no bounded proof reaches a packet start from reset within a
+tractable depth.
+
 Known gaps
 ----------
 
-- Six mutants of the sign-off draw survive: a one-cycle gap on
-  ``pl_valid`` after each byte, a configuration request that toggles
-  while nothing changed, the APB reset synchronizer bypassed, the
-  equalizer's ``soft_last`` without reset, a metric restart that can
-  only coincide with a trellis step in a state the design never reaches,
-  and a finger's chip-stage clock gate left enabled in BPRF, which costs
-  power only. None changes what the specification fixes at the ports,
-  and no bench check can see them there.
+- Four mutants of the sign-off draw survive (Mutants, above): two that
+  only RTL assertions see, which the draw cannot count because it reads
+  the RTL without assertions (sign-off's fault check plants both and
+  sees the bench catch them), and two argued equivalent, one of them by
+  an argument and an assertion run rather than a proof.
+- The RESET_ABORT windows are checked with anchors that the ports show;
+  where the bench cannot place the packet's end exactly, the outcome is
+  free over a few cycles more than the design's own window. The older
+  rule inside the random resets still lets ``presetn`` report
+  RESET_ABORT for a packet whose last byte was offered up to two pclk
+  cycles before, which the new text forbids; the window sweep holds the
+  stricter rule.
+- After ``rf_rst_n`` alone, a packet whose last byte had entered the FIFO
+  but had not been offered is counted in PACKETS and also reported as
+  RESET_ABORT (its stream was cut and closed). The bench accepts either
+  count in that case.
+- The test-mode timing check measures phases at the scan mux output and
+  leaves the tree below it, ``scan_en`` shift and a rate switch across
+  test mode out; resets near a clock edge are not swept.
 - The RTL check of sign-off rests 163 of 18,923 compare points on random
   cycles rather than a proof.
 - BPRF latency sits at its limit (13 of 13 core cycles).
-- The bench allows RESET_ABORT either way inside the synchronizer windows
-  that the interface specification states; the window for a packet that
-  ended just before a reset is never entered by the runs.
-- The unit testbenches run without delays, so a ``core_clk`` phase that
-  a test-mode entry close to a ``clk_hi`` edge shortens is never seen
-  there.
+- The unit testbenches run without delays; delays are the test-mode
+  timing check's, on the clock network alone.
