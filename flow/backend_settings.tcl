@@ -32,7 +32,9 @@ set register_pin_cap 0.002
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 # Load that a clock gate drives itself, wire and register pins, at most
 # this much, which keeps its registers' clock slew near 130 ps at typical
-set gate_load_max 0.04
+# (at 0.04 one copy of the configuration bank's gate reached 160 ps after
+# routing, its wire longer than the estimate)
+set gate_load_max 0.035
 # The mux cells are placed larger than the RTL's, since their delay is the
 # largest part of the core clock's insertion (0.2 ns less at these sizes)
 set mux_cell_sizes {
