@@ -7,6 +7,13 @@ block on met5 in the gaps between the supply straps. This note gives what
 the chip needs to place, power and time the block from the hand-off views
 alone.
 
+Figures named as the release run's come from release 1.0 (layout of
+commit ba32ccc) unless release 1.0.1 (layout of commit 212eff5) is named.
+Release 1.0.1 changed the scan mux (Clocking and resets, Test mode) and
+moved the layout: the outline is 1,726.52 x 1,572.16 um, the clock
+figures and the timing-view table below are its own, and its sign-off
+record is in ``runs/2026-12-23-release-1.0.1.rst``.
+
 Hand-off views
 --------------
 
@@ -163,20 +170,21 @@ register clock pins, without the 21 flops and latches inside the muxes
 =========== ========= ========== ============ ==========================
 mode        clock     registers  branch       insertion, min/mean/max
 =========== ========= ========== ============ ==========================
-hprf        clk_hi    4,774      core         2.389 / 2.634 / 3.028 ns
-hprf, bprf  clk_hi    1,108      capture      2.388 / 2.541 / 2.823 ns
-bprf        clk_lo    4,774      core         2.443 / 2.688 / 3.084 ns
-hprf, bprf  pclk      262        APB          1.947 / 1.961 / 2.068 ns
-scan_shift  clk_scan  4,774      core         2.456 / 2.701 / 3.098 ns
-scan_shift  clk_scan  1,108      capture      2.581 / 2.734 / 3.026 ns
-scan_shift  clk_scan  262        APB          2.207 / 2.221 / 2.341 ns
+hprf        clk_hi    4,774      core         2.538 / 2.802 / 3.168 ns
+hprf, bprf  clk_hi    1,108      capture      2.281 / 2.541 / 2.857 ns
+bprf        clk_lo    4,774      core         2.507 / 2.771 / 3.136 ns
+hprf, bprf  pclk      262        APB          2.453 / 2.476 / 2.620 ns
+scan_shift  clk_scan  4,774      core         2.497 / 2.761 / 3.125 ns
+scan_shift  clk_scan  1,108      capture      2.445 / 2.705 / 3.029 ns
+scan_shift  clk_scan  262        APB          2.723 / 2.747 / 2.905 ns
 =========== ========= ========== ============ ==========================
 
-The figures are from the project's clock report on the release run
-(layout of commit ba32ccc). The limits are 3.5 ns of insertion and 0.6 ns
-of skew (Clocking and resets, Insertion budget), and the release run meets
-both, with a skew across the ``clk_hi`` and ``clk_lo`` registers of
-0.495 ns in HPRF and 0.549 ns in BPRF. The timing views carry the
+The figures are from the project's clock report on release 1.0.1
+(layout of commit 212eff5). The limits are 3.5 ns of insertion and 0.6 ns
+of skew (Clocking and resets, Insertion budget). Insertion is met; the
+skew across the ``clk_hi`` and ``clk_lo`` registers is 0.736 ns in HPRF
+and 0.705 ns in BPRF, over the limit and open (release 1.0 had 0.495 and
+0.549 ns); sign-off's setup and hold, which take the real arrivals, pass. The timing views carry the
 insertion of every clock pin as its earliest and latest clock tree path,
 per corner.
 
@@ -301,7 +309,7 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of the release run (layout of commit ba32ccc), and it
+the hand-off views of release 1.0.1 (layout of commit 212eff5), and it
 is regenerated, not typed, for every layout. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
@@ -313,30 +321,30 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  3.346    3.542    3.194     3.723
-ss_100C_1v60 pclk to apb_prdata 3.727    6.028    3.553     6.311
-ss_100C_1v60 clk_hi latency     0.812    2.811    0.772     2.952
-ss_100C_1v60 clk_lo latency     0.784    0.785    0.745     0.824
-ss_100C_1v60 clk_scan latency   0.899    0.899    0.854     0.944
-ss_100C_1v60 pclk latency       1.868    1.890    1.774     1.985
-tt_025C_1v80 clk_hi to fe_gain  1.772    1.876    1.691     1.972
-tt_025C_1v80 pclk to apb_prdata 1.971    3.170    1.879     3.331
-tt_025C_1v80 clk_hi latency     0.438    1.513    0.416     1.589
-tt_025C_1v80 clk_lo latency     0.428    0.429    0.407     0.451
-tt_025C_1v80 clk_scan latency   0.485    0.485    0.460     0.509
-tt_025C_1v80 pclk latency       1.013    1.026    0.963     1.077
-ff_n40C_1v95 clk_hi to fe_gain  1.150    1.218    1.097     1.280
-ff_n40C_1v95 pclk to apb_prdata 1.269    1.953    1.210     2.052
-ff_n40C_1v95 clk_hi latency     0.285    0.992    0.271     1.042
-ff_n40C_1v95 clk_lo latency     0.282    0.283    0.268     0.297
-ff_n40C_1v95 clk_scan latency   0.312    0.312    0.296     0.328
-ff_n40C_1v95 pclk latency       0.669    0.677    0.635     0.711
+ss_100C_1v60 clk_hi to fe_gain  3.256    3.468    3.146     3.684
+ss_100C_1v60 pclk to apb_prdata 4.165    6.063    3.969     6.327
+ss_100C_1v60 clk_hi latency     0.834    2.942    0.792     3.089
+ss_100C_1v60 clk_lo latency     0.792    0.792    0.752     0.832
+ss_100C_1v60 clk_scan latency   0.962    0.963    0.914     1.011
+ss_100C_1v60 pclk latency       2.366    2.409    2.248     2.529
+tt_025C_1v80 clk_hi to fe_gain  1.738    1.851    1.677     1.966
+tt_025C_1v80 pclk to apb_prdata 2.209    3.269    2.106     3.435
+tt_025C_1v80 clk_hi latency     0.453    1.601    0.431     1.681
+tt_025C_1v80 clk_lo latency     0.432    0.432    0.411     0.454
+tt_025C_1v80 clk_scan latency   0.524    0.525    0.498     0.551
+tt_025C_1v80 pclk latency       1.275    1.299    1.211     1.364
+ff_n40C_1v95 clk_hi to fe_gain  1.138    1.219    1.095     1.294
+ff_n40C_1v95 pclk to apb_prdata 1.431    2.069    1.364     2.174
+ff_n40C_1v95 clk_hi latency     0.298    1.053    0.283     1.105
+ff_n40C_1v95 clk_lo latency     0.284    0.284    0.270     0.299
+ff_n40C_1v95 clk_scan latency   0.341    0.341    0.324     0.358
+ff_n40C_1v95 pclk latency       0.830    0.850    0.789     0.893
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 3.542 ns in the view, and 3.542 x 1.05 = 3.719 ns is within
-4 ps of the block's 3.723 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+example, is 3.468 ns in the view, and 3.468 x 1.05 = 3.641 ns is 43 ps
+under the block's 3.684 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
 registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on

@@ -233,9 +233,10 @@ HPRF and ``clk_lo`` in BPRF. Unit interfaces are in doc/units.rst.
 The block was planned at about 38,000 cells. ``FINGERS`` = 6, the lowest
 setting, is the one nearest that size, and synthesis counts 41,340 cells
 there for the frozen RTL (run record "First synthesis and the finger
-count", and the RTL freeze) and 41,639 with the two-NAND2 clock mux, whose
-netlist maps a little differently. The planned size is corrected to that
-count. The design is neither padded nor cut to move it.
+count", and the RTL freeze), 41,639 with the two-NAND2 clock mux, whose
+netlist maps a little differently, and 41,234 in release 1.0.1, after the
+scan mux's synchronous deselect, where synthesis again maps differently.
+The planned size is corrected to that count. The design is neither padded nor cut to move it.
 
 Latency
 -------

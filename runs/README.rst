@@ -19,4 +19,8 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-23  NAND2 mux, tree trials       tree, routed x 6  -0.49    n/a      +0.05   0          0     0.489       2026-12-23-clock-network.rst
 2026-12-23  fourth whole sign-off        GDS, sign-off     +0.196   0.0      +0.095  0          0     0.489       2026-12-23-signoff-4.rst
 2026-12-23  release 1.0, clean clone     GDS, sign-off     +0.196   0.0      +0.095  0          0     0.489       2026-12-23-release.rst
+2026-12-23  scan mux fix, gate load 0.04 GDS, clocks        +0.177   0.0      +0.100  0          0     n/a         2026-12-23-testmode.rst
+2026-12-23  gate load 0.035, recorded    GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-testmode.rst
+2026-12-23  skew trials (2 layouts)      GDS, clock report n/a      n/a      n/a     0          n/a   n/a         2026-12-23-testmode.rst
+2026-12-23  release 1.0.1, clean clone   GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-release-1.0.1.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
