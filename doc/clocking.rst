@@ -210,12 +210,31 @@ The tree is planned rather than left to the builder. Leaf buffers serve
 about 20 plain registers each, and every clock gate drives its registers
 itself. A bank too heavy for the clock-pin slew limit is split by location
 between copies of its gate, so that a gated branch is no deeper than a
-plain one. Drivers beside the root carry the clock to the leaves and
-gates of one region each, and the root reaches its drivers through root
-buffers, one for each direction. The gain registers sit on an early tap
-near the west pins, and its target at the tree is 0.25 ns earlier than
-the skew window alone would give, because the routed wires add that much
-more to the front tap and its leaves than to the rest of the tree.
+plain one. Drivers carry the clock to the leaves and gates of one region
+each, and the root reaches its drivers through root buffers, one for each
+direction. A driver stands halfway between the root and the centre of its
+loads, so that neither it nor its root buffer drives the whole distance
+alone, and a driver whose wire and pins would load it beyond 0.25 pF is
+split down to groups of three loads. Before, with every driver beside the
+root and groups of fewer than eight loads left whole, the far east
+drivers carried up to 0.28 pF over 1,000 um and their registers were the
+latest of the core, 0.74 ns after the earliest capture register. The gain
+registers sit on an early tap near the west pins, and its target at the
+tree is 0.25 ns earlier than the skew window alone would give, because the
+routed wires add that much more to the front tap and its leaves than to
+the rest of the tree.
+
+The tree step balances its branches on estimated wires, which the route
+moves by 0 to 0.3 ns a branch. The ECO stage therefore trims the core and
+capture trees on the extracted wires of the routed layout: a branch (a
+driver, or the front tap) whose earliest register arrives more than
+0.52 ns ahead of the latest ``clk_hi`` or ``clk_lo`` register in HPRF or
+BPRF gets a pad at its input, or the pads already there get the size that
+brings it nearest that window. No step may move a branch's latest
+register within 20 ps of the latest of all, nor leave less than 80 ps of
+setup slack at the gain word, whose output budget holds the front tap
+early. Timing repair then runs on the trimmed tree, and the stage prints
+the range once more on the wires routed again.
 Trunks, mux nets and every other clock net that
 reaches no register are routed on met3 and met4 with a double-width,
 double-spaced rule, so that routing adds little to the estimate, and

@@ -1,6 +1,10 @@
 # ECO on the routed database: the last setup, hold and electrical misses
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/trim_settings.tcl
+source flow/scan.tcl
+source flow/clock_roots.tcl
+source flow/clock_trim.tcl
 set build $::env(BUILD)
 
 read_db $build/9_droute.odb
@@ -33,20 +37,39 @@ proc misses {} {
 lassign [misses] setup hold electrical
 puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d electrical misses" $setup $hold $electrical]
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-    puts "eco: nothing to repair"
-    write_db $build/11_eco.odb
-    write_def $build/11_eco.def
-    exit
-}
-
-# Repairs on the extracted wires. Masters are noted first, so that only
-# new and resized cells move in legalization.
+# Masters are noted first, so that only new and resized cells move in
+# legalization
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Clock trim of the core and capture trees on the extracted wires, ahead of
+# timing repair, which then sees the padded tree
+set roots {}
+dict for {root kind} [name_roots [sinks_by_root]] {
+    if {$kind in {core capture}} {
+        lappend roots [$block findInst $root]
+    }
+}
+if {[llength $roots] != 2} {
+    error "eco: [llength $roots] core and capture roots found, not 2"
+}
+set trim_scenes [lsearch -all -inline -not [lsearch -all -inline $scenes *_slow] scan_shift*]
+unset_dont_use $trim_pad_cells
+set pads [clock_trim $roots $trim_scenes]
+set_dont_use $trim_pad_cells
+
+if {![llength $pads] && $setup >= 0 && $hold >= 0 && $electrical == 0} {
+    puts "eco: nothing to repair"
+    global_route -end_incremental
+    write_db $build/11_eco.odb
+    write_def $build/11_eco.def
+    exit
+}
+
+# Repairs on the extracted wires
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -135,5 +158,6 @@ foreach scene $scenes {
 foreach scene $scenes {
     report_checks -path_delay min_max -scenes $scene -format end -group_path_count 3 > $build/11_eco.$scene.rpt
 }
+trim_report $roots $trim_scenes "after the route"
 lassign [misses] setup hold electrical
 puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d electrical misses" $setup $hold $electrical]

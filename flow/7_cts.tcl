@@ -278,10 +278,15 @@ proc build_drivers {inputs kind here} {
         }
     }
     set index 0
+    lassign $here hx hy
     foreach group $groups {
         lassign $group x y pins
+        # A driver stands part of the way out to its loads, which halves the
+        # long wire that it would else drive alone from the root
+        set location [list [expr {$hx + $::driver_advance * (double($x) / $dbu - $hx)}] \
+            [expr {$hy + $::driver_advance * (double($y) / $dbu - $hy)}]]
         insert_buffer -buffer_cell $::driver_buffer -load_pins [lmap pin $pins {iterm_name $pin}] \
-            -location $here -buffer_name ${kind}_driver_$index -net_name ${kind}_driver_$index
+            -location $location -buffer_name ${kind}_driver_$index -net_name ${kind}_driver_$index
         puts [format "cts: %s driver %d, %d loads around %.0f %.0f um, %.3f pF" $kind $index [llength $pins] \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [driver_load $group $here]]
         incr index

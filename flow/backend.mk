@@ -45,12 +45,12 @@ $(BUILD)/9_droute.odb: $(STAMPS)/9_droute
 	@grep -E 'DRT-0199|violations|^(wns|tns|worst)' $(BUILD)/9_droute.log | tail -6
 
 # ECO on the routed database for the last misses, if any
-$(STAMPS)/11_eco: flow/11_eco.tcl $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BUILD)/9_droute.odb FORCE
+$(STAMPS)/11_eco: flow/11_eco.tcl flow/clock_trim.tcl flow/trim_settings.tcl flow/clock_roots.tcl flow/scan.tcl $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BUILD)/9_droute.odb FORCE
 	$(call stamp,$(MODE_SDCS))
 
 $(BUILD)/11_eco.odb: $(STAMPS)/11_eco
 	$(BACKEND) flow/11_eco.tcl > $(BUILD)/11_eco.log 2>&1 || { tail -20 $(BUILD)/11_eco.log; exit 1; }
-	@grep -E '^eco:|DRT-0199|violations' $(BUILD)/11_eco.log | tail -6
+	@grep -E '^(eco|clock_trim):|DRT-0199|violations' $(BUILD)/11_eco.log | tail -12
 
 # Fill and the final views
 $(STAMPS)/10_finish: flow/10_finish.tcl flow/settings.tcl flow/backend_settings.tcl $(BUILD)/11_eco.odb FORCE

@@ -51,7 +51,10 @@ set root_fanout_max 12
 # at ss and timing repair leaves its net alone (at 0.32 pF one driver to
 # the far east needed a repair buffer, 0.67 ns, after global routing)
 set driver_load_max 0.25
-set driver_min_split 8
+set driver_min_split 6
+# Fraction of the way from the root to the centre of its loads at which a
+# driver stands
+set driver_advance 0.5
 set wire_cap 1.9e-4
 set local_wire_share 0.6
 set load_pin_cap 0.005
