@@ -8,11 +8,11 @@ the chip needs to place, power and time the block from the hand-off views
 alone.
 
 Figures named as the release run's come from release 1.0 (layout of
-commit ba32ccc) unless release 1.0.1 (layout of commit 212eff5) is named.
+commit ba32ccc) unless release 1.0.1 (layout of commit 85077bf) is named.
 Release 1.0.1 changed the scan mux (Clocking and resets, Test mode) and
-moved the layout: the outline is 1,726.52 x 1,572.16 um, the clock
-figures and the timing-view table below are its own, and its sign-off
-record is in ``runs/2026-12-23-release-1.0.1.rst``.
+the clock tree, and moved the layout: the outline is 1,726.52 x
+1,572.16 um, the clock figures and the timing-view table below are its
+own, and its sign-off record is in ``runs/2026-12-23-release-1.0.1.rst``.
 
 Hand-off views
 --------------
@@ -164,29 +164,27 @@ that stops high keeps its enable, and a switch away from it never ends
 
 The chip's clock tree should treat each clock pin as a sink that is already
 this far from its registers. Insertion is at ss from the pin to the
-register clock pins, without the 21 flops and latches inside the muxes
-(0.857 to 1.279 ns).
+register clock pins, without the flops and latches inside the muxes
+(0.843 to 1.447 ns).
 
 =========== ========= ========== ============ ==========================
 mode        clock     registers  branch       insertion, min/mean/max
 =========== ========= ========== ============ ==========================
-hprf        clk_hi    4,774      core         2.538 / 2.802 / 3.168 ns
-hprf, bprf  clk_hi    1,108      capture      2.281 / 2.541 / 2.857 ns
-bprf        clk_lo    4,774      core         2.507 / 2.771 / 3.136 ns
-hprf, bprf  pclk      262        APB          2.453 / 2.476 / 2.620 ns
-scan_shift  clk_scan  4,774      core         2.497 / 2.761 / 3.125 ns
-scan_shift  clk_scan  1,108      capture      2.445 / 2.705 / 3.029 ns
-scan_shift  clk_scan  262        APB          2.723 / 2.747 / 2.905 ns
+hprf        clk_hi    4,774      core         2.475 / 2.705 / 3.078 ns
+hprf, bprf  clk_hi    1,108      capture      2.401 / 2.631 / 2.921 ns
+bprf        clk_lo    4,774      core         2.480 / 2.710 / 3.083 ns
+hprf, bprf  pclk      262        APB          2.436 / 2.447 / 2.585 ns
+scan_shift  clk_scan  4,774      core         2.667 / 2.897 / 3.280 ns
+scan_shift  clk_scan  1,108      capture      2.695 / 2.926 / 3.231 ns
+scan_shift  clk_scan  262        APB          2.817 / 2.828 / 2.985 ns
 =========== ========= ========== ============ ==========================
 
-The figures are from the project's clock report on release 1.0.1
-(layout of commit 212eff5). The limits are 3.5 ns of insertion and 0.6 ns
-of skew (Clocking and resets, Insertion budget). Insertion is met; the
-skew across the ``clk_hi`` and ``clk_lo`` registers is 0.736 ns in HPRF
-and 0.705 ns in BPRF, over the limit and open (release 1.0 had 0.495 and
-0.549 ns); sign-off's setup and hold, which take the real arrivals, pass. The timing views carry the
-insertion of every clock pin as its earliest and latest clock tree path,
-per corner.
+The figures are from the project's clock report on the layout of commit
+85077bf (release 1.0.1). The limits are 3.5 ns of insertion and 0.6 ns of
+skew (Clocking and resets, Insertion budget). Both are met: the skew
+across the ``clk_hi`` and ``clk_lo`` registers is 0.530 ns in HPRF and
+0.535 ns in BPRF. The timing views carry the insertion of every clock pin
+as its earliest and latest clock tree path, per corner.
 
 Power
 -----
@@ -309,7 +307,7 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 1.0.1 (layout of commit 212eff5), and it
+the hand-off views of release 1.0.1 (layout of commit 85077bf), and it
 is regenerated, not typed, for every layout. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
@@ -321,30 +319,30 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  3.256    3.468    3.146     3.684
-ss_100C_1v60 pclk to apb_prdata 4.165    6.063    3.969     6.327
-ss_100C_1v60 clk_hi latency     0.834    2.942    0.792     3.089
-ss_100C_1v60 clk_lo latency     0.792    0.792    0.752     0.832
-ss_100C_1v60 clk_scan latency   0.962    0.963    0.914     1.011
-ss_100C_1v60 pclk latency       2.366    2.409    2.248     2.529
-tt_025C_1v80 clk_hi to fe_gain  1.738    1.851    1.677     1.966
-tt_025C_1v80 pclk to apb_prdata 2.209    3.269    2.106     3.435
-tt_025C_1v80 clk_hi latency     0.453    1.601    0.431     1.681
-tt_025C_1v80 clk_lo latency     0.432    0.432    0.411     0.454
-tt_025C_1v80 clk_scan latency   0.524    0.525    0.498     0.551
-tt_025C_1v80 pclk latency       1.275    1.299    1.211     1.364
-ff_n40C_1v95 clk_hi to fe_gain  1.138    1.219    1.095     1.294
-ff_n40C_1v95 pclk to apb_prdata 1.431    2.069    1.364     2.174
-ff_n40C_1v95 clk_hi latency     0.298    1.053    0.283     1.105
-ff_n40C_1v95 clk_lo latency     0.284    0.284    0.270     0.299
-ff_n40C_1v95 clk_scan latency   0.341    0.341    0.324     0.358
-ff_n40C_1v95 pclk latency       0.830    0.850    0.789     0.893
+ss_100C_1v60 clk_hi to fe_gain  3.323    3.514    3.174     3.720
+ss_100C_1v60 pclk to apb_prdata 4.088    6.115    3.895     6.419
+ss_100C_1v60 clk_hi latency     0.796    2.857    0.756     3.000
+ss_100C_1v60 clk_lo latency     0.768    0.770    0.730     0.808
+ss_100C_1v60 clk_scan latency   0.933    0.934    0.886     0.981
+ss_100C_1v60 pclk latency       2.348    2.374    2.230     2.493
+tt_025C_1v80 clk_hi to fe_gain  1.770    1.876    1.697     1.986
+tt_025C_1v80 pclk to apb_prdata 2.196    3.275    2.093     3.440
+tt_025C_1v80 clk_hi latency     0.429    1.531    0.408     1.607
+tt_025C_1v80 clk_lo latency     0.418    0.419    0.397     0.440
+tt_025C_1v80 clk_scan latency   0.504    0.505    0.479     0.530
+tt_025C_1v80 pclk latency       1.274    1.287    1.210     1.351
+ff_n40C_1v95 clk_hi to fe_gain  1.159    1.237    1.111     1.309
+ff_n40C_1v95 pclk to apb_prdata 1.429    2.086    1.361     2.191
+ff_n40C_1v95 clk_hi latency     0.280    1.002    0.266     1.052
+ff_n40C_1v95 clk_lo latency     0.276    0.277    0.262     0.291
+ff_n40C_1v95 clk_scan latency   0.327    0.328    0.311     0.344
+ff_n40C_1v95 pclk latency       0.834    0.845    0.793     0.887
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 3.468 ns in the view, and 3.468 x 1.05 = 3.641 ns is 43 ps
-under the block's 3.684 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+example, is 3.514 ns in the view, and 3.514 x 1.05 = 3.690 ns is 30 ps
+under the block's 3.720 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
 registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on

@@ -267,8 +267,10 @@ Known gaps
 - Four mutants of the sign-off draw survive (Mutants, above): two that
   only RTL assertions see, which the draw cannot count because it reads
   the RTL without assertions (sign-off's fault check plants both and
-  sees the bench catch them), and two argued equivalent, one of them by
-  an argument and an assertion run rather than a proof.
+  sees the bench catch them; ``signoff/pending`` lists this as
+  ``mutant_assertions``, a limit of the sign-off command), and two argued
+  equivalent, one of them by an argument and an assertion run rather than
+  a proof.
 - The RESET_ABORT windows are checked with anchors that the ports show;
   where the bench cannot place the packet's end exactly, the outcome is
   free over a few cycles more than the design's own window. The older
@@ -283,8 +285,8 @@ Known gaps
 - The test-mode timing check measures phases at the scan mux output and
   leaves the tree below it, ``scan_en`` shift and a rate switch across
   test mode out; resets near a clock edge are not swept.
-- The RTL check of sign-off rests 163 of 18,923 compare points on random
-  cycles rather than a proof.
+- The RTL check of sign-off rests 167 of 18,941 compare points on random
+  cycles rather than a proof (layout of commit 85077bf).
 - BPRF latency sits at its limit (13 of 13 core cycles).
 - The unit testbenches run without delays; delays are the test-mode
   timing check's, on the clock network alone.

@@ -22,5 +22,7 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-23  scan mux fix, gate load 0.04 GDS, clocks        +0.177   0.0      +0.100  0          0     n/a         2026-12-23-testmode.rst
 2026-12-23  gate load 0.035, recorded    GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-testmode.rst
 2026-12-23  skew trials (2 layouts)      GDS, clock report n/a      n/a      n/a     0          n/a   n/a         2026-12-23-testmode.rst
-2026-12-23  release 1.0.1, clean clone   GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-release-1.0.1.rst
+2026-12-23  release 1.0.1, first build   GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-release-1.0.1.rst
+2026-12-23  skew trials (3 trees)        GDS, clock report n/a      n/a      n/a     0          n/a   n/a         2026-12-23-clock-trim.rst
+2026-12-23  clock trim (ECO), recorded   GDS, sign-off     +0.156   0.0      +0.094  0          0     0.492       2026-12-23-clock-trim.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
