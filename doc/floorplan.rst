@@ -48,15 +48,15 @@ die at 1.54 times its horizontal capacity.
 Arrangement
 -----------
 
-============== ======================================================== =======
-where          macros                                                   orient.
-============== ======================================================== =======
-north wall     ``u_cir.u_mem0``, CIR pin channel, ``u_softbuf.u_bank0``, R0
+============== ========================================================== =======
+where          macros                                                     orient.
+============== ========================================================== =======
+north wall     ``u_cir.u_mem0``, CIR pin channel, ``u_softbuf.u_bank0``,  R0
                ``u_softbuf.u_bank1``
-south wall     ``u_cir.u_mem1``, ``u_viterbi.u_surv_b1``, ``u_surv_b0``  MX
-east, upper    ``u_viterbi.u_surv_a1``, ``u_surv_a0``, 50 um under the   R0
+south wall     ``u_cir.u_mem1``, ``u_viterbi.u_surv_b1``, ``u_surv_b0``    MX
+east, upper    ``u_viterbi.u_surv_a1``, ``u_surv_a0``, 50 um under the     R0
                soft banks
-============== ======================================================== =======
+============== ========================================================== =======
 
 The soft banks have about 30 pins each, so they are the cheapest macros to
 move to the north wall, and moving one CIR macro to the south-west corner

@@ -19,18 +19,18 @@ Rates
 Both modes see 499.2 Mchip/s, six chips per ``clk_hi`` cycle. The rake
 evaluates three pulses per core cycle in both modes.
 
-=============================  ==========================  ==========================
-\                              HPRF                        BPRF
-=============================  ==========================  ==========================
-core clock                     ``clk_hi``, 83.2 MHz        ``clk_lo``, 41.6 MHz
-chips per core cycle           6                           12 (two words paired)
-pulse evaluations per cycle    3 (one pulse every 2 chips) 3 (16 per 64-chip symbol)
-coded bits                     4 pulses per coded bit      2 per symbol (position, phase)
-code                           K=7, rate 1/2 (133, 171)    K=3, rate 1/2 (2, 5)
-decoded bits per core cycle    0.375                       0.1875
-byte rate at ``pl_data``       31.2 Mb/s                   7.8 Mb/s
-net rate after RS(63,55)       27.24 Mb/s                  6.81 Mb/s
-=============================  ==========================  ==========================
+=============================  ============================  ==========================
+\                              HPRF                          BPRF
+=============================  ============================  ==========================
+core clock                     ``clk_hi``, 83.2 MHz          ``clk_lo``, 41.6 MHz
+chips per core cycle           6                             12 (two words paired)
+pulse evaluations per cycle    3 (one pulse every 2 chips)   3 (16 per 64-chip symbol)
+coded bits                     4 pulses per coded bit        2 per symbol (position, phase)
+code                           K=7, rate 1/2 (133, 171)      K=3, rate 1/2 (2, 5)
+decoded bits per core cycle    0.375                         0.1875
+byte rate at ``pl_data``       31.2 Mb/s                     7.8 Mb/s
+net rate after RS(63,55)       27.24 Mb/s                    6.81 Mb/s
+=============================  ============================  ==========================
 
 The bench prints ``FIGURE hprf_mbps`` and ``FIGURE bprf_mbps``: the net
 rate in the steady state of a packet of at least 256 bytes. Bytes leave in
@@ -246,20 +246,20 @@ to a soft value is registered at the west pins to the edge at which that
 soft value is written into the soft buffer. The limit is 12 core cycles in
 HPRF and 13 in BPRF. The plan is 10 and 12.
 
-====================================================== =====
-stage                                                  edge
-====================================================== =====
-front-end port register                                0
-aligned word (BPRF: the pair, at the first clk_lo edge) 1
-finger select, two stages (BPRF one)                   3
-finger multiply                                        4
-finger sum, two stages (BPRF one), with descrambling   6
-burst sum, BPM values                                  7
-equalizer subtraction and decision                     8
-soft value scaling and write registers                 9
-soft buffer write                                      10
-BPRF: pulse queue up to 3, second value's write 1
-====================================================== =====
+======================================================== =====
+stage                                                    edge
+======================================================== =====
+front-end port register                                  0
+aligned word (BPRF: the pair, at the first clk_lo edge)  1
+finger select, two stages (BPRF one)                     3
+finger multiply                                          4
+finger sum, two stages (BPRF one), with descrambling     6
+burst sum, BPM values                                    7
+equalizer subtraction and decision                       8
+soft value scaling and write registers                   9
+soft buffer write                                        10
+BPRF: pulse queue up to 3, second value's write          1
+======================================================== =====
 
 BPRF bypasses the second finger-select and finger-sum registers (the 24 ns
 period allows it). The bypass is selected by the core rate register and

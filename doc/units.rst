@@ -157,24 +157,24 @@ stikine_sequencer (u_sequencer)
 
 clock ``core_clk``; resets ``core_rst_n``, ``xrst_core_n``.
 
-==================== ===== ==================================================
-port                 dir   meaning
-==================== ===== ==================================================
-chip_valid, chip_first in  from u_capture
-pkt_cfg              in    from u_capture
-mode_lo              out   core rate register
-core_phase           out   toggle, every core edge
-core_busy            out   packet in the core, until the decoder is idle
-desc_valid[2:0]      out   pulse descriptors, valid lanes contiguous from lane 0
-desc_chip[3][19:0]   out   aligned chip of each pulse
-desc_tag[3]          out   pulse_tag_t
-desc_take[1:0]       in    how many lanes the rake takes this cycle (lanes 0 to take-1)
-overflow             in    pulse from u_softbuf
-decoder_idle         in    from u_viterbi
-abort                out   pulse: end the packet now (overflow, reset of the other domain)
-ev_overflow          out   toggle
-ev_packet_done       out   toggle
-==================== ===== ==================================================
+======================= ===== ==================================================
+port                    dir   meaning
+======================= ===== ==================================================
+chip_valid, chip_first  in    from u_capture
+pkt_cfg                 in    from u_capture
+mode_lo                 out   core rate register
+core_phase              out   toggle, every core edge
+core_busy               out   packet in the core, until the decoder is idle
+desc_valid[2:0]         out   pulse descriptors, valid lanes contiguous from lane 0
+desc_chip[3][19:0]      out   aligned chip of each pulse
+desc_tag[3]             out   pulse_tag_t
+desc_take[1:0]          in    how many lanes the rake takes this cycle (lanes 0 to take-1)
+overflow                in    pulse from u_softbuf
+decoder_idle            in    from u_viterbi
+abort                   out   pulse: end the packet now (overflow, reset of the other domain)
+ev_overflow             out   toggle
+ev_packet_done          out   toggle
+======================= ===== ==================================================
 
 stikine_rake (u_rake)
 ~~~~~~~~~~~~~~~~~~~~~
