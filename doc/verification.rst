@@ -224,8 +224,9 @@ nothing to send                          register bank's assertion (one toggle p
                                          states the intended behaviour; the same change, planted as a
                                          sign-off fault (``tests/faults/cfg_req_toggle.patch``), fails the
                                          bench on it
-finger's chip-stage gate enabled in      as above: the pulse unit's assertion (gate shut in BPRF, where the
-BPRF                                     register is bypassed), fault ``tests/faults/chip_gate_bprf.patch``
+finger's chip-stage gate enabled in      equivalent at the ports, argued below (it costs only power); the
+BPRF                                     pulse unit's assertion (gate shut in BPRF, where the register is
+                                         bypassed) sees it, fault ``tests/faults/chip_gate_bprf.patch``
 equalizer ``soft_last`` without reset    equivalent, argued below; the bench's end-of-packet sweep enters
                                          the cycles that leave it set
 metric restart at a trellis step         equivalent, argued below, with an assertion on in every run
@@ -246,6 +247,20 @@ core cycles past the latency limit in both modes, which covers the cycle
 in which ``soft_last`` is high, and the next packet decodes as the model
 says in every trial.
 
+Chip-stage gate enabled in BPRF: the mutant clocks a finger's chip
+register ``chip_q`` in BPRF as well. In BPRF the finger reads ``chip_d``
+instead (``chip = mode_lo ? chip_d : chip_q``), so ``chip_q`` is read only
+in HPRF, and there only by the product register under ``chip_valid``,
+which follows by one cycle the ``pair_valid`` that loads ``chip_q``. Every
+read of ``chip_q`` in HPRF thus takes a value loaded in the cycle before,
+whatever it held in BPRF, and the mode changes only while the decoder is
+idle. The mutant changes the chip register's contents and the power
+drawn, and nothing that any output shows. The draw's own proof allows for
+such an enable but did not decide on a design of this size. The pulse
+unit's assertion ``a_chip_shut`` states the intended behaviour (the gate
+stays shut in BPRF outside shift), and the planted fault sees the bench
+fail on it.
+
 Metric restart: the draw's change (the ACS array's metric register of
 state 47 taking the trellis step instead of the start value when the
 packet start and a step come in the same cycle) matters only when
@@ -264,13 +279,18 @@ tractable depth.
 Known gaps
 ----------
 
-- Four mutants of the sign-off draw survive (Mutants, above): two that
-  only RTL assertions see, which the draw cannot count because it reads
-  the RTL without assertions (sign-off's fault check plants both and
-  sees the bench catch them; ``signoff/pending`` lists this as
-  ``mutant_assertions``, a limit of the sign-off command), and two argued
-  equivalent, one of them by an argument and an assertion run rather than
-  a proof.
+- Four mutants of the sign-off draw survive (Mutants, above). The
+  configuration request toggling with nothing to send is neither caught
+  at the ports nor equivalent: it moves the cycle at which a
+  configuration reaches the capture side, which the interface
+  specification does not fix to the cycle, and only the register bank's assertion sees
+  it. The chip-stage gate enabled in BPRF is argued equivalent and also
+  seen by an assertion. The draw cannot count an assertion failure
+  because it reads the RTL without assertions (sign-off's fault check
+  plants both and sees the bench catch them; ``signoff/pending`` lists
+  this as ``mutant_assertions``, a limit of the sign-off command). The
+  other two are argued equivalent, one of them by an argument and an
+  assertion run rather than a proof.
 - The RESET_ABORT windows are checked with anchors that the ports show;
   where the bench cannot place the packet's end exactly, the outcome is
   free over a few cycles more than the design's own window. The older
