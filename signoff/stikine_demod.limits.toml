@@ -96,3 +96,14 @@ min = 6.809
 [[goal]]
 figure = "die_area_um2"
 max = 2740000
+
+# Power and area recovery after release 1.0.1 (HPRF workload 127.34 mW, of
+# which 48 mW is the SRAM allowance above; placed standard cells 491,594 um2).
+# Power 10% below that release, cell area 5% below it.
+[[goal]]
+figure = "power_mw"
+max = 114.6
+
+[[goal]]
+figure = "cell_area_um2"
+max = 467000
