@@ -15,9 +15,10 @@ proc rewrite {from to body} {
 
 foreach master $masters {
     # The typical view limits address and mask pins to 0.04 ns, which no cell
-    # meets outside the keep-out. The SDC sets their limit instead.
+    # meets outside the keep-out. Repair holds them to the view's default for
+    # its other inputs instead.
     rewrite $kit/lib/${master}_TT_1p8V_25C.lib $out_dir/$master.lib {
-        regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {}
+        regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $text {\10.5\2}
     }
 
     # The LEF has no antenna values, so repair would never see these gates.
