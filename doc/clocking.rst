@@ -224,6 +224,14 @@ tree is 0.25 ns earlier than the skew window alone would give, because the
 routed wires add that much more to the front tap and its leaves than to
 the rest of the tree.
 
+Besides the register banks of the capture unit, the picker, the chip
+windows and the pulse units, clock gates stand in front of each SRAM's
+clock pin (enabled by its chip select), each memory's read-data register
+and the three banks of the ACS array (the metrics of states 0 to 3, those
+of states 4 to 63, which stay shut in K=3, and the decisions). The tree
+takes them like any other gate, so an SRAM's clock pin hangs on a gate of
+its own rather than on a leaf.
+
 The tree step balances its branches on estimated wires, which the route
 moves by 0 to 0.3 ns a branch. The ECO stage therefore trims the core and
 capture trees on the extracted wires of the routed layout: a branch (a

@@ -13,6 +13,12 @@ clocking section alone, by reasoning and by simulation with gate delays
 and skews (M-1 to M-8). The test-mode timing check, run on the routed
 layout with SDF, then found M-9, fixed in the RTL.
 
+The power recovery after release 1.0.1 changed the RTL after its freeze.
+Each change has a row (P-1 to P-3) with the figure that called for it. The changed RTL
+was then read once more for failures in operation, at mode changes and
+resets, and against the clock limits (P-4 to P-8), and its fixes came
+before the layout of release 1.1.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -234,3 +240,67 @@ layout with SDF, then found M-9, fixed in the RTL.
      - test-mode timing check (``make check-testmode-delay``), clock unit
        testbench (entry at any point of a period, RF clocks stopped),
        scan shift check with the RF clocks stopped
+   * - P-1
+     - Each SRAM's clock pin draws the same energy on every edge, selected
+       or not: the CIR macros are never selected in the HPRF power window,
+       the survivor macros on 57.9 % and the soft-value banks on 25.0 % of
+       its edges are not, and the eight macros draw 14.2 mW beyond the
+       fixed share (power analysis of release 1.0.1).
+     - change
+     - Each memory wrapper clocks its macro through a clock gate enabled
+       by the chip select, and its read-data register through one enabled
+       by the read of the cycle before. ``scan_en`` opens both.
+     - bench, equivalence, power check on the layout
+   * - P-2
+     - The 896 ACS metric registers are idle at 62.5 % of the core clock
+       edges in HPRF and 81.2 % in BPRF, the largest bank without a clock
+       gate, and held through enable multiplexers (same analysis).
+     - change
+     - Three gates: metrics of states 0 to 3 on a step or an init, states
+       4 to 63 on an init or a K=7 step, decisions on a step. The
+       multiplexers go.
+     - bench, equivalence, power check on the layout
+   * - P-3
+     - The capture and APB test muxes were kit cells in the clock unit,
+       outside the cell wrappers that hold the clock gates and
+       synchronizers.
+     - change
+     - A clock select wrapper holds the mux cell.
+     - clock unit testbench, equivalence
+   * - P-4
+     - A gate left open saves no power but changes nothing at the ports,
+       so the bench cannot see it (an open ACS gate in K=3, an open
+       survivor macro gate and an open read-data gate all passed the bench).
+     - minor
+     - Assertions at the gated clocks (``a_sram_edge``, ``a_read_edge``,
+       ``a_high_shut``, ``a_decision_edge``), on in every bench run, and
+       the three open gates planted as sign-off faults.
+     - sign-off faults check
+   * - P-5
+     - The clock select's comment said that the select changes only while
+       both clocks are held or their registers are reset. ``test_mode``
+       changes with the RF clocks running.
+     - minor
+     - Comment corrected: a phase cut at entry or exit is harmless, since
+       a scan load follows entry and both resets follow exit.
+     - reading
+   * - P-6
+     - The memory wrapper's ports and the clocking section did not name
+       the new test enable and gates.
+     - minor
+     - Units and clocking sections updated.
+     - reading
+   * - P-7
+     - Each SRAM gate drives one macro clock pin, the lightest gated
+       branch, and the 840 registers of ACS states 4 to 63 split into
+       copies of their gate, so the skew of each mode must be measured
+       again.
+     - note
+     - Judged on the routed layout by the project's clock report.
+     - clock report, every mode
+   * - P-8
+     - The saving at the macros rests on their Liberty view, which gives
+       the clock pin the same energy whatever the chip select.
+     - note
+     - Stated with the power figures.
+     - verification notes

@@ -78,8 +78,11 @@ stikine_mem_surv   sky130_sram_1kbyte_1rw1r_32x256_8   256       32    4
 stikine_mem_soft   sky130_sram_1kbyte_1rw1r_8x1024_8   1024      8     1
 ================== =================================== ========= ===== =====
 
-Ports: ``clk``, ``cs``, ``we``, ``addr``, ``wdata``, ``rdata`` (full-word
-writes; the mask is tied high).
+Ports: ``clk``, ``scan_en``, ``cs``, ``we``, ``addr``, ``wdata``, ``rdata``
+(full-word writes; the mask is tied high). The macro's clock pin draws the
+same energy on every edge, selected or not, so the wrapper clocks the macro
+through a clock gate enabled by ``cs`` and the read-data register through
+one enabled by the read of the cycle before. ``scan_en`` opens both.
 
 Capture domain
 --------------

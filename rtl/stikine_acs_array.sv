@@ -5,6 +5,7 @@
 // difference, so it runs beside the two sums instead of after them.
 module stikine_acs_array (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        mode_lo,
   input  logic        init,
   input  logic        step,
@@ -18,9 +19,11 @@ module stikine_acs_array (
   logic [13:0] metric [64];
   logic [13:0] metric_next [64];
   logic [63:0] pick;
-  logic [63:0] keep;
   logic [9:0]  bm [4];
   logic [9:0]  delta [4];
+  logic        low_clk;
+  logic        high_clk;
+  logic        decision_clk;
 
   // code of state n with x = 0, as {c0, c1}
   function automatic logic [1:0] code_k7(input int n);
@@ -81,27 +84,54 @@ module stikine_acs_array (
     assign pick[n] = diff[13];
     assign metric_next[n] = pick[n] ? sum1 : sum0;
 
-    // states 4 to 63 rest in K=3
-    if (n < 4) begin : g_keep_all
-      assign keep[n] = 1'b1;
-    end else begin : g_keep_k7
-      assign keep[n] = ~mode_lo;
-    end
-  end
+    // states 4 to 63 rest in K=3, behind a gate of their own
+    logic        state_clk;
+    logic [13:0] state_metric;
 
-  // metrics
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 64; n++) begin
+    assign state_clk = (n < 4) ? low_clk : high_clk;
+
+    always_ff @(posedge state_clk) begin
       if (init)
-        metric[n] <= (n == 0) ? 14'd0 : METRIC_START;
-      else if (step && keep[n])
-        metric[n] <= metric_next[n];
+        state_metric <= (n == 0) ? 14'd0 : METRIC_START;
+      else
+        state_metric <= metric_next[n];
     end
+
+    assign metric[n] = state_metric;
   end
 
-  always_ff @(posedge clk) begin
-    if (step)
-      decisions <= pick;
+  // Metric and decision banks load only on a step or an init. States 4 to 63
+  // have a gate of their own, which stays shut in K=3.
+  stikine_clock_gate u_gate_low (
+    .clk         (clk),
+    .enable      (init | step),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  stikine_clock_gate u_gate_high (
+    .clk         (clk),
+    .enable      (init | (step & ~mode_lo)),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  stikine_clock_gate u_gate_decisions (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gclk        (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
+    decisions <= pick;
   end
+
+  // K=3 leaves states 4 to 63 unclocked, and only a step loads the decisions
+  a_high_shut: assert property (@(posedge high_clk) $isunknown(mode_lo) || !mode_lo || init || scan_en)
+    else $error("ACS: states 4 to 63 clocked in K=3");
+
+  a_decision_edge: assert property (@(posedge decision_clk) $isunknown(step) || step || scan_en)
+    else $error("ACS: decisions clocked with no step");
 
 endmodule

@@ -3,6 +3,7 @@ module stikine_cir (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        xrst_n,
+  input  logic        scan_en,
   input  logic        cir_valid,
   input  logic [8:0]  cir_addr,
   input  logic [63:0] cir_data,
@@ -43,6 +44,7 @@ module stikine_cir (
 
   stikine_mem_cir u_mem0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (select),
     .we    (write),
     .addr  (addr),
@@ -52,6 +54,7 @@ module stikine_cir (
 
   stikine_mem_cir u_mem1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (select),
     .we    (write),
     .addr  (addr),

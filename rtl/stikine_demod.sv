@@ -172,6 +172,7 @@ module stikine_demod
     .clk            (cap_clk),
     .rst_n          (cap_rst_n),
     .xrst_n         (xrst_cap_n),
+    .scan_en        (scan_en),
     .cir_valid      (cir_valid),
     .cir_addr       (cir_addr),
     .cir_data       (cir_data),
@@ -272,6 +273,7 @@ module stikine_demod
   stikine_softbuf u_softbuf (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .soft_valid (soft_valid),
     .soft_value (soft_value),
     .soft_last  (soft_last),
@@ -288,6 +290,7 @@ module stikine_demod
   stikine_viterbi u_viterbi (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .mode_lo    (mode_lo),
     .length     (pkt_cfg.length),
     .start      (chip_first),

@@ -6,6 +6,7 @@
 module stikine_softbuf (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       soft_valid,
   input  logic [7:0] soft_value,
   input  logic       soft_last,
@@ -157,6 +158,7 @@ module stikine_softbuf (
 
   stikine_mem_soft u_bank0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs[0]),
     .we    (we[0]),
     .addr  (addr[0]),
@@ -166,6 +168,7 @@ module stikine_softbuf (
 
   stikine_mem_soft u_bank1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs[1]),
     .we    (we[1]),
     .addr  (addr[1]),

@@ -7,6 +7,7 @@
 module stikine_viterbi (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       mode_lo,
   input  logic [9:0] length,
   input  logic       start,
@@ -165,6 +166,7 @@ module stikine_viterbi (
 
   stikine_acs_array u_acs (
     .clk         (clk),
+    .scan_en     (scan_en),
     .mode_lo     (mode_lo),
     .init        (start),
     .step        (acs_fire),
@@ -203,6 +205,7 @@ module stikine_viterbi (
 
   stikine_mem_surv u_surv_a0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs_a),
     .we    (we_a),
     .addr  (addr_a),
@@ -212,6 +215,7 @@ module stikine_viterbi (
 
   stikine_mem_surv u_surv_a1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs_a),
     .we    (we_a),
     .addr  (addr_a),
@@ -221,6 +225,7 @@ module stikine_viterbi (
 
   stikine_mem_surv u_surv_b0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs_b),
     .we    (we_b),
     .addr  (addr_b),
@@ -230,6 +235,7 @@ module stikine_viterbi (
 
   stikine_mem_surv u_surv_b1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .cs    (cs_b),
     .we    (we_b),
     .addr  (addr_b),

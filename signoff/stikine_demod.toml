@@ -129,6 +129,20 @@ fails = "bench"
 patch = "tests/faults/chip_gate_bprf.patch"
 fails = "bench"
 
+# Clock gates that save power alone change nothing at the ports either, so
+# each is planted open and the assertion at the gate must catch it
+[[fault]]
+patch = "tests/faults/acs_gate_k3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_gate_open.patch"
+fails = "bench"
+
 # Power over the steady state of the workload run's 336-byte HPRF packet at
 # 27.2 Mb/s, the window of its net rate, which the run prints as
 # power_from_ns and power_to_ns. The mode (the first, hprf) and the run (the

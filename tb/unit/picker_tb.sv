@@ -30,6 +30,7 @@ module picker_tb;
   stikine_cir u_cir (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .xrst_n         (rst_n),
     .cir_valid      (cir_valid),
     .cir_addr       (cir_addr),

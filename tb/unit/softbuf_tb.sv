@@ -20,6 +20,7 @@ module softbuf_tb;
   stikine_softbuf dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .soft_valid (soft_valid),
     .soft_value (soft_value),
     .soft_last  (soft_last),

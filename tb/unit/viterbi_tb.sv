@@ -39,6 +39,7 @@ module viterbi_tb;
   stikine_softbuf u_softbuf (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .soft_valid (soft_valid),
     .soft_value (soft_value),
     .soft_last  (soft_last),
@@ -60,6 +61,7 @@ module viterbi_tb;
   stikine_viterbi dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .mode_lo    (mode_lo),
     .length     (length),
     .start      (start),
