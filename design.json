@@ -3,6 +3,7 @@
   "files": [
     "rtl/stikine_pkg.sv",
     "rtl/cells/clock_gate.sv",
+    "rtl/cells/clock_select.sv",
     "rtl/cells/reset_sync.sv",
     "rtl/cells/sync_bit.sv",
     "rtl/mem/stikine_mem_cir.sv",

@@ -144,7 +144,8 @@ mode, the functional side waits until the ``clk_scan`` enable has fallen
 and then three edges of the rate mux output. ``make check-testmode-delay``
 sweeps entry and exit over a period of the rate clock in 50 ps steps on the
 routed clock network with SDF at ss and ff, in HPRF and BPRF. The capture and APB test muxes
-are plain ``mux2`` cells, and the same resets after test mode cover them.
+are plain ``mux2`` cells behind a clock select wrapper, and the same
+resets after test mode cover them.
 
 Constraints
 ~~~~~~~~~~~

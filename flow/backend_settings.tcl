@@ -18,7 +18,7 @@ set trunk_rule_layers {met3 0.6 met4 0.6}
 # the clock gates, each of which drives the registers around it.
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set capture_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set capture_mux_name u_clocks.u_cap_mux
+set capture_mux_name u_clocks.u_cap_mux.u_cell
 set driver_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
 set small_leaf_buffer sky130_fd_sc_hd__clkbuf_8
@@ -40,8 +40,8 @@ set gate_load_max 0.035
 set mux_cell_sizes {
     u_clocks.u_*_mux.u_gate? sky130_fd_sc_hd__nand2_4
     u_clocks.u_*_mux.u_join sky130_fd_sc_hd__nand2_8
-    u_clocks.u_cap_mux sky130_fd_sc_hd__mux2_8
-    u_clocks.u_apb_mux sky130_fd_sc_hd__mux2_4
+    u_clocks.u_cap_mux.u_cell sky130_fd_sc_hd__mux2_8
+    u_clocks.u_apb_mux.u_cell sky130_fd_sc_hd__mux2_4
 }
 set leaves_per_driver 10
 # Drivers that a root cell takes before root buffers stand between them

@@ -38,18 +38,18 @@ module stikine_clocks (
     logic scan_enable;
 
     // Test muxes
-    sky130_fd_sc_hd__mux2_2 u_cap_mux (
-        .A0(clk_hi),
-        .A1(clk_scan),
-        .S (test_mode),
-        .X (cap_clk)
+    stikine_clock_select u_cap_mux (
+        .clk0  (clk_hi),
+        .clk1  (clk_scan),
+        .select(test_mode),
+        .clk   (cap_clk)
     );
 
-    sky130_fd_sc_hd__mux2_2 u_apb_mux (
-        .A0(pclk),
-        .A1(clk_scan),
-        .S (test_mode),
-        .X (apb_clk)
+    stikine_clock_select u_apb_mux (
+        .clk0  (pclk),
+        .clk1  (clk_scan),
+        .select(test_mode),
+        .clk   (apb_clk)
     );
 
     // Domain resets

@@ -111,7 +111,8 @@ proc stage_name {inst} {
         return "trunk buffer"
     }
     if {[string match "$::clock_root_owner.*" $name]} {
-        return "mux [lindex [split $name .] end-1] [lindex [split $name .] end]"
+        set parts [split [regsub {\.u_cell$} $name {}] .]
+        return "mux [lindex $parts end-1] [lindex $parts end]"
     }
     if {[$inst findITerm GCLK] ne "NULL"} {
         return "clock gate"

@@ -1,0 +1,17 @@
+// Test clock select. A phase cut at test-mode entry or exit is harmless,
+// since a scan load follows entry and both resets follow exit.
+module stikine_clock_select (
+    input  logic clk0,
+    input  logic clk1,
+    input  logic select,
+    output logic clk
+);
+
+    sky130_fd_sc_hd__mux2_2 u_cell (
+        .A0(clk0),
+        .A1(clk1),
+        .S (select),
+        .X (clk)
+    );
+
+endmodule
