@@ -247,6 +247,32 @@ for {set i 1} {$i < [llength $upper_survivors]} {incr i} {
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# A row piece between two keep-outs can be too short for a tap, and a cell
+# legalized there sits on an untapped well, so such pieces are dropped
+set taps_by_y [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        lassign [$inst getLocation] x y
+        dict lappend taps_by_y $y $x
+    }
+}
+set dropped 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    foreach x [expr {[dict exists $taps_by_y [$box yMin]] ? [dict get $taps_by_y [$box yMin]] : {}}] {
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+            set tapped 1
+            break
+        }
+    }
+    if {!$tapped} {
+        odb::dbRow_destroy $row
+        incr dropped
+    }
+}
+puts "floorplan: $dropped row pieces without a tap dropped"
+
 # Pins by edge, in the widest opening between macros near that edge
 proc widest_opening {axis near_low near_high low high} {
     if {$axis eq "y"} {
