@@ -87,7 +87,7 @@ $(BUILD)/5_stitch.odb: $(STAMPS)/5_stitch
 	$(LAYOUT) flow/5_stitch.tcl > $(BUILD)/5_stitch.log 2>&1 || { tail -20 $(BUILD)/5_stitch.log; exit 1; }
 	@grep -E '^stitch' $(BUILD)/5_stitch.log
 
-$(STAMPS)/6_dplace: flow/6_dplace.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(BUILD)/5_stitch.odb FORCE
+$(STAMPS)/6_dplace: flow/6_dplace.tcl flow/spares.tcl $(LAYOUT_COMMON) $(SDC_FILES) $(BUILD)/5_stitch.odb FORCE
 	$(call stamp,$(PLACE_SDCS))
 
 $(BUILD)/6_dplace.odb: $(STAMPS)/6_dplace

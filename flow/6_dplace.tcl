@@ -4,6 +4,9 @@ set build $::env(BUILD)
 read_db $build/5_stitch.odb
 source flow/timing.tcl
 
+# Spare cells, made after scan stitching so that no chain takes their flops
+source flow/spares.tcl
+
 # A buffer on every port. Constant ports and clocks are left out: the scan
 # enable gets its tree below and the clocks theirs.
 buffer_ports -inputs -outputs

@@ -1,8 +1,25 @@
 # Clock roots and sink arrivals, for the tree step and the clock report.
 # Needs flow/scan.tcl for clock_root.
 
+# Whether a tie cell, which has no inputs, drives a net
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach input [[$iterm getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    return 0
+                }
+            }
+            return 1
+        }
+    }
+    return 0
+}
+
 # Clock pins of registers and macros, by the u_clocks cell that roots them.
 # Pins clocked straight from a port, ahead of every root, go under "ports".
+# Tied clock pins (the spare flops) are no sinks, since the tree step would
+# else take them for port registers and move them to the core root.
 proc sinks_by_root {} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -23,7 +40,7 @@ proc sinks_by_root {} {
             continue
         }
         foreach pin $pins {
-            if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            if {$pin eq "NULL" || [$pin getNet] eq "NULL" || [tied [$pin getNet]]} {
                 continue
             }
             set root [clock_root $pin]

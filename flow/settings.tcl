@@ -94,3 +94,18 @@ set conb_padding 1
 # neighbours (conb_1 beside o21ai_0 or and3_1, and2_0 beside buf_1 or
 # o21ai_1), so each gets a free site on both sides
 set npc_padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# Spare cells
+set spare_islands 64
+set spare_cells {
+    sky130_fd_sc_hd__nand2_2 2
+    sky130_fd_sc_hd__nor2_2 2
+    sky130_fd_sc_hd__inv_2 2
+    sky130_fd_sc_hd__mux2_2 1
+    sky130_fd_sc_hd__dfxtp_1 2
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_island_rows 2
+# Islands stand twice the halo off the macros, so that legalization, which
+# can shift them by a few um, never pushes one into a keep-out
+set spare_macro_clearance 20.0
