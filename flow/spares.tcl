@@ -160,7 +160,8 @@ proc island_rows {x0 y0} {
 
 # An island stands on the first point of its cluster, nearest the centre
 # first, where it fits in rows, keeps out of the closed areas and overlaps
-# no other island
+# no other island. A cluster in a channel between keep-outs may have no such
+# point, and its island then takes the nearest free point of any cluster.
 set anchors {}
 for {set island 0} {$island < $spare_islands} {incr island} {
     lassign [lindex $centres $island] cx cy
@@ -169,8 +170,13 @@ for {set island 0} {$island < $spare_islands} {incr island} {
         lassign $point x y
         lappend candidates [list $x $y [expr {abs($x - $cx) + abs($y - $cy)}]]
     }
+    set nearby {}
+    foreach point $points {
+        lassign $point x y
+        lappend nearby [list $x $y [expr {abs($x - $cx) + abs($y - $cy)}]]
+    }
     set anchor {}
-    foreach candidate [lsort -integer -index 2 $candidates] {
+    foreach candidate [concat [lsort -integer -index 2 $candidates] [lsort -integer -index 2 $nearby]] {
         lassign $candidate x y
         set x0 [expr {[$core xMin] + round(double($x - $island_width / 2 - [$core xMin]) / $site_width) * $site_width}]
         set y0 [expr {[$core yMin] + round(double($y - $island_height / 2 - [$core yMin]) / $row_height) * $row_height}]
