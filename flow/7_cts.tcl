@@ -449,7 +449,8 @@ foreach port [$block getBTerms] {
 set front_pins {}
 foreach register $front_registers {
     set clock_pin [$register findITerm CLK]
-    if {[clock_root $clock_pin] eq [dict get $root_of capture]} {
+    lassign [$register getLocation] x y
+    if {[clock_root $clock_pin] eq [dict get $root_of capture] && $x - [[$block getCoreArea] xMin] <= $front_reach * $dbu} {
         lappend front_pins $clock_pin
     }
 }
@@ -666,6 +667,65 @@ foreach sdc $::env(PLACE_SDCS) {
 }
 repair_design {*}$repair_design_options
 read_mode_constraints
+
+# Each gain port buffer takes its register's output itself and stands
+# beside it, and a buffer beside the register takes the register's other
+# loads. Repair strings buffer pairs between register and port buffer, or
+# leaves far loads on the register, and placement put one port buffer 80 um
+# from its register and pin, each of which cost the gain word's output
+# budget 0.2 to 0.36 ns after routing. The port buffer, at a fixed size, and
+# both nets are then kept from repair: for the scan-shift budget's 0.1 ns
+# hold margin, hold repair hung a buf_1 on a gain pin or swapped the port
+# buffer for a delay cell, which cost that bit 0.3 to 0.45 ns of setup in
+# HPRF.
+set shielded 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    set register [register_of_port "fe_gain\[$bit\]"]
+    set output [[$register findITerm Q] getNet]
+    foreach iterm [[[$block findBTerm "fe_gain\[$bit\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set input [[$iterm getInst] findITerm A]
+        }
+    }
+    set net [$input getNet]
+    set inversions 0
+    while {$net ne $output} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[string match *__inv_* [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$inversions % 2} {
+        continue
+    }
+    $input disconnect
+    $input connect $output
+    lassign [$register getLocation] x y
+    set port_buffer [$input getInst]
+    $port_buffer swapMaster [[ord::get_db] findMaster $gain_port_buffer]
+    $port_buffer setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
+    set others {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal] && $iterm ne $input} {
+            lappend others [iterm_name $iterm]
+        }
+    }
+    if {[llength $others]} {
+        set shield [inserted [insert_buffer -buffer_cell $gain_shield_buffer -load_pins $others \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name gain_shield -net_name gain_shield]]
+        set_dont_touch [get_cells [$shield getName]]
+    }
+    set_dont_touch [get_nets [list [$output getName] [[[$block findBTerm "fe_gain\[$bit\]"] getNet] getName]]]
+    set_dont_touch [get_cells [$port_buffer getName]]
+    incr shielded
+}
+puts "cts: $shielded gain port buffers on their registers' outputs"
 
 foreach master $npc_padded_masters {
     set_placement_padding -masters $master -left $conb_padding -right $conb_padding

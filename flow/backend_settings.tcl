@@ -77,6 +77,13 @@ set capture_root_inset 20.0
 # pins, padded up to this much ahead of the latest clk_hi register, inside
 # the skew limit of 0.6 ns, with pads enough to reach it
 set front_lead 0.55
+# Front-end port registers farther than this from the west edge of the core
+# have wire enough to the pins and take the capture tree
+set front_reach 100.0
+# Buffer beside each gain register for the register's loads other than its port
+set gain_shield_buffer sky130_fd_sc_hd__buf_2
+# Port buffer of each gain bit, beside its register
+set gain_port_buffer sky130_fd_sc_hd__buf_4
 set gain_register_size _1
 set pad_limit 6
 set front_pad_limit 10
