@@ -75,6 +75,14 @@ clock-report: $(BUILD)/final.def
 	@$(CLOCK_REPORT) > $(BUILD)/clock_report.log 2>&1; status=$$?; \
 	grep -E '^(mode|hprf|bprf|scan_shift|clock_report)' $(BUILD)/clock_report.log; exit $$status
 
+# Share of registers behind a clock gate, on any database (DB=...)
+GATED_DB ?= $(BUILD)/final.odb
+
+.PHONY: gated-flops
+gated-flops:
+	@DB=$(GATED_DB) $(LAYOUT) scripts/gated_flops.tcl > $(BUILD)/gated_flops.log 2>&1 || { tail -20 $(BUILD)/gated_flops.log; exit 1; }
+	@grep '^gated_flops' $(BUILD)/gated_flops.log
+
 # Latency by stage of the earliest and latest sink of each root, on any
 # database (DB=...), by default the routed one
 STAGES_DB ?= $(BUILD)/final.odb
