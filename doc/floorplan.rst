@@ -32,6 +32,17 @@ The cell area is that of the frozen RTL (``FINGERS`` = 6, 41,340 cells
 after synthesis) with the scan swap, at the start of global placement. The
 floorplan check measures 44.96% starting utilization on it.
 
+The floorplan script derives the outline from the synthesized area, so it
+follows the netlist. Release 1.1's netlist is 2.5% smaller (40,088 cells,
+396,225 um2 after the scan swap), and the script draws a core of
+1,696.9 x 1,542.2 um and a die of 1,719.2 x 1,564.0 um for it, at 45.1%
+starting utilization. A row piece between two keep-outs that gets no tap
+is dropped, since a cell legalized there would sit on an untapped well.
+After scan stitching, 64 islands of spare cells (two NAND2, two NOR2, two
+inverters, a mux2 and two flops each, inputs tied low, 5,605 um2 in all)
+stand at the centres of 64 clusters of the placed cells, at least 20 um
+from the macros, for changes in metal alone.
+
 Why not walls at 1.3 : 1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,12 +7,12 @@ block on met5 in the gaps between the supply straps. This note gives what
 the chip needs to place, power and time the block from the hand-off views
 alone.
 
-Figures named as the release run's come from release 1.0 (layout of
-commit ba32ccc) unless release 1.0.1 (layout of commit 85077bf) is named.
-Release 1.0.1 changed the scan mux (Clocking and resets, Test mode) and
-the clock tree, and moved the layout: the outline is 1,726.52 x
-1,572.16 um, the clock figures and the timing-view table below are its
-own, and its sign-off record is in ``runs/2026-12-23-release-1.0.1.rst``.
+Figures named as the release run's come from release 1.1 (layout of
+commit da3e90e) unless an earlier release is named. Release 1.1 gated the
+SRAM clocks and the ACS banks, took the design slew limit to the cells'
+own and moved the layout: the outline is 1,719.16 x 1,564.00 um, and the
+clock figures, the pin spans and supply counts, and the timing-view table
+below are its own. Its sign-off record is the run record of release 1.1.
 
 Hand-off views
 --------------
@@ -38,7 +38,7 @@ measures when the SDC is read. The hand-off copies carry that arrival as a
 number instead, measured on the routed block for setup (``-max``) at
 ss_100C_1v60 and for hold (``-min``) at ff_n40C_1v95, the corners at which
 the block is signed off. Each resolved line follows a comment that names
-its budget, the clock and the arrival used, for example (release run,
+its budget, the clock and the arrival used, for example (release 1.0,
 layout of commit ba32ccc)::
 
     # at_mean_arrival clk_hi at ss_100C_1v60: 5.4 ns budget + 2.613 ns mean clk_hi register arrival
@@ -48,7 +48,7 @@ The clocks are propagated unconditionally, since the hand-off comes from a
 built tree. Because the arrival differs by corner, the port budgets are
 exact only for setup at ss and hold at ff. At ss and tt the hold budgets
 are too tight by the difference in arrival (1.68 ns for ``clk_hi`` at ss
-in HPRF), and the hand-off check of the release run (layout of commit
+in HPRF), and the hand-off check of release 1.0 (layout of commit
 ba32ccc) reads hold slacks down to -1.03 ns there. Hold is therefore
 checked at ff only, as in sign-off.
 
@@ -75,10 +75,10 @@ an abstract without the met4 supply pins and on one without the met2 cover.
 Outline and pins
 ----------------
 
-In the abstract of the release run (layout of commit ba32ccc) the outline
-is 1,727.44 x 1,572.16 um with its origin at the lower left corner. The
-abstract covers li1 to met4 over the whole outline. Met5 carries only the
-supply straps, which are pins.
+In the abstract of the release run the outline is 1,719.16 x 1,564.00 um
+with its origin at the lower left corner. The abstract covers li1 to met4
+over the whole outline. Met5 carries only the supply straps, which are
+pins.
 
 Pins stand on the edge that faces their interface. East and west pins are
 on met3, north and south pins on met2 or met4. The spans below are read
@@ -87,19 +87,19 @@ from the same abstract.
 =============== ====== ===================================================== ====== ============ ==================
 interface       edge   ports                                                 count  layer        span, um
 =============== ====== ===================================================== ====== ============ ==================
-front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 670 to 901
+front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 654 to 893
                        out
-RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 636 to 901
+RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 629 to 894
 CIR port        north  ``cir_valid``, ``cir_addr[8:0]``, ``cir_data[63:0]``  74     met2, met4   x 704 to 727
                        in
-APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 656
+APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 642
                        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in,
                        ``apb_prdata[31:0]``, ``apb_pready``,
                        ``apb_pslverr`` out
-payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 582 to 631
+payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 561 to 616
                        ``pl_last`` out
-APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 515 to 521
-test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 737
+APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 477 to 480
+test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 713
                        ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
 =============== ====== ===================================================== ====== ============ ==================
 
@@ -123,9 +123,9 @@ scan, shift     clk_scan  16.0 / 0.0 ns (40%)          16.0 / 0.0 ns (40%)      
 =============== ========= ============================ ============================ ======================
 
 The front-end budget is 65% of the ``clk_hi`` period each way. The gain
-word meets it with 0.196 ns to spare at ss in the release run (layout of
-commit ba32ccc), the least setup slack of the block, because its registers
-are clocked 2.69 ns after the pin.
+word meets it with 0.216 ns to spare at ss in the release run, the least
+setup slack of the block, because its registers are clocked about 2.45 ns
+after the pin.
 
 ``rf_rst_n`` and ``presetn`` are asynchronous and reach only
 synchronizers. ``test_mode`` and ``scan_en`` are static in every mode.
@@ -147,7 +147,7 @@ The constraints assume a 50% duty cycle on every clock. ``clk_hi`` and
 rising edges aligned at the pins. The block times the BPRF paths between
 them as related clocks one ``clk_hi`` period apart, and any skew between
 the two pins comes out of those paths' hold margin. The margin was
-measured in one OpenSTA session on the hand-off views of the release run
+measured in one OpenSTA session on the hand-off views of release 1.0
 (layout of commit ba32ccc), with the kit's and the SRAMs' Liberty at
 ff_n40C_1v95, that corner's SPEF and ``bprf.sdc``. After the 0.05 ns hold
 uncertainty of the constraints it is 0.192 ns where ``clk_lo`` launches
@@ -165,43 +165,42 @@ that stops high keeps its enable, and a switch away from it never ends
 The chip's clock tree should treat each clock pin as a sink that is already
 this far from its registers. Insertion is at ss from the pin to the
 register clock pins, without the flops and latches inside the muxes
-(0.843 to 1.447 ns).
+(0.875 to 1.357 ns).
 
 =========== ========= ========== ============ ==========================
 mode        clock     registers  branch       insertion, min/mean/max
 =========== ========= ========== ============ ==========================
-hprf        clk_hi    4,774      core         2.475 / 2.705 / 3.078 ns
-hprf, bprf  clk_hi    1,108      capture      2.401 / 2.631 / 2.921 ns
-bprf        clk_lo    4,774      core         2.480 / 2.710 / 3.083 ns
-hprf, bprf  pclk      262        APB          2.436 / 2.447 / 2.585 ns
-scan_shift  clk_scan  4,774      core         2.667 / 2.897 / 3.280 ns
-scan_shift  clk_scan  1,108      capture      2.695 / 2.926 / 3.231 ns
-scan_shift  clk_scan  262        APB          2.817 / 2.828 / 2.985 ns
+hprf        clk_hi    4,774      core         2.524 / 2.746 / 3.076 ns
+hprf, bprf  clk_hi    1,108      capture      2.450 / 2.580 / 2.839 ns
+bprf        clk_lo    4,774      core         2.585 / 2.807 / 3.140 ns
+hprf, bprf  pclk      262        APB          2.216 / 2.229 / 2.362 ns
+scan_shift  clk_scan  4,774      core         2.652 / 2.874 / 3.210 ns
+scan_shift  clk_scan  1,108      capture      2.719 / 2.848 / 3.121 ns
+scan_shift  clk_scan  262        APB          2.536 / 2.549 / 2.697 ns
 =========== ========= ========== ============ ==========================
 
 The figures are from the project's clock report on the layout of commit
-85077bf (release 1.0.1). The limits are 3.5 ns of insertion and 0.6 ns of
+da3e90e (release 1.1). The limits are 3.5 ns of insertion and 0.6 ns of
 skew (Clocking and resets, Insertion budget). Both are met: the skew
-across the ``clk_hi`` and ``clk_lo`` registers is 0.530 ns in HPRF and
-0.535 ns in BPRF. The timing views carry the insertion of every clock pin
+across the ``clk_hi`` and ``clk_lo`` registers is 0.479 ns in HPRF and
+0.540 ns in BPRF. The timing views carry the insertion of every clock pin
 as its earliest and latest clock tree path, per corner.
 
 Power
 -----
 
 The supplies are ``vccd1`` and ``vssd1``, each a pin on two layers. The
-counts are those of the abstract of the release run (layout of commit
-ba32ccc).
+counts are those of the abstract of the release run.
 
 ====== ======= ====== ==================================================== ==========
 pin    use     layer  shapes                                               count
 ====== ======= ====== ==================================================== ==========
-vccd1  power   met5   horizontal straps across the core, 1.6 um wide,      57
+vccd1  power   met5   horizontal straps across the core, 1.6 um wide,      56
                       every 27.2 um
-vccd1  power   met4   vertical straps, 1.6 um wide, every 54.4 um, cut     50
+vccd1  power   met4   vertical straps, 1.6 um wide, every 54.4 um, cut     52
                       at the macros
 vssd1  ground  met5   as ``vccd1``, midway between its straps              57
-vssd1  ground  met4   as ``vccd1``, beside each of its straps              51
+vssd1  ground  met4   as ``vccd1``, beside each of its straps              50
 ====== ======= ====== ==================================================== ==========
 
 The met5 straps are the intended connection points. They cross every SRAM
@@ -212,9 +211,8 @@ around them.
 The static IR-drop limit is 3% of the supply per rail. It is the block's
 own share, and the chip's grid adds to it. The analysis counts each of the
 eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
-The release run (layout of commit ba32ccc) measured 126.23 mW and a drop
-of 0.072%. The BPRF workload, in a power run of its own on the same
-layout, takes 88.73 mW.
+The release run measured 111.57 mW and a drop of 0.033%. The BPRF
+workload, in a power run of its own on the same layout, takes 77.55 mW.
 
 Modes
 -----
@@ -237,8 +235,8 @@ Scan
 ~~~~
 
 The block has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
-Each chain stays under one clock root. The lengths are those of the
-release run (layout of commit ba32ccc), and the hand-off netlist gives the
+Each chain stays under one clock root. The lengths are those of release
+1.0 (layout of commit ba32ccc), and the hand-off netlist gives the
 order and polarity of every chain.
 
 ======= ============================== ==========
@@ -307,7 +305,7 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 1.0.1 (layout of commit 85077bf), and it
+the hand-off views of release 1.1 (layout of commit da3e90e), and it
 is regenerated, not typed, for every layout. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
@@ -319,30 +317,30 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  3.323    3.514    3.174     3.720
-ss_100C_1v60 pclk to apb_prdata 4.088    6.115    3.895     6.419
-ss_100C_1v60 clk_hi latency     0.796    2.857    0.756     3.000
-ss_100C_1v60 clk_lo latency     0.768    0.770    0.730     0.808
-ss_100C_1v60 clk_scan latency   0.933    0.934    0.886     0.981
-ss_100C_1v60 pclk latency       2.348    2.374    2.230     2.493
-tt_025C_1v80 clk_hi to fe_gain  1.770    1.876    1.697     1.986
-tt_025C_1v80 pclk to apb_prdata 2.196    3.275    2.093     3.440
-tt_025C_1v80 clk_hi latency     0.429    1.531    0.408     1.607
-tt_025C_1v80 clk_lo latency     0.418    0.419    0.397     0.440
-tt_025C_1v80 clk_scan latency   0.504    0.505    0.479     0.530
-tt_025C_1v80 pclk latency       1.274    1.287    1.210     1.351
-ff_n40C_1v95 clk_hi to fe_gain  1.159    1.237    1.111     1.309
-ff_n40C_1v95 pclk to apb_prdata 1.429    2.086    1.361     2.191
-ff_n40C_1v95 clk_hi latency     0.280    1.002    0.266     1.052
-ff_n40C_1v95 clk_lo latency     0.276    0.277    0.262     0.291
-ff_n40C_1v95 clk_scan latency   0.327    0.328    0.311     0.344
-ff_n40C_1v95 pclk latency       0.834    0.845    0.793     0.887
+ss_100C_1v60 clk_hi to fe_gain  3.333    3.448    3.211     3.663
+ss_100C_1v60 pclk to apb_prdata 4.009    7.220    3.839     7.582
+ss_100C_1v60 clk_hi latency     0.802    2.854    0.762     2.997
+ss_100C_1v60 clk_lo latency     0.747    0.747    0.709     0.784
+ss_100C_1v60 clk_scan latency   0.985    0.986    0.936     1.035
+ss_100C_1v60 pclk latency       2.146    2.179    2.038     2.288
+tt_025C_1v80 clk_hi to fe_gain  1.770    1.843    1.705     1.966
+tt_025C_1v80 pclk to apb_prdata 2.099    3.688    2.008     3.873
+tt_025C_1v80 clk_hi latency     0.438    1.564    0.416     1.642
+tt_025C_1v80 clk_lo latency     0.404    0.404    0.384     0.424
+tt_025C_1v80 clk_scan latency   0.531    0.531    0.504     0.558
+tt_025C_1v80 pclk latency       1.162    1.178    1.104     1.237
+ff_n40C_1v95 clk_hi to fe_gain  1.156    1.209    1.113     1.289
+ff_n40C_1v95 pclk to apb_prdata 1.355    2.261    1.297     2.376
+ff_n40C_1v95 clk_hi latency     0.288    1.030    0.273     1.082
+ff_n40C_1v95 clk_lo latency     0.265    0.265    0.252     0.279
+ff_n40C_1v95 clk_scan latency   0.342    0.342    0.325     0.359
+ff_n40C_1v95 pclk latency       0.759    0.770    0.721     0.809
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 3.514 ns in the view, and 3.514 x 1.05 = 3.690 ns is 30 ps
-under the block's 3.720 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+example, is 3.448 ns in the view, and 3.448 x 1.05 = 3.620 ns is 43 ps
+under the block's 3.663 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
 registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on

@@ -205,32 +205,45 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
-Release 1.0 caught 26 of 30 and 18 of 20 (one more proved equivalent);
-six survived. With the stream, APB-release and end-of-packet checks of the
-bench, the draw of this release catches 28 of 30 and 18 of 20 (``signoff
-run --only mutants``). The clock mux change of this release moved one
-mutant of the draw (a rate mux clear stuck low, caught before, gave way to
-the scan mux's new deselect term, also caught). What the six became:
+Release 1.0 caught 26 of 30 and 18 of 20, release 1.0.1 28 of 30 and 18 of
+20. The RTL changes of release 1.1 (clock gates at the SRAMs, the memories'
+read-data registers and the ACS banks, and the clock select wrapper) moved
+the draw, and it now catches 27 of 30 and 19 of 20 (layout of commit
+da3e90e). One more mutant of each draw is proved equivalent: the soft
+buffer's read flag stuck at 1, which only opens the read-data gate on idle
+cycles. One control mutant (``soft_last`` without reset) is set aside by
+the draw's rule for reads that no output uses. The survivors:
 
 ======================================== ================================================================
-survivor of release 1.0                  now
+survivor                                 status
 ======================================== ================================================================
-one-cycle gap on ``pl_valid`` after       caught by the stream rule inside a block (every run that
-each byte                                streams; the drain after a mid-block stall)
-APB reset synchronizer bypassed          caught by the release check: ``apb_pready`` high at the first
-                                         edge after ``presetn`` rises (five release phases)
 configuration request toggling with      survives the draw, which reads the RTL without assertions. The
-nothing to send                          register bank's assertion (one toggle per send, none otherwise)
+nothing to send (13)                     register bank's assertion (one toggle per send, none otherwise)
                                          states the intended behaviour; the same change, planted as a
                                          sign-off fault (``tests/faults/cfg_req_toggle.patch``), fails the
                                          bench on it
 finger's chip-stage gate enabled in      equivalent at the ports, argued below (it costs only power); the
-BPRF                                     pulse unit's assertion (gate shut in BPRF, where the register is
+BPRF (7)                                 pulse unit's assertion (gate shut in BPRF, where the register is
                                          bypassed) sees it, fault ``tests/faults/chip_gate_bprf.patch``
-equalizer ``soft_last`` without reset    equivalent, argued below; the bench's end-of-packet sweep enters
-                                         the cycles that leave it set
-metric restart at a trellis step         equivalent, argued below, with an assertion on in every run
+``clk_scan`` stuck at 0 at the APB test  new with the wrapper, which puts the mux cell's pins in reach of
+mux (28)                                 the draw. The bench never enters test mode, so only a test-mode
+                                         run can see it: the project's scan shift check, run on a netlist
+                                         synthesized and stitched with this change, fails on the APB
+                                         chain (798 of 798 bits wrong). The locked bench stays as it is
+scrambler held on a take of two lanes    the bench reaches the arm (coverage) but never uses the scrambler
+in HPRF (110, control)                   after it. An assertion added to a scratch copy of the sequencer,
+                                         that a take of two lanes in HPRF is always the packet's last
+                                         take, held in every bench run, and the next packet reloads the
+                                         scrambler from its seed. This is an assertion run, not a proof,
+                                         and the locked bench cannot take a packet that ends otherwise
 ======================================== ================================================================
+
+The gates that save power alone change nothing at the ports either. Each
+has an assertion at its gated clock (``a_sram_edge``, ``a_read_edge``,
+``a_high_shut``, ``a_decision_edge``), on in every bench run, and three of
+them are planted open as sign-off faults (``tests/faults/acs_gate_k3.patch``,
+``sram_gate_open.patch``, ``read_gate_open.patch``); the bench catches all
+five faults.
 
 ``soft_last`` without reset: in the mutant the register keeps its value
 through a reset (the reset branch no longer assigns it) and loads
@@ -261,7 +274,8 @@ unit's assertion ``a_chip_shut`` states the intended behaviour (the gate
 stays shut in BPRF outside shift), and the planted fault sees the bench
 fail on it.
 
-Metric restart: the draw's change (the ACS array's metric register of
+Metric restart, a survivor of release 1.0.1 that the new draw no longer
+holds: the draw's change (the ACS array's metric register of
 state 47 taking the trellis step instead of the start value when the
 packet start and a step come in the same cycle) matters only when
 ``start`` and ``acs_fire`` coincide. ``acs_fire`` needs ``bm_valid``,
@@ -283,14 +297,23 @@ Known gaps
   configuration request toggling with nothing to send is neither caught
   at the ports nor equivalent: it moves the cycle at which a
   configuration reaches the capture side, which the interface
-  specification does not fix to the cycle, and only the register bank's assertion sees
-  it. The chip-stage gate enabled in BPRF is argued equivalent and also
-  seen by an assertion. The draw cannot count an assertion failure
-  because it reads the RTL without assertions (sign-off's fault check
-  plants both and sees the bench catch them; ``signoff/pending`` lists
-  this as ``mutant_assertions``, a limit of the sign-off command). The
-  other two are argued equivalent, one of them by an argument and an
-  assertion run rather than a proof.
+  specification does not fix to the cycle, and only the register bank's
+  assertion sees it. The chip-stage gate enabled in BPRF is argued
+  equivalent and also seen by an assertion. The draw cannot count an
+  assertion failure because it reads the RTL without assertions
+  (sign-off's fault check plants both and sees the bench catch them;
+  ``signoff/pending`` lists this as ``mutant_assertions``, a limit of the
+  sign-off command). The APB test mux's ``clk_scan`` stuck at 0 is caught
+  only by the project's scan shift check, since the locked bench never
+  enters test mode. The scrambler held on a take of two lanes is argued
+  harmless by an assertion run, not a proof.
+- The power-only clock gates of release 1.1 are seen by assertions and
+  planted faults, not at the ports. Their saving at the SRAMs rests on
+  the macros' typical-only Liberty views, which give the clock pin the
+  same energy whatever the chip select.
+- The reorder bits, the payload FIFO entries and the configuration shadow
+  are idle on most clock edges and have no clock gate (run record of the
+  power recovery).
 - The RESET_ABORT windows are checked with anchors that the ports show;
   where the bench cannot place the packet's end exactly, the outcome is
   free over a few cycles more than the design's own window. The older
@@ -305,8 +328,9 @@ Known gaps
 - The test-mode timing check measures phases at the scan mux output and
   leaves the tree below it, ``scan_en`` shift and a rate switch across
   test mode out; resets near a clock edge are not swept.
-- The RTL check of sign-off rests 167 of 18,941 compare points on random
-  cycles rather than a proof (layout of commit 85077bf).
+- The RTL check of sign-off proves the next states of 6,006 of 6,169
+  registers and rests the other 163 on random runs (64 of 20,000 cycles,
+  no difference) rather than a proof (layout of commit da3e90e).
 - BPRF latency sits at its limit (13 of 13 core cycles).
 - The unit testbenches run without delays; delays are the test-mode
   timing check's, on the clock network alone.
