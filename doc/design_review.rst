@@ -17,7 +17,8 @@ The power recovery after release 1.0.1 changed the RTL after its freeze.
 Each change has a row (P-1 to P-3) with the figure that called for it. The changed RTL
 was then read once more for failures in operation, at mode changes and
 resets, and against the clock limits (P-4 to P-8), and its fixes came
-before the layout of release 1.1.
+before the layout of release 1.1. The clock tree step's new handling of
+the gain word and the front tap was read the same way (P-9 to P-11).
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +305,27 @@ before the layout of release 1.1.
      - note
      - Stated with the power figures.
      - verification notes
+   * - P-9
+     - The gain port buffer's move skipped a bit without a word where the
+       chain to its register had an odd number of inverters, and counted
+       only ``inv`` cells as inverting, so a skipped or miscounted bit
+       would fall back to the repair that cost the gain word up to 0.36 ns.
+     - minor
+     - The step stops with an error on an odd count, on an inverting port
+       driver (``inv``, ``bufinv``, ``clkinv``) and on a failed resize; all
+       eight bits move on the release layout.
+     - tree step log, sign-off slack
+   * - P-10
+     - The 100 um reach of the front tap also applied to the gain registers,
+       which would then lose the early clock that their output budget needs.
+     - minor
+     - The gain registers always stay on the front tap.
+     - tree step log, sign-off slack
+   * - P-11
+     - The port buffer stands east of its register, so the port net runs
+       back over the register (0.020 pF), and no flow step fails on a
+       held gain path that misses timing.
+     - note
+     - Left as it is: the gain word keeps +0.216 ns at ss and +0.222 ns of
+       hold in scan shift at ff in sign-off, which judges it.
+     - sign-off slack

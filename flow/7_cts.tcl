@@ -450,7 +450,8 @@ set front_pins {}
 foreach register $front_registers {
     set clock_pin [$register findITerm CLK]
     lassign [$register getLocation] x y
-    if {[clock_root $clock_pin] eq [dict get $root_of capture] && $x - [[$block getCoreArea] xMin] <= $front_reach * $dbu} {
+    set near [expr {$x - [[$block getCoreArea] xMin] <= $front_reach * $dbu}]
+    if {[clock_root $clock_pin] eq [dict get $root_of capture] && ($near || $register in $gain_registers)} {
         lappend front_pins $clock_pin
     }
 }
@@ -687,6 +688,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
             set input [[$iterm getInst] findITerm A]
         }
     }
+    set inverting {__(inv|bufinv|clkinv)_[0-9]+$}
+    if {[regexp $inverting [[[$input getInst] getMaster] getName]]} {
+        error "cts: the port driver of fe_gain\[$bit\] inverts"
+    }
     set net [$input getNet]
     set inversions 0
     while {$net ne $output} {
@@ -695,19 +700,21 @@ for {set bit 0} {$bit < 8} {incr bit} {
                 set driver [$iterm getInst]
             }
         }
-        if {[string match *__inv_* [[$driver getMaster] getName]]} {
+        if {[regexp $inverting [[$driver getMaster] getName]]} {
             incr inversions
         }
         set net [[$driver findITerm A] getNet]
     }
     if {$inversions % 2} {
-        continue
+        error "cts: fe_gain\[$bit\] reaches its port through an odd number of inverters"
     }
     $input disconnect
     $input connect $output
     lassign [$register getLocation] x y
     set port_buffer [$input getInst]
-    $port_buffer swapMaster [[ord::get_db] findMaster $gain_port_buffer]
+    if {![$port_buffer swapMaster [[ord::get_db] findMaster $gain_port_buffer]]} {
+        error "cts: the port buffer of fe_gain\[$bit\] cannot take $gain_port_buffer"
+    }
     $port_buffer setLocation [expr {$x + [[$register getMaster] getWidth]}] $y
     set others {}
     foreach iterm [$output getITerms] {
