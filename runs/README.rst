@@ -25,4 +25,7 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-23  release 1.0.1, first build   GDS, sign-off     +0.167   0.0      +0.094  0          0     0.492       2026-12-23-release-1.0.1.rst
 2026-12-23  skew trials (3 trees)        GDS, clock report n/a      n/a      n/a     0          n/a   n/a         2026-12-23-clock-trim.rst
 2026-12-23  clock trim (ECO), recorded   GDS, sign-off     +0.156   0.0      +0.094  0          0     0.492       2026-12-23-clock-trim.rst
+2026-12-24  power analysis of 1.0.1      analysis          n/a      n/a      n/a     n/a        n/a   0.492       2026-12-24-power-analysis.rst
+2026-12-24  recovery trials (2 layouts)  GDS, power        -0.060   -0.1     +0.110  0          0     0.443-0.450 2026-12-24-power-recovery.rst
+2026-12-24  release 1.1 layout, recorded GDS, sign-off     +0.216   0.0      +0.101  0          0     0.451       2026-12-24-power-recovery.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
