@@ -20,6 +20,15 @@ resets, and against the clock limits (P-4 to P-8), and its fixes came
 before the layout of release 1.1. The clock tree step's new handling of
 the gain word and the front tap was read the same way (P-9 to P-11).
 
+Release 1.1.1 changes the RTL of release 1.1 once more, for a case that
+software could not avoid: STATUS.BUSY falls once a packet's last byte has
+entered the payload FIFO, so a wait for BUSY low before ``rf_rst_n``
+could still cut a packet whose tail was in the FIFO or on the port. The
+change adds STATUS.DRAINING and a new ID value (E-1, E-2), and is made in
+metal alone on the release 1.1 layout (E-3). Its gate-level table was read
+before the layout for failures in operation, in each reset alone and both
+together, in test mode and against the APB budgets (E-4 onwards).
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -329,3 +338,29 @@ the gain word and the front tap was read the same way (P-9 to P-11).
      - Left as it is: the gain word keeps +0.216 ns at ss and +0.222 ns of
        hold in scan shift at ff in sign-off, which judges it.
      - sign-off slack
+   * - E-1
+     - No register shows that the payload stream still holds bytes of a
+       packet, so software that waits for BUSY low and then asserts
+       ``rf_rst_n`` can cut a packet that is counted in PACKETS and also
+       reported as ERRORS.RESET_ABORT.
+     - major
+     - STATUS bit 5, DRAINING: a byte offered on the port, a packet open on
+       the stream, or a byte at the FIFO's pclk end. It reads the output
+       stage's registers and the FIFO's read-side pointers on pclk, with no
+       synchronizer. The interface specification gives its use and the
+       exact outcome of a cut after BUSY has read low.
+     - bench run drain_cut, STATUS reads of every run
+   * - E-2
+     - Software cannot tell whether DRAINING exists.
+     - minor
+     - ID reads 0x53540101: its low byte counts metal revisions of the 1.1
+       base layers.
+     - bench ID reads, unit testbench of the register file
+   * - E-3
+     - The change must leave the base layers of release 1.1 as they are.
+     - note
+     - Made from spare cells and wiring by the stage ``12_metal_eco`` on the
+       rebuilt release 1.1 layout; the table of the change is proved equal
+       to the RTL, and sign-off's frozen check judges the layout.
+     - equivalence of the patched netlist, sign-off frozen
+

@@ -66,7 +66,7 @@ ignore writes. A write to a read-only register is ignored without error.
 ======= ================= ====== ============ =====================================================
 offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
-0x000   ID                RO     0x53540100   identification
+0x000   ID                RO     0x53540101   identification, see below
 0x004   CTRL              RW     0            [0] ENABLE: accept packets
 0x008   RATE              RW     0            [0] BPRF: 1 selects BPRF for the next packets
 0x00C   PAYLOAD_LEN       RW     16           [9:0] payload length in bytes, 1 to 1023
@@ -74,11 +74,17 @@ offset  name              access reset        fields
 0x014   SCRAMBLE_SEED     RW     0x0001       [14:0] scrambler start state
 0x018   AGC               RW     0x00001880   [7:0] INIT gain, [15:8] TARGET level
 0x01C   DFE               RW     0x00000441   [0] ENABLE, [7:4] STEP, [11:8] SOFT_SHIFT
-0x020   STATUS            RO     see below    [0] BUSY, [1] RATE_BPRF, [2] SWITCHING, [3] CFG_VALID, [4] PICKER_DONE
+0x020   STATUS            RO     see below    [0] BUSY, [1] RATE_BPRF, [2] SWITCHING, [3] CFG_VALID, [4] PICKER_DONE, [5] DRAINING
 0x024   ERRORS            W1C    0            [0] DELAY_SHORT, [1] START_REJECTED, [2] CIR_DROPPED, [3] OVERFLOW, [4] RESET_ABORT
 0x028   PACKETS           RO     0            [15:0] packets completed without error, wrapping
 0x02C   CIR_PEAK          RO     0            [9:0] peak tap, [25:16] span start S
 ======= ================= ====== ============ =====================================================
+
+ID reads 0x5354 in [31:16]. [15:8] is 0x01, the base layers of
+releases 1.0 to 1.1.1, and [7:0] counts metal revisions made on them:
+0x00 in releases 1.0 to 1.1 (ID 0x53540100), 0x01 from release 1.1.1
+(ID 0x53540101). STATUS.DRAINING exists where [7:0] is 0x01 or more; with
+0x00, STATUS bit 5 reads 0.
 
 ``apb_pslverr`` is raised, and nothing is written, for:
 
@@ -141,6 +147,44 @@ Status, ERRORS and PACKETS reach pclk through synchronizers, so they lag
 the capture and core domains by up to 3 pclk cycles. From 4 pclk cycles
 after a packet's last byte has been offered on the stream, STATUS.BUSY
 reads low and PACKETS has counted the packet.
+
+STATUS.DRAINING is high while the payload stream still holds bytes of a
+packet: while a byte is offered on the port (``pl_valid`` high), while a
+packet is open on the stream (one of its bytes has been taken and the
+byte that closes it, its last byte or a closing byte, has not), and while
+the FIFO holds a byte that has reached its pclk end. It is read from
+registers on pclk with no synchronizer: a read shows the state of the
+cycle in which its access phase ends, so DRAINING falls in the cycle after
+the edge at which the packet's last byte or closing byte is taken. A byte
+reaches the FIFO's pclk end 2 to 3 pclk cycles after it has entered the
+FIFO, and STATUS.BUSY falls no earlier than that byte on pclk, but up to
+one cycle before it. So:
+
+- Once a STATUS read has shown BUSY low, every later read shows DRAINING
+  high until the stream has given up the packet's last byte or its closing
+  byte, provided no other packet is accepted in between. A single read
+  that shows both low may still precede the last byte of a packet shorter
+  than 4 bytes.
+- Before asserting ``rf_rst_n`` alone, or writing RATE, software that
+  wants no packet cut reads STATUS until BUSY is low, then reads it again
+  until DRAINING is low (CTRL.ENABLE cleared first, or no ``fe_start``
+  sent, so that no packet starts in between). A packet whose stream has so
+  drained is complete: it counts in PACKETS, and the reset sets no error
+  for it.
+- Through the resets: while ``presetn`` is low no transfer completes, and
+  a read that waits in the reset returns DRAINING low, since the reset
+  withdraws the byte on the port, empties the FIFO and leaves no packet
+  open; DRAINING then stays low until a later packet's first byte reaches
+  the FIFO's pclk end. While ``rf_rst_n`` alone is low, and for the 3 pclk
+  cycles after it rises, a STATUS read completes with PSLVERR (see above);
+  its bit 5 still carries DRAINING, which is then high while a byte is held
+  on the port or a closing byte is still to come (the FIFO's pclk end is
+  empty in the reset), and low otherwise. It stays high after the release
+  until that closing byte, or the held byte that closes the packet, has
+  been taken, and never rises for bytes lost from the FIFO. With both
+  resets together DRAINING reads low from the fall, as with ``presetn``.
+  The other STATUS bits of a read that completes with PSLVERR are not
+  defined.
 
 Packet sequence
 ---------------
@@ -313,6 +357,30 @@ either outcome is allowed:
   accepted within 4 pclk cycles (about 105 ns) before ``rf_rst_n`` falls
   may end without it, because the reset clears both ends of the status
   crossing before the packet's start has reached pclk.
+- ``rf_rst_n`` alone with the stream still draining (a packet cut after
+  its end): where a STATUS read whose access phase ended at least 2 pclk
+  cycles before the fall showed BUSY low, and no packet was accepted
+  after that read, the outcome is exact. Bytes in the FIFO are lost. A
+  byte on the port stays, unchanged, until it is taken. If that byte was
+  not the packet's last, or no byte was on the port while the packet was
+  open on the stream, one closing byte follows once both sides have left
+  reset and the held byte has been taken, and RESET_ABORT is set at the
+  pclk edge after the one at which that closing byte is first offered. Otherwise (the held byte is
+  the packet's last, or the stream had already closed the packet)
+  nothing follows and RESET_ABORT stays clear. A packet that ended
+  without error counts in PACKETS once, whether its stream was cut or
+  not; one that ended with an error (OVERFLOW, for instance, whose own
+  closing byte may be lost from the FIFO in the cut) does not count, and
+  its closing byte from the port then sets RESET_ABORT beside its error.
+  So, with the last byte in the FIFO: PACKETS counts, a closing byte
+  follows, RESET_ABORT is set. With the last byte on the port for more
+  than two pclk cycles: PACKETS counts, the last byte is taken, nothing
+  follows, RESET_ABORT stays clear. With a closing byte still to come
+  and not yet offered (a packet that ended with an error, or one whose
+  stream an earlier reset cut): the port's closing byte closes the
+  packet, and RESET_ABORT is set. The outcome is free only where the fall comes less than 2 pclk
+  cycles after the first read that showed BUSY low, where it may come as
+  for a packet still in progress.
 - ``presetn`` alone: the packet is in flight until its last byte has
   entered the FIFO, which is when STATUS.BUSY falls in the capture domain.
   RESET_ABORT is set for a ``presetn`` that falls before that, not set for

@@ -66,6 +66,7 @@ module stikine_demod
   logic ev_overflow;
   logic ev_packet_done;
   logic ev_reset_close;
+  logic draining;
 
   // picker and CIR store
   logic          picker_start;
@@ -321,7 +322,8 @@ module stikine_demod
     .pl_data        (pl_data),
     .pl_valid       (pl_valid),
     .pl_last        (pl_last),
-    .ev_reset_close (ev_reset_close)
+    .ev_reset_close (ev_reset_close),
+    .draining       (draining)
   );
 
   stikine_regs u_regs (
@@ -353,7 +355,8 @@ module stikine_demod
     .ev_cir_dropped    (ev_cir_dropped),
     .ev_overflow       (ev_overflow),
     .ev_packet_done    (ev_packet_done),
-    .ev_reset_close    (ev_reset_close)
+    .ev_reset_close    (ev_reset_close),
+    .draining          (draining)
   );
 
   // chains are stitched after placement and reconnect these outputs
