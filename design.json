@@ -92,7 +92,9 @@
       "+test=reset_rf +seed=27 +end_hprf=2of2",
       "+test=reset_apb +seed=18",
       "+test=reset_sweep +seed=19",
-      "+test=cases +seed=20"
+      "+test=cases +seed=20",
+      "+test=drain_cut +seed=31",
+      "+test=test_mode +seed=32"
     ]
   },
   "spec": "doc/specification.rst",
