@@ -66,6 +66,7 @@ module stikine_tb;
 
   // Run settings
   string   test_name;
+  string   then_name;
   int      seed;
   realtime hi_period;
   realtime pclk_period;
@@ -2626,6 +2627,24 @@ module stikine_tb;
   // Test mode with scan_en low: every register on clk_scan and the resets straight from the pins. pclk stops, so
   // the register bank answers only on clk_scan. Leaving test mode, both resets are asserted for at least their
   // minimum lengths with the clocks running, and a packet then decodes.
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "bprf": test_bprf();
+      "short": test_short();
+      "switch": test_switch();
+      "errors": test_errors();
+      "stall": test_stall();
+      "reset_rf": test_reset_rf();
+      "reset_apb": test_reset_apb();
+      "reset_sweep": test_reset_sweep();
+      "cases": test_cases();
+      "drain_cut": test_drain_cut();
+      "test_mode": test_test_mode();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic test_test_mode();
     logic [31:0] data;
     bit error;
@@ -3515,21 +3534,13 @@ module stikine_tb;
 
     $display("test %s, seed %0d, clk_hi %0.3f ns, pclk phase %0.3f ns", test_name, seed, hi_period, pclk_phase);
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "bprf": test_bprf();
-      "short": test_short();
-      "switch": test_switch();
-      "errors": test_errors();
-      "stall": test_stall();
-      "reset_rf": test_reset_rf();
-      "reset_apb": test_reset_apb();
-      "reset_sweep": test_reset_sweep();
-      "cases": test_cases();
-      "drain_cut": test_drain_cut();
-      "test_mode": test_test_mode();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // A second test in the same run (+then=NAME), which keeps the run count
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("%0.3f ns: then test %s", $realtime, then_name);
+      run_test(then_name);
+    end
 
     // Part PART of PARTS of an end-of-packet window (+end_hprf=PARTofPARTS)
     for (int bprf = 0; bprf < 2; bprf++) begin
