@@ -70,10 +70,41 @@ eqcheck-fails: eqcheck-place
 	if [ $$status -ne 1 ]; then echo "eqcheck-fails: expected exit 1, got $$status"; exit 1; fi; \
 	echo "fails as expected: one read decode gate swapped"
 
+# Metal revision: the release 1.1 netlist with the table of flow/metal_eco.txt
+# applied, new cells standing in for the spares, against the RTL (the base
+# layout's netlist comes from flow/backend.mk). The hints are the base
+# synthesis's, which made that netlist. The routed netlist has copies of
+# clock gates from the tree step.
+eqcheck-metal: $(BASE_BUILD)/final.v $(METAL_TABLE) scripts/apply_metal_eco.py
+	@mkdir -p $(EQ_DIR)
+	@$(call eq_reference,reference_placed.v,$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)))
+	@python3 scripts/apply_metal_eco.py $(BASE_BUILD)/final.v $(METAL_TABLE) $(EQ_DIR)/metal_full.v
+	@python3 tools/drop_ports.py $(EQ_DIR)/metal_full.v $(EQ_DIR)/metal.v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
+	@rm -rf $(BUILD)/base_stages && cp -r $(BASE_BUILD)/stages $(BUILD)/base_stages
+	@$(call eq_job,metal,reference_placed.v,metal.v)
+	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/metal.job
+	@printf 'cloned_gates: allow\n' >> $(EQ_DIR)/metal.job
+	@$(call eq_check,metal); exit $$status
+
+# The same netlist without the table must differ from the RTL
+eqcheck-metal-fails: eqcheck-metal
+	@python3 tools/drop_ports.py $(BASE_BUILD)/final.v $(EQ_DIR)/base.v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
+	@$(call eq_job,base,reference_placed.v,base.v)
+	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/base.job
+	@printf 'cloned_gates: allow\n' >> $(EQ_DIR)/base.job
+	@$(call eq_check,base); \
+	if [ $$status -ne 1 ]; then echo "eqcheck-metal-fails: expected exit 1, got $$status"; exit 1; fi; \
+	echo "fails as expected: the release 1.1 netlist without the table"
+
+.PHONY: eqcheck-metal eqcheck-metal-fails
+
 # Tool-neutral names for the project's make file
 .PHONY: equivalence equivalence-fails
 equivalence: eqcheck
 equivalence-fails: eqcheck-fails
+equivalence-metal: eqcheck-metal
+equivalence-metal-fails: eqcheck-metal-fails
+.PHONY: equivalence-metal equivalence-metal-fails
 
 # The flow's first target stays the default goal
 .DEFAULT_GOAL :=
