@@ -139,13 +139,26 @@ $(BUILD)/5_stitch.v: $(BUILD)/5_stitch.odb
 # Sign-off runs, each with its own folder
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
-.PHONY: model-test function early ci
+.PHONY: model-test function early ci prove-scrambler prove-scrambler-fails
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
 function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+
+# The scrambler's arm for a take of two lanes in HPRF changes no output: a
+# proof on the sequencer and the rake, and the same proof failing on a copy
+# that holds the scrambler on a take of three
+FORMAL = FORMAL_WORK=$(abspath $(BUILD))/formal FORMAL_CPUS=$(CPUS) tests/formal/run.sh
+
+prove-scrambler:
+	@$(FORMAL) > $(BUILD)/formal.log 2>&1; status=$$?; grep '^run.sh' $(BUILD)/formal.log; exit $$status
+
+prove-scrambler-fails:
+	@if $(FORMAL) --alt held3 > $(BUILD)/formal_fails.log 2>&1; then echo "proof passed a changed take of three"; exit 1; fi
+	@grep -q 'seq_take_held3_kind: sby rc=[1-9]' $(BUILD)/formal_fails.log || { tail -5 $(BUILD)/formal_fails.log; exit 1; }
+	@echo "fails as expected: scrambler held on a take of three"
 
 early: $(BUILD)/6_dplace.odb
 	$(SIGNOFF_RUN) --early $(BUILD)/6_dplace.def --out build/signoff/early
@@ -154,8 +167,8 @@ early: $(BUILD)/6_dplace.odb
 # its floorplan check, equivalence of the placed netlist, early sign-off in
 # every mode, and the project's own checks. Each step runs even where an
 # earlier one failed, and the count is of the steps run here.
-CI_STEPS = model-test unit unit-fails function place check-floorplan check-floorplan-fails equivalence \
-    equivalence-fails early checks-placed checks-fail
+CI_STEPS = model-test unit unit-fails function prove-scrambler prove-scrambler-fails place check-floorplan \
+    check-floorplan-fails equivalence equivalence-fails early checks-placed checks-fail
 
 ci:
 	@passed=0; failed=0; \
