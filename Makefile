@@ -6,6 +6,15 @@ PLACE_SDCS ?= $(filter-out %scan_shift.sdc,$(MODE_SDCS))
 MACRO_DIR = build/macros
 MACRO_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
+# Release 1.1.1 is a metal revision of release 1.1: its layout is the base
+# release's, rebuilt from that commit, with the change of METAL_TABLE
+BASE_COMMIT = a731d1f7c708f0f42854af8e59ff8f13121e73f0
+BASE_DIR = build/base-1.1
+BASE_BUILD = $(BASE_DIR)/src/build/$(DESIGN)
+BASE_DEF_SHA256 = flow/base-1.1.sha256
+METAL_TABLE = flow/metal_eco.txt
+export BASE_BUILD METAL_TABLE
+
 include tools/tools.mk
 
 RTL_FILES = $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))

@@ -3,8 +3,8 @@ CHECKS = build/checks
 CHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_NETLIST ?= $(BUILD)/5_stitch.v
 TESTMODE_NETLIST ?= $(BUILD)/final.v
-TESTMODE_SPEF_SLOW ?= $(BUILD)/11_eco.slow.spef
-TESTMODE_SPEF_FAST ?= $(BUILD)/11_eco.fast.spef
+TESTMODE_SPEF_SLOW ?= $(BUILD)/12_metal_eco.slow.spef
+TESTMODE_SPEF_FAST ?= $(BUILD)/12_metal_eco.fast.spef
 TESTMODE_DELAY = LAYOUT='$(LAYOUT)' $(PIN) scripts/testmode_delay.sh \
     --spef-slow $(TESTMODE_SPEF_SLOW) --spef-fast $(TESTMODE_SPEF_FAST)
 SIMULATE ?= tools/simulate.sh

@@ -24,6 +24,10 @@ MACRO_FILL = "#f4ecd8"
 MACRO_FRAME = "#7a5c2e"
 CLOCK = "#d0161b"
 CLOCK_LEAF = "#f4a6a0"
+SPARE = "#1f6fb2"
+SPARE_USED = "#15a34a"
+SPARE_NAME = re.compile(r"spare_(\d+)_\d+$")
+SPARE_TIE = re.compile(r"spare_\d+_(lo|hi)$")
 SIDES = {
     "west": ("#2e9e44", "front end"),
     "north": ("#1f6fc0", "CIR"),
@@ -214,7 +218,8 @@ def spread(items, gap):
 
 
 class Picture:
-    def __init__(self, design, masters, clock_nets, ports, width):
+    def __init__(self, design, masters, clock_nets, ports, width, spares=False):
+        self.spares = spares
         self.layout = db.Layout()
         self.layout.dbu = 1.0 / design["dbu"]
         self.top = self.layout.create_cell(design["name"])
@@ -264,6 +269,8 @@ class Picture:
         entries = [("cells", "cell density"), ("clock", "clock tree"), ("leaf", "clock leaf nets"),
                    ("macro", "SRAM macros"), ("core", "core outline")]
         entries += [(side, f"{name} pins ({side[0].upper()})") for side, (_, name) in SIDES.items()]
+        if self.spares:
+            entries += [("spare", "spare islands"), ("spare used", "spares in use")]
         swatch = self.line - 6
         column = swatch + 6 + max(len(label) for _, label in entries) * self.char + 2 * self.char
         rows = -(-len(entries) // max(1, int((self.width - 2 * pad) // column)))
@@ -282,6 +289,8 @@ class Picture:
         for side, (color, _) in SIDES.items():
             layers[side] = self.layer(color)
         layers["clock pin"] = self.layer(CLOCK)
+        layers["spare"] = self.layer(SPARE, pattern=1, line=2)
+        layers["spare used"] = self.layer(SPARE_USED)
         # A line width of zero keeps the view from marking each text origin with a dot
         layers["text"] = self.layer(TEXT, line=0)
         layers["macro text"] = self.layer(MACRO_FRAME, line=0)
@@ -344,6 +353,34 @@ class Picture:
                     self.top.shapes(layer).insert(segment)
                 else:
                     self.box(layer, *start, *end)
+
+        # Spare islands framed, and the spares that a change wired in filled,
+        # each a few pixels across whatever its size
+        if self.spares:
+            islands = defaultdict(list)
+            for instance, (master, x, y, orient) in design["components"].items():
+                found = SPARE_NAME.match(instance)
+                if found:
+                    width, height = (value * dbu for value in self.masters[master]["size"])
+                    islands[found.group(1)].append((instance, x, y, x + width, y + height))
+            used = {instance for net, (terms, _) in design["nets"].items() if not SPARE_TIE.match(net)
+                    for instance, _ in terms if SPARE_NAME.match(instance)}
+            mark = 3 * unit
+            for island, members in islands.items():
+                x1 = min(box[1] for box in members)
+                y1 = min(box[2] for box in members)
+                x2 = max(box[3] for box in members)
+                y2 = max(box[4] for box in members)
+                cx, cy = (x1 + x2) / 2, (y1 + y2) / 2
+                self.box(layers["spare"], min(x1, cx - mark), min(y1, cy - mark), max(x2, cx + mark), max(y2, cy + mark))
+                wired = [box for box in members if box[0] in used]
+                if wired:
+                    self.box(layers["spare used"], cx - 1.5 * mark, cy - 1.5 * mark, cx + 1.5 * mark, cy + 1.5 * mark)
+                    label = f"island {island}: {len(wired)} used"
+                    east = cx + len(label) * self.char * unit > die[2]
+                    self.text(layers["text"], label, cx + (-2 if east else 2) * mark, cy + 2 * mark,
+                              2 if east else 0, 0)
+            self.spare_counts = (len(islands), len(used))
 
         # Pins outside the die edge, coloured by edge
         for port, (_, x, y, rect) in design["pins"].items():
@@ -442,6 +479,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--image", nargs=2, action="append", required=True, metavar=("PNG", "WIDTH"))
+    parser.add_argument("--spares", action="store_true", help="mark the spare islands and the spares in use")
     args = parser.parse_args()
 
     start = time.time()
@@ -462,8 +500,11 @@ def main():
           f"from the ports, {len(marked)} marked USE CLOCK, {len(marked - traced)} of those not traced")
 
     for path, width in args.image:
-        height, segments = Picture(design, masters, clock_nets, args.clocks, int(width)).draw(path)
+        picture = Picture(design, masters, clock_nets, args.clocks, int(width), args.spares)
+        height, segments = picture.draw(path)
         print(f"layout_picture: {path} {width} x {height}, {segments} clock wire segments")
+        if args.spares:
+            print(f"layout_picture: {picture.spare_counts[0]} spare islands, {picture.spare_counts[1]} spares in use")
     print(f"layout_picture: {time.time() - start:.1f} s")
 
 

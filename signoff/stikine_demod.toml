@@ -5,14 +5,24 @@ patience = 3
 # clk_lo is clk_hi divided by 12 at the synthesizer, rising edges aligned
 related_clocks = [["clk_hi", "clk_lo"]]
 
-# Build folder of the layout to judge (signoff run ... -D build=FOLDER)
+# Build folder of the layout to judge (signoff run ... -D build=FOLDER), and
+# that of release 1.1, whose base layers this metal revision keeps
 [vars]
 build = "build/stikine_demod"
+base = "build/base-1.1/src/build/stikine_demod"
 
 [files]
 synth = "$build/synth.v"
 def = "$build/final.def"
 gds = "$build/final.gds"
+
+# Release 1.1.1 changes metal and vias alone: cells, places, pins, outline
+# and clock tree stay those of release 1.1
+[frozen]
+start = "$base/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["via4", "met5"]
+reason = "metal revision 1 of the release 1.1 base layers: STATUS.DRAINING and the new ID from spare cells"
 
 [[mode]]
 name = "hprf"
