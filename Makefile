@@ -193,7 +193,7 @@ ci:
 # the pictures, the project's own checks on the routed netlist, the whole
 # sign-off, and the BPRF power from its own run
 .PHONY: signoff
-signoff: gds handoff picture
+signoff: synth gds handoff picture
 	@status=0; \
 	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v || status=1; \
 	$(MAKE) checks-fail-routed || status=1; \

@@ -84,9 +84,12 @@ $(BASE_DIR)/checked: $(BASE_BUILD)/final.def $(BASE_DEF_SHA256)
 base: $(BASE_DIR)/checked
 
 # Metal revision on the base layout: spares and wiring only
-$(STAMPS)/12_metal_eco: flow/12_metal_eco.tcl $(METAL_TABLE) $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BASE_DIR)/checked FORCE
+$(STAMPS)/12_metal_eco: flow/12_metal_eco.tcl $(METAL_TABLE) $(BACKEND_COMMON) $(MODE_SDC_FILES) $(MACRO_DIR)/views.done $(BASE_DIR)/checked FORCE
 	$(call stamp,$(MODE_SDCS) $(BASE_BUILD)/final.def)
 
+# The stage routes at four threads whatever THREADS says, so that the metal
+# revision comes out the same from any command line
+$(BUILD)/final.def: override THREADS = 4
 $(BUILD)/final.def: $(STAMPS)/12_metal_eco
 	$(BACKEND) flow/12_metal_eco.tcl > $(BUILD)/12_metal_eco.log 2>&1 || { tail -20 $(BUILD)/12_metal_eco.log; exit 1; }
 	@grep -E '^metal_eco: (group|spare|rewire|[0-9]+ (spares|cells))' $(BUILD)/12_metal_eco.log
