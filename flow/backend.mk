@@ -100,7 +100,8 @@ $(STAMPS)/gds: scripts/gds_merge.py $(BUILD)/final.def $(GDS_LEFS) $(GDS_LAYOUTS
 $(BUILD)/final.gds: $(STAMPS)/gds
 	$(PIN) $(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/final.def \
 	    --map $(KIT)/libs.tech/klayout/tech/sky130A.map \
-	    --lef $(GDS_LEFS) --gds $(GDS_LAYOUTS) --out $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	    --lef $(GDS_LEFS) --gds $(GDS_LAYOUTS) --out $(BUILD)/final.part.gds > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@mv $(BUILD)/final.part.gds $@
 	@tail -1 $(BUILD)/gds.log
 
 # Insertion and skew by mode on the routed layout
