@@ -200,6 +200,8 @@ signoff: synth gds handoff picture
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) clock-stages || status=1; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) equivalence-metal-fails || status=1; \
+	$(MAKE) mask-diff mask-diff-fails || status=1; \
 	$(SIGNOFF_RUN) || status=1; \
 	signoff run signoff/$(DESIGN)_bprf_power.toml -j $(THREADS) --only power || status=1; \
 	exit $$status

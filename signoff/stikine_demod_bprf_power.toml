@@ -2,7 +2,8 @@
 include = "signoff/stikine_demod.toml"
 
 # The window (power_from_ns to power_to_ns) comes from the included [power] and is the steady
-# state of the run's 272-byte BPRF packet, as that run prints it
+# state of the run's 272-byte BPRF packet, as that run prints it (the test-mode test
+# that follows it in the same run starts after the window)
 [power]
 mode = "bprf"
-workload = "test=bprf,seed=12"
+workload = "test=bprf,seed=12,then=test_mode"
