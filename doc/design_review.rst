@@ -25,9 +25,14 @@ software could not avoid: STATUS.BUSY falls once a packet's last byte has
 entered the payload FIFO, so a wait for BUSY low before ``rf_rst_n``
 could still cut a packet whose tail was in the FIFO or on the port. The
 change adds STATUS.DRAINING and a new ID value (E-1, E-2), and is made in
-metal alone on the release 1.1 layout (E-3). Its gate-level table was read
-before the layout for failures in operation, in each reset alone and both
-together, in test mode and against the APB budgets (E-4 onwards).
+metal alone on the release 1.1 layout (E-3). The first version of its
+gate-level table was read for failures in operation, in each reset alone
+and both together, in test mode and against the APB budgets (E-4 to E-8),
+after two trial layouts of that version had been routed and before the
+layout of the release; a third trial layout found E-9. The reading found
+the logic right in each reset alone and together and in test mode (its
+cones were compared with the RTL exhaustively); its findings were about
+drive, delay and the stage's handling of the base layout.
 
 .. list-table::
    :header-rows: 1
@@ -363,4 +368,66 @@ together, in test mode and against the APB budgets (E-4 onwards).
        rebuilt release 1.1 layout; the table of the change is proved equal
        to the RTL, and sign-off's frozen check judges the layout.
      - equivalence of the patched netlist, sign-off frozen
-
+   * - E-4
+     - The first table decoded the STATUS and ID addresses from the
+       register block's own decode net, whose wire then ran across the
+       block and slowed ``apb_pslverr`` and ``apb_prdata``.
+     - minor
+     - Each group decodes ``apb_paddr[5:2]`` itself, from the input
+       buffers beside the output buffer that it drives.
+     - sign-off timing; slack of the changed paths in the run record
+   * - E-5
+     - The DRAINING gates take their inputs from weak gates of the FIFO's
+       empty compare, which cannot drive a long wire to a far island. A
+       trial layout that placed this group last took island 39 and failed
+       sign-off's electrical check (1.73 ns of slew at the compare's
+       output).
+     - serious
+     - The DRAINING group takes its island first, the one nearest the
+       compare (island 31), so the weak outputs drive short wires and the
+       spares' own drive carries the signal to the APB group.
+     - sign-off electrical check
+   * - E-6
+     - The ID mux and STATUS mux sit on the APB read path, which has about
+       4.4 ns between its input and output budgets; the first table's mux
+       delay was 0.79 ns.
+     - minor
+     - Each mux stands at its output buffer, after the long wire from the
+       read mux, so the new delay adds to a path with the wire already
+       paid. Slack through the changed outputs is in the run record.
+     - sign-off timing
+   * - E-7
+     - The base layout holds its cells and nets as don't-touch, so the
+       stage could not join the spares' pins, and the first script left
+       the new nets unprotected for later steps.
+     - minor
+     - The stage lifts don't-touch from the nets that it joins, sets it on
+       every new net and on the spares' tie nets, and restores it on all
+       others.
+     - the stage's log; sign-off frozen
+   * - E-8
+     - The equivalence of the table with the RTL gave no answer: the spare
+       flops and the tree step's copies of clock gates had no partners.
+     - minor
+     - The spare flops, inputs tied and outputs open, stay out of the
+       compared netlist; registers pair one to one, with copies of clock
+       gates taken as their gate. Result: equivalent; with the ID mux's
+       inputs swapped, ``apb_prdata[0]`` differs.
+     - equivalence of the patched netlist and its fail test
+   * - E-9
+     - The incremental detailed route of the touched nets also moves wires
+       of neighbouring signal nets (no clock nets) where the new wires
+       need their tracks; don't-touch does not stop it.
+     - note
+     - Left as it is: those nets lie on the same metal and via masks that
+       the change remakes anyway, and sign-off's frozen check counts them
+       (nets rerouted) and keeps the clock tree.
+     - sign-off frozen, timing and DRC
+   * - E-10
+     - The new gates stand outside the scan chains, on the APB read path;
+       structural test patterns that observe ``apb_prdata[0]`` and
+       ``apb_prdata[5]`` see them.
+     - note
+     - The integration notes ask for those patterns to be made again; a
+       functional read of ID and STATUS exercises the new gates.
+     - integration notes, metal revision

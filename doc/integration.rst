@@ -14,6 +14,12 @@ own and moved the layout: the outline is 1,719.16 x 1,564.00 um, and the
 clock figures, the pin spans and supply counts, and the timing-view table
 below are its own. Its sign-off record is the run record of release 1.1.
 
+Release 1.1.1 is a metal revision of release 1.1 (Metal revision 1.1.1,
+below): its base layers, outline, pins and clock tree are those of 1.1,
+so every figure of 1.1 in this note holds for it unless the metal
+revision's section says otherwise, and the timing-view table below is
+printed again from its own views.
+
 Hand-off views
 --------------
 
@@ -305,8 +311,9 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 1.1 (layout of commit da3e90e), and it
-is regenerated, not typed, for every layout. The view figures are at 0 ns
+the hand-off views of release 1.1.1 (the metal revision's layout, run
+record of release 1.1.1), and it is regenerated, not typed, for every
+layout. Against release 1.1 its figures move by 2 ps at most. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
 Clock-to-output is from the rising clock edge to any bit of the bus, and
@@ -318,23 +325,23 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
 ss_100C_1v60 clk_hi to fe_gain  3.333    3.448    3.211     3.663
-ss_100C_1v60 pclk to apb_prdata 4.009    7.220    3.839     7.582
+ss_100C_1v60 pclk to apb_prdata 4.011    7.222    3.841     7.584
 ss_100C_1v60 clk_hi latency     0.802    2.854    0.762     2.997
 ss_100C_1v60 clk_lo latency     0.747    0.747    0.709     0.784
 ss_100C_1v60 clk_scan latency   0.985    0.986    0.936     1.035
-ss_100C_1v60 pclk latency       2.146    2.179    2.038     2.288
+ss_100C_1v60 pclk latency       2.147    2.180    2.040     2.289
 tt_025C_1v80 clk_hi to fe_gain  1.770    1.843    1.705     1.966
-tt_025C_1v80 pclk to apb_prdata 2.099    3.688    2.008     3.873
+tt_025C_1v80 pclk to apb_prdata 2.100    3.689    2.009     3.874
 tt_025C_1v80 clk_hi latency     0.438    1.564    0.416     1.642
 tt_025C_1v80 clk_lo latency     0.404    0.404    0.384     0.424
 tt_025C_1v80 clk_scan latency   0.531    0.531    0.504     0.558
-tt_025C_1v80 pclk latency       1.162    1.178    1.104     1.237
+tt_025C_1v80 pclk latency       1.163    1.179    1.105     1.237
 ff_n40C_1v95 clk_hi to fe_gain  1.156    1.209    1.113     1.289
-ff_n40C_1v95 pclk to apb_prdata 1.355    2.261    1.297     2.376
+ff_n40C_1v95 pclk to apb_prdata 1.356    2.262    1.298     2.377
 ff_n40C_1v95 clk_hi latency     0.288    1.030    0.273     1.082
 ff_n40C_1v95 clk_lo latency     0.265    0.265    0.252     0.279
 ff_n40C_1v95 clk_scan latency   0.342    0.342    0.325     0.359
-ff_n40C_1v95 pclk latency       0.759    0.770    0.721     0.809
+ff_n40C_1v95 pclk latency       0.759    0.771    0.721     0.809
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
@@ -345,3 +352,42 @@ registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on
 the scan outputs in the functional modes.
+
+Metal revision 1.1.1
+--------------------
+
+Release 1.1.1 adds STATUS bit 5, DRAINING, and reads ID 0x53540101
+(interface specification, Registers). It is made on the base layers of
+release 1.1 from 14 spare cells of three spare islands and their wiring,
+with no cell added, removed, moved or resized and the clock tree as it
+was. The chip remakes only these masks, the GDS layers whose shapes differ
+from release 1.1 (``make mask-diff``):
+
+========= ===========================================
+layer     mask
+========= ===========================================
+67/44     mcon (local interconnect to met1 contact)
+68/20     met1
+68/44     via (met1 to met2)
+69/20     met2
+69/44     via2 (met2 to met3)
+70/20     met3
+70/44     via3 (met3 to met4)
+71/20     met4
+========= ===========================================
+
+Diffusion, wells, implants, poly, local interconnect, via4, met5 and the
+pin and label layers are unchanged, and so are the abstract (its pins and
+obstructions) and the supply pins. The hand-off views are written again
+from the new layout: the netlist has the spares' new connections, and the
+timing views and SPEF carry the new wires. The ports' budgets are those
+of release 1.1.
+
+- Software reads ID first: 0x53540100 is release 1.1, which has no
+  DRAINING (bit 5 reads 0); 0x53540101 is this revision.
+- The new gates stand on the APB read path of ``apb_prdata[0]`` and
+  ``apb_prdata[5]``, outside the scan chains. Structural test patterns
+  that observe those two outputs must be made again; a functional read of
+  ID and STATUS exercises the new gates.
+- Slack through the changed outputs at ss and the whole block's worst
+  slack are in the run record of release 1.1.1.

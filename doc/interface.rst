@@ -80,9 +80,10 @@ offset  name              access reset        fields
 0x02C   CIR_PEAK          RO     0            [9:0] peak tap, [25:16] span start S
 ======= ================= ====== ============ =====================================================
 
-ID reads 0x5354 in [31:16]. [15:8] is 0x01, the base layers of
-releases 1.0 to 1.1.1, and [7:0] counts metal revisions made on them:
-0x00 in releases 1.0 to 1.1 (ID 0x53540100), 0x01 from release 1.1.1
+ID reads 0x5354 in [31:16]. [15:8] is 0x01, the register map's version
+in releases 1.0 to 1.1.1, and [7:0] counts metal revisions made on the
+base layers of the release: 0x00 in releases 1.0 to 1.1 (ID 0x53540100),
+0x01 in release 1.1.1, metal revision 1 of the release 1.1 base layers
 (ID 0x53540101). STATUS.DRAINING exists where [7:0] is 0x01 or more; with
 0x00, STATUS bit 5 reads 0.
 

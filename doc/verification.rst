@@ -22,26 +22,52 @@ access checks ``apb_pready`` against the release of ``presetn``: low at the
 first two pclk edges, a transfer complete at the third (the fourth only for
 a release within 0.5 ns of an edge).
 
+Every STATUS read checks DRAINING (interface specification, Registers,
+Status) against a model of the stream built from the ports: high while a
+byte is offered, a packet is open on the stream or its bytes cannot all
+have left the FIFO, low once the packet's last or closing byte has been
+taken, and during and after each reset as the specification's Resets
+section fixes it. Where the ports cannot place the FIFO's last byte to the
+cycle (within two pclk cycles of the first read that shows BUSY low) the
+read leaves DRAINING free, and each run prints how many reads it checked
+exactly and how many it left free. Every ID read expects 0x53540101.
+
 ============================= ===============================================================
 run                           content
 ============================= ===============================================================
 test=workload                 HPRF 336 and 64 bytes, ``pl_ready`` high; ``hprf_mbps`` and its
                               window (``power_from_ns``, ``power_to_ns``); the power run;
                               part 1 of 4 of the BPRF end-of-packet sweep (below)
-test=bprf                     BPRF 16 and 272 bytes; ``bprf_mbps`` and its window, printed
-                              the same way; back-to-back short packets; the BPRF power run
+test=bprf, then test_mode     BPRF 16 and 272 bytes; ``bprf_mbps`` and its window, printed
+                              the same way; back-to-back short packets; the BPRF power run.
+                              Then test mode with ``scan_en`` low and ``clk_scan`` running:
+                              ``presetn`` pulsed, ID, CTRL and PAYLOAD_LEN read at their
+                              reset values on ``clk_scan``, PAYLOAD_LEN and AGC written and
+                              read back; test mode left under both resets, every register
+                              and counter checked at its reset value, and a packet decoded
 test=short (two seeds)        HPRF 1 to 97 bytes around the bank boundaries, back-to-back;
                               parts 3 and 4 of the BPRF end-of-packet sweep
 test=switch                   eight rate switches each way with a second RATE write refused
                               in each, RATE refused while busy, RATE racing ``fe_start``
                               and the switch that follows the packet, ``rf_rst_n`` inside a
                               switch; ``clk_scan`` stopped
-test=errors                   register map rules, refused starts, CIR writes during the
+test=errors, then drain_cut   register map rules, refused starts, CIR writes during the
                               picker and in the cycles after ``fe_start``, DELAY_SHORT,
                               configuration written during a packet and racing ``fe_start``;
                               the ERRORS race: a clearing write ending at the 2nd, 3rd and
                               4th pclk edge after ``rf_rst_n`` falls (RESET_ABORT set, set,
-                              clear), three phases
+                              clear), three phases. Then drain_cut: ``rf_rst_n`` alone at
+                              least two pclk cycles after a STATUS read showed BUSY low, with
+                              the last byte in the FIFO (none taken, or a middle byte held),
+                              the last byte held on the port (taken after the release, or in
+                              the reset), a closing byte still to come after OVERFLOW or
+                              after an earlier ``rf_rst_n``, and the held byte with the next
+                              packet decoded behind it; ``presetn`` alone with a STATUS read
+                              waiting in it, and just after a last byte is first offered;
+                              each against the exact outcome of the Resets section (PACKETS,
+                              closing byte, RESET_ABORT, DRAINING), nine cases in random
+                              order; then packets of 1 to 6 bytes with STATUS read back to
+                              back through their end
 test=stall                    5 us stalls in both modes, one in the middle of a block so that
                               the drain is checked byte by byte, backpressure, OVERFLOW;
                               part 2 of the BPRF end-of-packet sweep
@@ -67,9 +93,13 @@ test=cases                    the model's cases (``tests/cases``, FINGERS = 6) t
                               included, so any deviation in the datapath changes bytes
 ============================= ===============================================================
 
+A run may name a second test with ``+then=NAME``, which follows the first
+on the same bench and state, so the two new tests of release 1.1.1 ride on
+existing runs and sign-off's limit of twelve runs holds.
+
 Sign-off runs the bench in Verilator. ``make bench-four-state`` runs every
 run again in the four-state simulator with the kit's cell models; all
-twelve pass there too (commit after the clock-gate banks).
+twelve pass there too (bench commit that adds ``+then``, 45 s).
 
 Unit testbenches
 ----------------
@@ -180,12 +210,26 @@ clock-report         insertion at most 3.5 ns and skew at most 0.6 ns per mode a
                      root, clock gating at both glitch-free muxes
 handoff-check        each hand-off SDC, SPEF and Liberty view loaded alone, the       hand-off views
                      abstract's outline, pins, obstructions and supplies
+prove-scrambler      the scrambler's arm for a take of two lanes in HPRF changes no   RTL of the sequencer and
+                     output (Mutants, below), by k-induction in two halves            the rake
+equivalence-metal    the release 1.1 routed netlist with the metal table applied is   base netlist, metal table,
+                     equivalent to the RTL                                            RTL
+mask-diff            the GDS layers whose shapes differ from release 1.1 are metal    both GDS files
+                     and via layers only
 ==================== ================================================================ ===========================
 
-``make signoff`` runs these on the routed netlist and layout as well.
+The last two serve the metal revision 1.1.1 alone: the base layout is
+release 1.1, rebuilt from its release commit and checked against the
+routed DEF's checksum of its run record before the stage
+``12_metal_eco`` changes it.
 
-``make checks`` runs all of these; CI runs ``make checks-placed``, the
-same without the test-mode timing check, which needs the routed layout.
+``make checks`` runs the five from check-latency to check-testmode-delay;
+CI runs ``make checks-placed``, the same without the test-mode timing
+check, which needs the routed layout, and the floorplan check and the
+proof with their fail tests. ``make signoff`` runs the five on the routed
+netlist with the test-mode check's fail test, then the clock report, the
+hand-off check, and the metal table's equivalence and the mask comparison,
+each with its fail test.
 The test-mode timing check cuts the clock network out of the routed
 netlist (the cells of ``u_clocks`` and the rate register that drives the
 rate mux, 121 cells, each net with its parasitics), writes SDF from the
@@ -199,7 +243,13 @@ netlist and sees it fail.
 the scan mux without its deselect clear, an unreset gain register, the
 rate mux's enable latches held open, a broken chain) and expects it to
 fail; ``make clock-report-fails`` and ``make handoff-check-fails`` do the
-same for the clock report and the hand-off check.
+same for the clock report and the hand-off check. ``make
+prove-scrambler-fails`` runs the proof on a copy that holds the scrambler
+on a take of three lanes and expects it to fail; ``make
+equivalence-metal-fails`` swaps the ID mux's inputs in a copy of the metal
+table and expects ``apb_prdata[0]`` among the points that differ; ``make
+mask-diff-fails`` moves one cell by a site in a copy of the new GDS and
+expects the base layers to differ.
 
 Mutants
 -------
@@ -208,11 +258,17 @@ Sign-off draws 30 mutants over all modules and 20 more in control logic.
 Release 1.0 caught 26 of 30 and 18 of 20, release 1.0.1 28 of 30 and 18 of
 20. The RTL changes of release 1.1 (clock gates at the SRAMs, the memories'
 read-data registers and the ACS banks, and the clock select wrapper) moved
-the draw, and it now catches 27 of 30 and 19 of 20 (layout of commit
+the draw, and it caught 27 of 30 and 19 of 20 (layout of commit
 da3e90e). One more mutant of each draw is proved equivalent: the soft
 buffer's read flag stuck at 1, which only opens the read-data gate on idle
-cycles. One control mutant (``soft_last`` without reset) is set aside by
-the draw's rule for reads that no output uses. The survivors:
+cycles. One control mutant (``soft_last`` without reset) was set aside by
+the draw's rule for reads that no output uses. On the RTL of metal
+revision 1.1.1 (STATUS.DRAINING, new ID), with the bench's test_mode and
+drain_cut tests, the draw catches 28 of 30 and 18 of 20, again with one
+more of each proved equivalent (run record of metal revision 1.1.1): the
+APB test mux's ``clk_scan`` stuck at 0 is now caught, and ``soft_last``
+without reset is now left a survivor rather than set aside. The
+survivors:
 
 ======================================== ================================================================
 survivor                                 status
@@ -225,17 +281,24 @@ nothing to send (13)                     register bank's assertion (one toggle p
 finger's chip-stage gate enabled in      equivalent at the ports, argued below (it costs only power); the
 BPRF (7)                                 pulse unit's assertion (gate shut in BPRF, where the register is
                                          bypassed) sees it, fault ``tests/faults/chip_gate_bprf.patch``
-``clk_scan`` stuck at 0 at the APB test  new with the wrapper, which puts the mux cell's pins in reach of
-mux (28)                                 the draw. The bench never enters test mode, so only a test-mode
-                                         run can see it: the project's scan shift check, run on a netlist
-                                         synthesized and stitched with this change, fails on the APB
-                                         chain (798 of 798 bits wrong). The locked bench stays as it is
-scrambler held on a take of two lanes    the bench reaches the arm (coverage) but never uses the scrambler
-in HPRF (110, control)                   after it. An assertion added to a scratch copy of the sequencer,
-                                         that a take of two lanes in HPRF is always the packet's last
-                                         take, held in every bench run, and the next packet reloads the
-                                         scrambler from its seed. This is an assertion run, not a proof,
-                                         and the locked bench cannot take a packet that ends otherwise
+``clk_scan`` stuck at 0 at the APB test  caught since 1.1.1 by the test_mode test, which writes and
+mux (28)                                 reads the registers on ``clk_scan`` in test mode. Before it, only
+                                         the scan shift check saw it (798 of 798 bits wrong on the APB
+                                         chain)
+``soft_last`` without reset (103,        a survivor since 1.1.1; argued below, unchanged
+control)
+scrambler held on a take of two lanes    the bench reaches the arm but never uses the scrambler after it.
+in HPRF (110, control)                   ``make prove-scrambler`` proves that the arm changes no output,
+                                         in two halves: the sequencer with and without the mutant's arm
+                                         gives the same ports over every take sequence that the rake can
+                                         ask for, and the rake asks for a take of two lanes only at a
+                                         packet's last take, after which the next packet reloads the
+                                         scrambler from its seed. Both halves pass by k-induction (about
+                                         40 s). The proof assumes the capture side's stated guarantee
+                                         (no packet start while the core is busy in HPRF) and does not
+                                         prove it; it is a proof at the units' ports, not on the whole
+                                         block. ``make prove-scrambler-fails`` holds the scrambler on a
+                                         take of three lanes instead and sees the proof fail
 ======================================== ================================================================
 
 The gates that save power alone change nothing at the ports either. Each
@@ -304,9 +367,23 @@ Known gaps
   (sign-off's fault check plants both and sees the bench catch them;
   ``signoff/pending`` lists this as ``mutant_assertions``, a limit of the
   sign-off command). The APB test mux's ``clk_scan`` stuck at 0 is caught
-  only by the project's scan shift check, since the locked bench never
-  enters test mode. The scrambler held on a take of two lanes is argued
-  harmless by an assertion run, not a proof.
+  by the test_mode test since 1.1.1. The scrambler held on a take of two
+  lanes is proved harmless at the sequencer's and the rake's ports under
+  the capture side's guarantee, which the proof assumes.
+- Sign-off's netlist simulation of the routed netlist fails the run
+  ``test=errors,seed=15,then=drain_cut`` (wrong bytes in two drain_cut
+  packets), on the metal revision 1.1.1 layout and on release 1.1's own
+  routed netlist; drain_cut alone passes there, and the RTL and the
+  synthesized netlist pass the run. The cause is not found
+  (``signoff/pending``; run record of metal revision 1.1.1).
+- The DRAINING checks leave reads free within two pclk cycles of the
+  first read that shows BUSY low, where the ports cannot place the FIFO's
+  last byte; the FIFO's term of DRAINING is checked exactly only by the
+  drain_cut case that holds the next packet behind a held byte.
+- The equivalence of the metal table leaves the spare flops out of the
+  compared netlist, and its fail test ends with eqcheck's exit 2 (no
+  answer) rather than exit 1, with ``apb_prdata[0]`` named among the
+  points that differ.
 - The power-only clock gates of release 1.1 are seen by assertions and
   planted faults, not at the ports. Their saving at the SRAMs rests on
   the macros' typical-only Liberty views, which give the clock pin the
@@ -316,15 +393,14 @@ Known gaps
   power recovery).
 - The RESET_ABORT windows are checked with anchors that the ports show;
   where the bench cannot place the packet's end exactly, the outcome is
-  free over a few cycles more than the design's own window. The older
-  rule inside the random resets still lets ``presetn`` report
-  RESET_ABORT for a packet whose last byte was offered up to two pclk
-  cycles before, which the new text forbids; the window sweep holds the
-  stricter rule.
+  free over a few cycles more than the design's own window. Since 1.1.1
+  the random resets hold the window sweep's stricter rule for ``presetn``
+  too.
 - After ``rf_rst_n`` alone, a packet whose last byte had entered the FIFO
   but had not been offered is counted in PACKETS and also reported as
-  RESET_ABORT (its stream was cut and closed). The bench accepts either
-  count in that case.
+  RESET_ABORT (its stream was cut and closed), as the interface
+  specification's Resets section states; the bench checks that outcome
+  exactly outside the stated window (drain_cut).
 - The test-mode timing check measures phases at the scan mux output and
   leaves the tree below it, ``scan_en`` shift and a rate switch across
   test mode out; resets near a clock edge are not swept.
