@@ -112,6 +112,12 @@ packet's last take. The locked bench is unchanged.
 CI: ``.ci/run`` in a fresh clone of commit 5a746a2 with an empty home
 folder ended "ci: 12 passed, 0 failed" in 21.3 minutes.
 
+The routed DEF's SHA-256 is
+65688cfd855f1b9e1bba29c0ca8c1b68813f687075954328dbc301f7d3d6c9ac
+(``flow/base-1.1.sha256``). It was computed later, for metal revision
+1.1.1, from this run's build folder, and a rebuild of commit a731d1f at
+four threads gives the same DEF.
+
 Not run or not checked: the power-recovery step of the layout tool found
 nothing to resize and is not in the flow; the SRAMs' clock energy rests on
 their typical-only Liberty views; density rules are not checked by
