@@ -374,8 +374,12 @@ Known gaps
   ``test=errors,seed=15,then=drain_cut`` (wrong bytes in two drain_cut
   packets), on the metal revision 1.1.1 layout and on release 1.1's own
   routed netlist; drain_cut alone passes there, and the RTL and the
-  synthesized netlist pass the run. The cause is not found
-  (``signoff/pending``; run record of metal revision 1.1.1).
+  synthesized netlist pass the run. The bench's random draws diverge
+  between the two netlists, so drain_cut inherits a different
+  configuration from the errors test on each; the likeliest cause is
+  the bench's exact check under a configuration that does not guarantee
+  an exact decode, but it is not settled (``signoff/pending``; run
+  record of metal revision 1.1.1).
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the

@@ -264,9 +264,23 @@ drain_cut packet leaves with bytes 13 to 15 wrong and the sixth with bytes
   reset of the routed netlist equal to the synthesized netlist's, with
   ``scan_en`` at 0.
 
-The cause is not found: a difference of the routed netlist's clock or
-reset network that the equivalence does not see, or an artefact of the
-zero-delay simulation of that network, are both open. The run stands in
+- A second probe, of the configuration registers, shows that the two
+  netlist simulations do not run the same stimulus. The bench's random
+  draws diverge between the synthesized and the routed netlist (their
+  packets run at different times, and the configuration that the errors
+  test writes last differs: CFG shadow 0x31a1928cdc992c0081 against
+  0x31a09e34fd912c0081). drain_cut writes no configuration, so it decodes
+  its noisy two-path channel under whatever the errors test left, and
+  expects every byte exact.
+
+The cause is not settled. The likeliest reading is the bench's: an exact
+decode expected under a random configuration that does not guarantee
+one, which the routed netlist's draw happens to hit. A difference of the
+routed netlist's clock or reset network that the equivalence does not
+see, or an artefact of its zero-delay simulation, is not ruled out. The
+next step is to run the RTL with the routed netlist's configuration, and
+to have drain_cut set its own configuration if the RTL fails the same
+way. The run stands in
 ``signoff/pending`` with this reason; it is a weakness of release 1.1's
 layout as much as of 1.1.1's.
 
