@@ -278,9 +278,14 @@ decode expected under a random configuration that does not guarantee
 one, which the routed netlist's draw happens to hit. A difference of the
 routed netlist's clock or reset network that the equivalence does not
 see, or an artefact of its zero-delay simulation, is not ruled out. The
-next step is to run the RTL with the routed netlist's configuration, and
-to have drain_cut set its own configuration if the RTL fails the same
-way. The run stands in
+configurations differ in AGC (target 32 and start 143 on the routed
+netlist's run, 48 and 41 on the synthesized one's), scrambler seed and
+payload delay. The RTL running drain_cut alone after writing the routed
+run's AGC, seed and delay (a scratch copy of the bench, not committed)
+passed, so that reading is not confirmed either: the AGC's gain and the
+equalizer's taps also carry over from the errors test's packets, and
+drain_cut alone draws other payloads and noise. The next step is to
+replay the routed netlist's exact stimulus on the RTL. The run stands in
 ``signoff/pending`` with this reason; it is a weakness of release 1.1's
 layout as much as of 1.1.1's.
 
