@@ -375,11 +375,13 @@ Known gaps
   packets), on the metal revision 1.1.1 layout and on release 1.1's own
   routed netlist; drain_cut alone passes there, and the RTL and the
   synthesized netlist pass the run. The bench's random draws diverge
-  between the two netlists, so drain_cut inherits a different
-  configuration from the errors test on each; the likeliest cause is
-  the bench's exact check under a configuration that does not guarantee
-  an exact decode, but it is not settled (``signoff/pending``; run
-  record of metal revision 1.1.1).
+  between netlists, and the RTL itself fails the same run with seeds 3
+  and 9 (of 1 to 14; wrong bytes in an errors-test packet and in a
+  drain_cut packet). Whether the bench expects an exact decode that the
+  inherited AGC, equalizer and channel do not give, or the design
+  decodes wrongly after the errors test, is not settled
+  (``signoff/pending``; run record of metal revision 1.1.1). The
+  sign-off runs use one seed each, so such misses can stay hidden.
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the

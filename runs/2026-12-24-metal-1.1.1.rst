@@ -257,13 +257,12 @@ drain_cut packet leaves with bytes 13 to 15 wrong and the sixth with bytes
   bytes at the same times, besides the expected ID and DRAINING misses.
   The routed netlists differ only in the 17 instances above.
 - drain_cut run alone on the routed netlist passes (seeds 15 and 3), and
-  the RTL and synthesized netlist pass the whole run: the miss needs the
-  history of the errors test (its ``rf_rst_n`` races, CIR writes during
+  the RTL and synthesized netlist pass the whole run at seed 15: the
+  miss needs the history of the errors test (its ``rf_rst_n`` races, CIR writes during
   the picker).
 - Sign-off's equivalence proves every register's next state, clock and
   reset of the routed netlist equal to the synthesized netlist's, with
   ``scan_en`` at 0.
-
 - A second probe, of the configuration registers, shows that the two
   netlist simulations do not run the same stimulus. The bench's random
   draws diverge between the synthesized and the routed netlist (their
@@ -273,21 +272,25 @@ drain_cut packet leaves with bytes 13 to 15 wrong and the sixth with bytes
   its noisy two-path channel under whatever the errors test left, and
   expects every byte exact.
 
-The cause is not settled. The likeliest reading is the bench's: an exact
-decode expected under a random configuration that does not guarantee
-one, which the routed netlist's draw happens to hit. A difference of the
-routed netlist's clock or reset network that the equivalence does not
-see, or an artefact of its zero-delay simulation, is not ruled out. The
-configurations differ in AGC (target 32 and start 143 on the routed
-netlist's run, 48 and 41 on the synthesized one's), scrambler seed and
-payload delay. The RTL running drain_cut alone after writing the routed
-run's AGC, seed and delay (a scratch copy of the bench, not committed)
-passed, so that reading is not confirmed either: the AGC's gain and the
-equalizer's taps also carry over from the errors test's packets, and
-drain_cut alone draws other payloads and noise. The next step is to
-replay the routed netlist's exact stimulus on the RTL. The run stands in
-``signoff/pending`` with this reason; it is a weakness of release 1.1's
-layout as much as of 1.1.1's.
+Then the RTL bench ran ``+test=errors +then=drain_cut`` with seeds 1 to
+14 (sign-off's own bench build): seeds 3 and 9 fail, seed 3 with wrong
+bytes of an errors-test packet (bytes 2 and 3 of 17) and seed 9 with
+wrong bytes of a drain_cut packet (bytes 4 and 5 of 16); the other 12
+pass. So the RTL shows the same kind of miss under other random draws,
+and the routed netlist meets it at seed 15 because its draws differ. The
+miss is not the routed netlist's, and not the metal change's. Whether
+the bench expects an exact decode where the inherited AGC, equalizer and
+channel do not give one, or the design decodes wrongly in some state that
+the errors test leaves, is not settled; the next step is to replay seed
+9's failing packet through the reference model with the same
+configuration and chips. (A scratch copy of the bench that wrote the
+routed run's AGC, seed and delay before drain_cut alone passed on the
+RTL; the AGC's gain and the equalizer's taps that the errors test leaves
+were not reproduced.) The run stands in ``signoff/pending`` with this
+reason. The errors test and its random AGC writes date from the first bench,
+so the weakness is likely older than this revision (the release 1.1
+bench was not run with other seeds); the sign-off runs use one seed
+each, which is how it stayed hidden.
 
 Files beside this record (``runs/metal-1.1.1/``): the stage's log lines
 for groups, spares and pins, the mask comparison's output, and an excerpt
