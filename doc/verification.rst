@@ -377,11 +377,13 @@ Known gaps
   synthesized netlist pass the run. The bench's random draws diverge
   between netlists, and the RTL itself fails the same run with seeds 3
   and 9 (of 1 to 14; wrong bytes in an errors-test packet and in a
-  drain_cut packet). Whether the bench expects an exact decode that the
-  inherited AGC, equalizer and channel do not give, or the design
-  decodes wrongly after the errors test, is not settled
-  (``signoff/pending``; run record of metal revision 1.1.1). The
-  sign-off runs use one seed each, so such misses can stay hidden.
+  drain_cut packet). With the chip noise drawn but set to zero, all
+  three pass: the bench expects an exact decode of packets that carry
+  its light chip noise, outside the cases run, where it compares no
+  model decode (``signoff/pending``; run record of metal revision
+  1.1.1). The sign-off runs use one seed each, so such misses can stay
+  hidden. Whether the design's noisy decode equals the model's for
+  those packets is not checked.
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the

@@ -277,25 +277,35 @@ Then the RTL bench ran ``+test=errors +then=drain_cut`` with seeds 1 to
 bytes of an errors-test packet (bytes 2 and 3 of 17) and seed 9 with
 wrong bytes of a drain_cut packet (bytes 4 and 5 of 16); the other 12
 pass. So the RTL shows the same kind of miss under other random draws,
-and the routed netlist meets it at seed 15 because its draws differ. The
-miss is not the routed netlist's, and not the metal change's. Whether
-the bench expects an exact decode where the inherited AGC, equalizer and
-channel do not give one, or the design decodes wrongly in some state that
-the errors test leaves, is not settled; the next step is to replay seed
-9's failing packet through the reference model with the same
-configuration and chips. (A scratch copy of the bench that wrote the
-routed run's AGC, seed and delay before drain_cut alone passed on the
-RTL; the AGC's gain and the equalizer's taps that the errors test leaves
-were not reproduced.) The run stands in ``signoff/pending`` with this
-reason. The errors test and its random AGC writes date from the first bench,
-so the weakness is likely older than this revision (the release 1.1
-bench was not run with other seeds); the sign-off runs use one seed
-each, which is how it stayed hidden.
+and the routed netlist meets it at seed 15 because its draws differ.
+
+Last, a scratch copy of the bench (not committed) that still draws each
+chip's noise but adds zero (``+noise_zero``), so that every other random
+draw stays the same: the RTL passes seeds 3 and 9, and the routed netlist
+passes seed 15, while the same copy with the noise on fails all three as
+before. The wrong bytes are decoding errors caused by the bench's light
+chip noise (one chip in eight moved by one step) on these channels and
+AGC settings. Outside the cases run the bench expects every payload byte
+exact and compares no model decode, so it fails where the decoder, given
+noisy chips, errs. The miss is the bench's expectation, not the layout's
+or the metal change's; whether the design's noisy decode equals the
+reference model's for these packets was not checked. The bench is to
+compare such packets with the model's decode or send them without noise,
+which is a change of the bench's checks and is left open here. The run
+stands in ``signoff/pending`` with this reason. The errors test's random
+AGC writes and the noise date from the first bench, so the weakness is
+likely older than this revision (the release 1.1 bench was not run with
+other seeds); the sign-off runs use one seed each, which is how it stayed
+hidden.
 
 Files beside this record (``runs/metal-1.1.1/``): the stage's log lines
 for groups, spares and pins, the mask comparison's output, and an excerpt
 of sign-off's report written by ``excerpt.py`` there. The layout picture
 is ``runs/layout-1.1.1.png``.
 
-Not run: a clean-clone build, ``signoff run --release``, and CI on these
-commits.
+CI: ``.ci/run`` in a fresh clone of commit 42c4e89 with an empty home
+folder ended "ci: 14 passed, 0 failed" in 14.9 minutes (later commits
+change only documents and the pending list).
+
+Not run: a clean-clone build of the layout and ``signoff run --release``,
+which wait for the open miss.
