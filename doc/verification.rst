@@ -10,6 +10,21 @@ stream is compared with the payload sent, every register read with the
 register map, and ``fe_gain`` with an AGC model. Each run has a watchdog
 and ends with BENCH PASS or BENCH FAIL.
 
+The noise adds -1 or +1 to one chip component in eight, on every chip
+that the bench drives itself (the cases run sends the model's own words
+instead). The specification does not promise an error-free decode
+of a noisy channel, so the exact comparison of the bytes rests on the
+margin of the bench's own channels (a main path with |I| + |Q| of 4 to 6,
+echoes of 1 to 3) and settings. The reference model gives that margin: of
+about 28,000 packets drawn as the bench draws them, in both modes and at
+the DFE settings the bench uses (the reset value, the equalizer off, and
+STEP 3 with SOFT_SHIFT 3), none decodes with a wrong byte, with the noise,
+without it, or with four times as much. The equalizer's step matters far
+more than the noise. Its taps move by 2^STEP per value, and at STEP 6 about
+one packet in ten decodes wrong, with or without noise, so the bench sets
+no STEP above 4. A decode that is not exact is checked in the cases run,
+where the bytes must equal the model's decoded bytes.
+
 On every run the stream rules are checked at each pclk edge: data and
 ``pl_last`` stay stable while a byte waits, ``pl_last`` marks exactly the
 last byte, a closing byte (0x00 with ``pl_last``) appears only where an
@@ -370,20 +385,24 @@ Known gaps
   by the test_mode test since 1.1.1. The scrambler held on a take of two
   lanes is proved harmless at the sequencer's and the rake's ports under
   the capture side's guarantee, which the proof assumes.
-- Sign-off's netlist simulation of the routed netlist fails the run
-  ``test=errors,seed=15,then=drain_cut`` (wrong bytes in two drain_cut
-  packets), on the metal revision 1.1.1 layout and on release 1.1's own
-  routed netlist; drain_cut alone passes there, and the RTL and the
-  synthesized netlist pass the run. The bench's random draws diverge
-  between netlists, and the RTL itself fails the same run with seeds 3
-  and 9 (of 1 to 14; wrong bytes in an errors-test packet and in a
-  drain_cut packet). With the chip noise drawn but set to zero, all
-  three pass: the bench expects an exact decode of packets that carry
-  its light chip noise, outside the cases run, where it compares no
-  model decode (``signoff/pending``; run record of metal revision
-  1.1.1). The sign-off runs use one seed each, so such misses can stay
-  hidden. Whether the design's noisy decode equals the model's for
-  those packets is not checked.
+- The exact comparison of decoded bytes rests on the margin measured with
+  the reference model on the bench's own channel draws, not on a bound, so
+  a rare draw could still decode with a wrong byte. The errors test used to
+  re-enable the equalizer at STEP 6 for its last packets and for the start
+  of drain_cut, and there the run ``test=errors,seed=15,then=drain_cut``
+  failed on some random streams (the RTL with seeds 3 and 9, the routed
+  netlist's simulation in two drain_cut packets). With the chip noise set
+  to zero it failed as often (41 of seeds 1 to 120 on the RTL), and the
+  model decodes the same wrong bytes. At STEP 3 the RTL passes the run with
+  seeds 1 to 300. The netlist simulations have not been repeated since.
+- With ``presetn`` alone falling before the second ``clk_hi`` edge after
+  the ``fe_start`` word of an accepted packet (4.3 to 10.8 ns after the edge
+  that samples it, at a 12.019 ns period), RESET_ABORT stays clear, where
+  the Resets section requires it for a packet in progress. The reset_apb
+  run fails there (seed 26 of 1 to 30: ERRORS expected 0x00000010, seen
+  0x00000000). Its third round waits 1 to 500 ``clk_hi`` cycles after the
+  start, so about one random stream in a thousand meets it. The Resets
+  section gives ``rf_rst_n`` a window of this kind but not ``presetn``.
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the

@@ -2097,7 +2097,10 @@ module stikine_tb;
     wait_closed(target, packet_time(24, 4000));
     after_packet(1'b1);
     run_packet(40, 0);
-    reg_write(REG_DFE, 32'h0000_0361);
+
+    // The equalizer comes back on at STEP 3. Its taps move by 2^STEP per value, and above STEP 4 that is a large
+    // enough part of the burst sum that even a clean channel can decode with wrong bytes.
+    reg_write(REG_DFE, 32'h0000_0331);
     run_packet(40, 0);
 
     // PAYLOAD_LEN write racing fe_start: the packet keeps the old length
