@@ -396,13 +396,20 @@ Known gaps
   model decodes the same wrong bytes. At STEP 3 the RTL passes the run with
   seeds 1 to 300. The netlist simulations have not been repeated since.
 - With ``presetn`` alone falling before the second ``clk_hi`` edge after
-  the ``fe_start`` word of an accepted packet (4.3 to 10.8 ns after the edge
-  that samples it, at a 12.019 ns period), RESET_ABORT stays clear, where
-  the Resets section requires it for a packet in progress. The reset_apb
-  run fails there (seed 26 of 1 to 30: ERRORS expected 0x00000010, seen
-  0x00000000). Its third round waits 1 to 500 ``clk_hi`` cycles after the
-  start, so about one random stream in a thousand meets it. The Resets
-  section gives ``rf_rst_n`` a window of this kind but not ``presetn``.
+  the ``fe_start`` word of a packet that would be accepted (4.3 to 10.8 ns
+  after the edge that samples it, at a 12.019 ns period), RESET_ABORT stays
+  clear, where the Resets section requires it for a packet in progress.
+  The capture side decides acceptance at the edge after the one that
+  samples ``fe_start``, and ``presetn`` clears its end of the configuration
+  crossing (CFG_VALID) asynchronously before then. The ``fe_start`` is then
+  refused, and the refusal sets no flag because the error events' crossing
+  is in reset too. No byte of the packet is sent. The reset_apb run fails
+  there (seed 26 of 1 to 30: ERRORS expected 0x00000010, seen
+  0x00000000). One of its rounds waits 1 to 500 ``clk_hi`` cycles after the
+  start, so about one random stream in a thousand meets it, and the
+  sign-off seed does not. Release 1.1 behaves the same. A fix changes the
+  reset of that crossing end, which is a base-layer change
+  (``signoff/pending``, ``presetn_start_window``).
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the
