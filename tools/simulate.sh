@@ -1,5 +1,5 @@
 #!/bin/sh
-# Simulator hook of the check scripts: simulate.sh four-state|two-state WORK FILELIST TOP [PLUSARGS]
+# Simulator hook of the check scripts: simulate.sh four-state|two-state|two-state-zero WORK FILELIST TOP [PLUSARGS]
 # or simulate.sh timed WORK FILELIST TOP min|max:SCOPE=SDF [PLUSARGS]
 kind=$1
 work=$2
@@ -26,13 +26,15 @@ case $kind in
             "$work/sim.log" || { echo "simulate.sh: SDF $sdf not fully annotated"; exit 1; }
         exit 0
         ;;
-    two-state)
-        # one build serves every run of a work folder
-        [ -x "$work/obj/$top" ] && [ "$work/obj/$top" -nt "$list" ] && exec "$work/obj/$top" +verilator+rand+reset+2 "$@"
+    two-state|two-state-zero)
+        # one build serves every run of a work folder; two-state-zero starts from zeros
+        start=+verilator+rand+reset+2
+        [ "$kind" = two-state-zero ] && start=+verilator+rand+reset+0
+        [ -x "$work/obj/$top" ] && [ "$work/obj/$top" -nt "$list" ] && exec "$work/obj/$top" $start "$@"
         poppy verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
             -j "${THREADS:-2}" --Mdir "$work/obj" -f "$list" --top-module "$top" -o "$top" > "$work/build.log" 2>&1 \
             || { tail -30 "$work/build.log"; exit 1; }
-        exec "$work/obj/$top" +verilator+rand+reset+2 "$@"
+        exec "$work/obj/$top" $start "$@"
         ;;
 esac
 echo "simulate.sh: unknown kind $kind" >&2
