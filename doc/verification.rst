@@ -231,12 +231,24 @@ equivalence-metal    the release 1.1 routed netlist with the metal table applied
                      equivalent to the RTL                                            RTL
 mask-diff            the GDS layers whose shapes differ from release 1.1 are metal    both GDS files
                      and via layers only
+check-bench-seeds    every bench run with seeds 1 to 30 in place of its own, from     RTL
+                     zeros (360 runs)
 ==================== ================================================================ ===========================
 
 The last two serve the metal revision 1.1.1 alone: the base layout is
 release 1.1, rebuilt from its release commit and checked against the
 routed DEF's checksum of its run record before the stage
 ``12_metal_eco`` changes it.
+
+The bench's runs use one seed each in sign-off, so check-bench-seeds
+runs them with 30 others in Poppy's Verilator-compatible build. All 360
+pass, and the errors run passes seeds 1 to 300 as well
+(``scripts/bench_seeds.sh --seeds 1-300`` with that run alone). Poppy's
+random draws differ from those of the machine's Verilator 5.046 for the
+same seed, so the seed numbers below do not carry over between the two.
+``make check-bench-seeds-fails`` turns the errors test's equalizer back to
+STEP 6 in a copy of the bench and sees the errors run fail at seeds 3
+and 4 of 1 to 12.
 
 ``make checks`` runs the five from check-latency to check-testmode-delay;
 CI runs ``make checks-placed``, the same without the test-mode timing
@@ -394,7 +406,8 @@ Known gaps
   netlist's simulation in two drain_cut packets). With the chip noise set
   to zero it failed as often (41 of seeds 1 to 120 on the RTL), and the
   model decodes the same wrong bytes. At STEP 3 the RTL passes the run with
-  seeds 1 to 300. The netlist simulations have not been repeated since.
+  seeds 1 to 300, in Verilator 5.046 and in check-bench-seeds, and
+  sign-off's netlist simulation passes every run on both netlists.
 - With ``presetn`` alone falling before the second ``clk_hi`` edge after
   the ``fe_start`` word of a packet that would be accepted (4.3 to 10.8 ns
   after the edge that samples it, at a 12.019 ns period), RESET_ABORT stays
@@ -404,12 +417,26 @@ Known gaps
   crossing (CFG_VALID) asynchronously before then. The ``fe_start`` is then
   refused, and the refusal sets no flag because the error events' crossing
   is in reset too. No byte of the packet is sent. The reset_apb run fails
-  there (seed 26 of 1 to 30: ERRORS expected 0x00000010, seen
-  0x00000000). One of its rounds waits 1 to 500 ``clk_hi`` cycles after the
+  there in Verilator 5.046 (seed 26 of 1 to 30: ERRORS expected
+  0x00000010, seen 0x00000000); Poppy's draws for seeds 1 to 30 do not
+  meet the window. One of its rounds waits 1 to 500 ``clk_hi`` cycles after the
   start, so about one random stream in a thousand meets it, and the
   sign-off seed does not. Release 1.1 behaves the same. A fix changes the
   reset of that crossing end, which is a base-layer change
   (``signoff/pending``, ``presetn_start_window``).
+- The bench runs the RTL from Verilator's default start only. Built with
+  random initial values of every variable, the RTL fails about 28% of
+  starts (assertions at the first ``clk_hi`` edge, stray bytes on the
+  stream, a PACKETS count of 2 after reset). Probes traced each case to
+  the simulator: it acts on an asynchronous reset only at a falling edge,
+  so a reset net or synchronizer stage that starts low never falls, and
+  the registers behind it keep their random values until their own clock
+  ticks. With the reset pins, ``either_rst_n`` and the reset synchronizer
+  stages starting released, no assertion fires and no stray byte appears
+  in 1,440 runs; the 17 left are the scan clock mux's enable synchronizer,
+  whose reset is ``test_mode`` and low from the start (the same artefact),
+  and the ``presetn`` window above. The netlist's cells clear on the reset
+  level, and sign-off's netlist simulation from random starts passes.
 - The DRAINING checks leave reads free within two pclk cycles of the
   first read that shows BUSY low, where the ports cannot place the FIFO's
   last byte; the FIFO's term of DRAINING is checked exactly only by the

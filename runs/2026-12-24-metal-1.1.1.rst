@@ -241,62 +241,40 @@ changes no output of the sequencer and the rake, by k-induction in two
 halves, under the capture side's stated guarantee (no packet start while
 the core is busy), which the proof assumes rather than proves.
 
-Open
-----
+The netlist-simulation miss
+--------------------------
 
-Sign-off's netlist simulation of the routed netlist fails the run
+Sign-off's netlist simulation of the routed netlist failed the run
 ``test=errors,seed=15,then=drain_cut`` from all four starts: the first
-drain_cut packet leaves with bytes 13 to 15 wrong and the sixth with bytes
-1 to 4 wrong. Read so far:
+drain_cut packet left with bytes 13 to 15 wrong and the sixth with bytes
+1 to 4 wrong. The FIFO moved the bytes as written, release 1.1's routed
+netlist gave the same bytes, and sign-off's equivalence holds between the
+netlists. The two netlist simulations run different random draws, and the
+RTL failed the same run with seeds 3 and 9 of 1 to 14.
 
-- The FIFO moves the bytes as written: a probe of the FIFO's pointers and
-  entries in the simulation shows wrong bytes entering it, so the decode
-  upstream differs.
-- The same bench on the release 1.1 routed netlist (sign-off's netlist
-  simulation with ``-D build=`` the base folder) gives the same wrong
-  bytes at the same times, besides the expected ID and DRAINING misses.
-  The routed netlists differ only in the 17 instances above.
-- drain_cut run alone on the routed netlist passes (seeds 15 and 3), and
-  the RTL and synthesized netlist pass the whole run at seed 15: the
-  miss needs the history of the errors test (its ``rf_rst_n`` races, CIR writes during
-  the picker).
-- Sign-off's equivalence proves every register's next state, clock and
-  reset of the routed netlist equal to the synthesized netlist's, with
-  ``scan_en`` at 0.
-- A second probe, of the configuration registers, shows that the two
-  netlist simulations do not run the same stimulus. The bench's random
-  draws diverge between the synthesized and the routed netlist (their
-  packets run at different times, and the configuration that the errors
-  test writes last differs: CFG shadow 0x31a1928cdc992c0081 against
-  0x31a09e34fd912c0081). drain_cut writes no configuration, so it decodes
-  its noisy two-path channel under whatever the errors test left, and
-  expects every byte exact.
+A first reading blamed the bench's light chip noise, because a scratch
+copy of the bench that drew the noise but added zero passed those three
+cases. That reading was wrong: with the noise zeroed, the same run still
+fails 41 of seeds 1 to 120 on the RTL, and the three cases had passed by
+chance. The cause is the equalizer setting that the errors test writes
+last, which drain_cut inherits: DFE 0x361, STEP 6. At that step the taps
+move by 64 for each value and drift to the size of the signal, and the
+decisions then go wrong in bursts that the Viterbi decoder cannot mend.
+The reference model decodes the failing packets to the design's own
+wrong bytes, and of 3,000 packets drawn as the bench draws them it
+decodes 299 wrong at STEP 6 without noise and none at STEP 3. The
+specification defines the decode exactly, not as free of errors, so the
+bench must not expect the sent bytes from such a setting.
 
-Then the RTL bench ran ``+test=errors +then=drain_cut`` with seeds 1 to
-14 (sign-off's own bench build): seeds 3 and 9 fail, seed 3 with wrong
-bytes of an errors-test packet (bytes 2 and 3 of 17) and seed 9 with
-wrong bytes of a drain_cut packet (bytes 4 and 5 of 16); the other 12
-pass. So the RTL shows the same kind of miss under other random draws,
-and the routed netlist meets it at seed 15 because its draws differ.
-
-Last, a scratch copy of the bench (not committed) that still draws each
-chip's noise but adds zero (``+noise_zero``), so that every other random
-draw stays the same: the RTL passes seeds 3 and 9, and the routed netlist
-passes seed 15, while the same copy with the noise on fails all three as
-before. The wrong bytes are decoding errors caused by the bench's light
-chip noise (one chip in eight moved by one step) on these channels and
-AGC settings. Outside the cases run the bench expects every payload byte
-exact and compares no model decode, so it fails where the decoder, given
-noisy chips, errs. The miss is the bench's expectation, not the layout's
-or the metal change's; whether the design's noisy decode equals the
-reference model's for these packets was not checked. The bench is to
-compare such packets with the model's decode or send them without noise,
-which is a change of the bench's checks and is left open here. The run
-stands in ``signoff/pending`` with this reason. The errors test's random
-AGC writes and the noise date from the first bench, so the weakness is
-likely older than this revision (the release 1.1 bench was not run with
-other seeds); the sign-off runs use one seed each, which is how it stayed
-hidden.
+The bench now turns the equalizer back on at STEP 3 (0x331) in the errors
+test. The RTL passes that run with seeds 1 to 300 (164 of 270 before, for
+seeds 31 to 300), the other ten runs pass seeds 1 to 30 as before, and
+sign-off's netlist simulation alone passed 24 of 24 runs on this layout;
+the release record gives the whole run. The same sweep found one more
+miss, in the design and in release 1.1 as well: ``presetn`` alone within
+one ``clk_hi`` cycle after an ``fe_start`` is sampled drops the packet
+without RESET_ABORT (reset_apb, seed 26 of 30; verification notes, Known
+gaps, and ``signoff/pending``).
 
 Files beside this record (``runs/metal-1.1.1/``): the stage's log lines
 for groups, spares and pins, the mask comparison's output, and an excerpt

@@ -11,7 +11,7 @@ SIMULATE ?= tools/simulate.sh
 export SIMULATE THREADS
 
 .PHONY: checks checks-placed check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift \
-    check-testmode-delay checks-fail checks-fail-routed
+    check-testmode-delay checks-fail checks-fail-routed check-bench-seeds check-bench-seeds-fails
 
 # checks-placed needs no routed layout (CI); check-testmode-delay needs the routed netlist and its SPEF
 checks-placed: check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift
@@ -80,6 +80,21 @@ checks-fail: $(CHECK_NETLIST)
 	@$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/good.v --out $(MUTANTS)/scan_good | tail -1
 	$(call expect_fail,scan_cut,$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/cut.v --out $(MUTANTS)/scan_cut)
 	$(call expect_fail,scan_stopped,$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/stopped.v --out $(MUTANTS)/scan_stopped)
+
+# Every bench run of the RTL with seeds 1 to 30 in place of its own
+BENCH_SEEDS = $(PIN) scripts/bench_seeds.sh
+
+check-bench-seeds:
+	$(BENCH_SEEDS) --seeds 1-30 --out $(CHECKS)/bench_seeds
+
+# The errors run with the equalizer back on at STEP 6, where decoding errs
+check-bench-seeds-fails:
+	@mkdir -p $(MUTANTS)
+	@sed 's/reg_write(REG_DFE, 32'"'"'h0000_0331);/reg_write(REG_DFE, 32'"'"'h0000_0361);/' tb/stikine_tb.sv > $(MUTANTS)/step6_tb.sv
+	@! cmp -s tb/stikine_tb.sv $(MUTANTS)/step6_tb.sv || { echo "step6: the bench has no STEP 3 write to change"; exit 1; }
+	@grep '+test=errors' tb/runs.txt > $(MUTANTS)/step6_runs.txt
+	$(call expect_fail,bench_seeds_step6,$(BENCH_SEEDS) --seeds 1-12 --runs $(MUTANTS)/step6_runs.txt \
+	    --bench $(MUTANTS)/step6_tb.sv --out $(MUTANTS)/bench_seeds_step6)
 
 # The bad input of the test-mode timing check, on the routed netlist
 checks-fail-routed: $(MACRO_DIR)/views.done
