@@ -176,7 +176,8 @@ early: $(BUILD)/6_dplace.odb
 # its floorplan check, equivalence of the placed netlist, early sign-off in
 # every mode, and the project's own checks. Each step runs even where an
 # earlier one failed, and the count is of the steps run here.
-CI_STEPS = model-test unit unit-fails function prove-scrambler prove-scrambler-fails place check-floorplan \
+CI_STEPS = model-test unit unit-fails function prove-scrambler prove-scrambler-fails check-bench-seeds \
+    check-bench-seeds-fails place check-floorplan \
     check-floorplan-fails equivalence equivalence-fails early checks-placed checks-fail
 
 ci:
