@@ -423,8 +423,8 @@ Known gaps
   start, so about one random stream in a thousand meets it, and the
   sign-off seed does not. Release 1.1 behaves the same. A fix changes the
   reset of that crossing end, which is a base-layer change. The item is
-  listed here and not in ``signoff/pending``, whose rows the specification
-  limits to sign-off's own items and faults of the command.
+  listed here and not in ``signoff/pending``, whose rows may only narrow
+  the released list or name faults of the sign-off command.
 - The bench runs the RTL from Verilator's default start only. Built with
   random initial values of every variable, the RTL fails about 28% of
   starts (assertions at the first ``clk_hi`` edge, stray bytes on the
