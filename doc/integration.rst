@@ -390,4 +390,4 @@ of release 1.1.
   that observe those two outputs must be made again; a functional read of
   ID and STATUS exercises the new gates.
 - Slack through the changed outputs at ss and the whole block's worst
-  slack are in the run record of release 1.1.1.
+  slack are in the run records of metal revision 1.1.1 and release 1.1.1.

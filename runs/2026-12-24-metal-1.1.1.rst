@@ -1,15 +1,15 @@
-Metal revision 1.1.1 (not released)
-===================================
+Metal revision 1.1.1
+====================
 
-Release 1.1.1 is to be metal revision 1 of the release 1.1 base layers:
+Release 1.1.1 is metal revision 1 of the release 1.1 base layers:
 STATUS bit 5, DRAINING, and ID 0x53540101, made from spare cells and
 wiring alone. This record is of its layout built in the project's folder
 with ``make signoff CPUS=0-7 THREADS=8`` from commit 4b49099's flow and
-the RTL of commit f73436b, and of the sign-off runs on it. It is **not
-signed off**: sign-off's netlist simulation of the routed netlist fails
-one bench run, and that miss is in the release 1.1 routed netlist as well
-(Open, below). No clean-clone build and no ``signoff run --release`` were
-run, and no commit is titled "Release 1.1.1".
+the RTL of commit f73436b, and of the sign-off runs on it. Its sign-off
+ended SIGNOFF OPEN on one netlist-simulation run, whose cause was the
+bench (The netlist-simulation miss, below). With the bench corrected, the
+clean-clone build of the same layout passed sign-off and ``--release``
+(run record of release 1.1.1).
 
 The change
 ----------
@@ -285,5 +285,5 @@ CI: ``.ci/run`` in a fresh clone of commit 42c4e89 with an empty home
 folder ended "ci: 14 passed, 0 failed" in 14.9 minutes (later commits
 change only documents and the pending list).
 
-Not run: a clean-clone build of the layout and ``signoff run --release``,
-which wait for the open miss.
+A clean-clone build of the layout and ``signoff run --release`` were not
+run on this record's commit; the run record of release 1.1.1 gives both.
