@@ -82,11 +82,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=11 +end_bprf=1of4",
-      "+test=bprf +seed=12 +then=test_mode",
+      "+test=bprf +seed=12",
       "+test=short +seed=13 +end_bprf=3of4",
       "+test=short +seed=23 +end_bprf=4of4",
       "+test=switch +seed=14 +scan_clock=0",
-      "+test=errors +seed=15 +then=drain_cut",
+      "+test=errors +seed=15",
       "+test=stall +seed=16 +end_bprf=2of4",
       "+test=reset_rf +seed=17 +end_hprf=1of2",
       "+test=reset_rf +seed=27 +end_hprf=2of2",

@@ -66,7 +66,6 @@ module stikine_demod
   logic ev_overflow;
   logic ev_packet_done;
   logic ev_reset_close;
-  logic draining;
 
   // picker and CIR store
   logic          picker_start;
@@ -322,8 +321,7 @@ module stikine_demod
     .pl_data        (pl_data),
     .pl_valid       (pl_valid),
     .pl_last        (pl_last),
-    .ev_reset_close (ev_reset_close),
-    .draining       (draining)
+    .ev_reset_close (ev_reset_close)
   );
 
   stikine_regs u_regs (
@@ -355,8 +353,7 @@ module stikine_demod
     .ev_cir_dropped    (ev_cir_dropped),
     .ev_overflow       (ev_overflow),
     .ev_packet_done    (ev_packet_done),
-    .ev_reset_close    (ev_reset_close),
-    .draining          (draining)
+    .ev_reset_close    (ev_reset_close)
   );
 
   // chains are stitched after placement and reconnect these outputs

@@ -3,10 +3,7 @@
 // adds a closing byte, and when rf_rst_n alone empties the FIFO the output stage first lets the held
 // byte go, then sends its own closing byte once the pclk end of the FIFO has left reset. The output
 // stage loads nothing from the FIFO until that end has left reset and the closing byte, if any, has
-// been taken. DRAINING tells software that the stream still holds bytes of a packet: a byte offered on the
-// port, a packet open on the stream (its last byte or closing byte not yet taken), or a byte in the FIFO that
-// the pclk end sees. It reads from the output stage's registers and the FIFO's read-side pointers alone, so
-// that it could be added to the released layout in metal.
+// been taken.
 module stikine_payload (
   input  logic       core_clk,
   input  logic       xrst_core_n,
@@ -22,8 +19,7 @@ module stikine_payload (
   output logic [7:0] pl_data,
   output logic       pl_valid,
   output logic       pl_last,
-  output logic       ev_reset_close,
-  output logic       draining
+  output logic       ev_reset_close
 );
 
   logic       wr_en;
@@ -94,7 +90,6 @@ module stikine_payload (
   assign open_after = taken ? ~pl_last : stream_open;
   assign load_close = hold & fifo_live & open_after & (~pl_valid | taken);
   assign rd_en = ~hold & (~pl_valid | taken);
-  assign draining = pl_valid | stream_open | rd_valid;
 
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin

@@ -33,8 +33,7 @@ module stikine_regs
   input  logic        ev_cir_dropped,
   input  logic        ev_overflow,
   input  logic        ev_packet_done,
-  input  logic        ev_reset_close,
-  input  logic        draining
+  input  logic        ev_reset_close
 );
 
   localparam logic [3:0] IDX_ID = 4'd0;
@@ -50,8 +49,7 @@ module stikine_regs
   localparam logic [3:0] IDX_PACKETS = 4'd10;
   localparam logic [3:0] IDX_CIR_PEAK = 4'd11;
 
-  // The low byte counts metal revisions of the 1.1 base layers: 0x01 is the first, which adds STATUS.DRAINING.
-  localparam logic [31:0] ID_VALUE = 32'h5354_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5354_0100;
 
   // register fields
   logic        ctrl_enable;
@@ -87,7 +85,7 @@ module stikine_regs
   logic picker_done_sync;
   logic picker_done_last;
   logic status_busy;
-  logic [5:0] status;
+  logic [4:0] status;
 
   // events
   localparam int EVENTS = 6;
@@ -138,7 +136,7 @@ module stikine_regs
       IDX_SCRAMBLE_SEED: apb_prdata = {17'd0, scramble_seed};
       IDX_AGC: apb_prdata = {16'd0, agc_target, agc_init};
       IDX_DFE: apb_prdata = {20'd0, soft_shift, dfe_step, 3'd0, dfe_enable};
-      IDX_STATUS: apb_prdata = {26'd0, status};
+      IDX_STATUS: apb_prdata = {27'd0, status};
       IDX_ERRORS: apb_prdata = {27'd0, errors};
       IDX_PACKETS: apb_prdata = {16'd0, packets};
       IDX_CIR_PEAK: apb_prdata = {6'd0, cir_span, 6'd0, cir_peak};
@@ -194,8 +192,7 @@ module stikine_regs
   // rate register, so that software polling STATUS never sees an idle gap between the two.
   assign status_switching = switching_sync | (rate_bprf ^ rate_active_sync);
 
-  // DRAINING comes straight from the payload stream's output stage, which is on this clock
-  assign status = {draining, picker_done_sync, cfg_valid_sync, status_switching, rate_active_sync, status_busy};
+  assign status = {picker_done_sync, cfg_valid_sync, status_switching, rate_active_sync, status_busy};
 
   // event toggles
   assign toggle_in = {ev_packet_done, ev_overflow, ev_cir_dropped, ev_reset_abort, ev_start_rejected, ev_delay_short};

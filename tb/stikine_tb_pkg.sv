@@ -16,7 +16,7 @@ package stikine_tb_pkg;
   localparam logic [11:0] REG_PACKETS = 12'h028;
   localparam logic [11:0] REG_CIR_PEAK = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5354_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5354_0100;
 
   // STATUS and ERRORS bits
   localparam int ST_BUSY = 0;
@@ -24,7 +24,6 @@ package stikine_tb_pkg;
   localparam int ST_SWITCHING = 2;
   localparam int ST_CFG_VALID = 3;
   localparam int ST_PICKER_DONE = 4;
-  localparam int ST_DRAINING = 5;
 
   localparam int ER_DELAY_SHORT = 0;
   localparam int ER_START_REJECTED = 1;
@@ -42,12 +41,6 @@ package stikine_tb_pkg;
 
   // Bytes handed to the payload FIFO together (one traceback block)
   localparam int BLOCK_BYTES = 32;
-
-  // Payload FIFO depth in bytes
-  localparam int FIFO_BYTES = 16;
-
-  // STATUS.BUSY and the other status bits lag the capture domain by up to 3 pclk cycles
-  localparam int STATUS_LAG_CYCLES = 3;
 
   // A release this close to a pclk edge may or may not count that edge
   localparam real RECOVERY_NS = 0.5;

@@ -70,40 +70,44 @@ eqcheck-fails: eqcheck-place
 	if [ $$status -ne 1 ]; then echo "eqcheck-fails: expected exit 1, got $$status"; exit 1; fi; \
 	echo "fails as expected: one read decode gate swapped"
 
-# Metal revision: the release 1.1 netlist with the table of flow/metal_eco.txt
-# applied, new cells standing in for the spares, against the RTL (the base
-# layout's netlist comes from flow/backend.mk). The hints are the base
-# synthesis's, which made that netlist. Registers pair one to one, the
-# tree step's copies of clock gates taken as their gate; the spare flops,
-# inputs tied and outputs open, stay out of the copy, since no register of
-# the RTL pairs with them.
-eqcheck-metal: $(BASE_BUILD)/final.v $(METAL_TABLE) scripts/apply_metal_eco.py $(MACRO_DIR)/views.done
+# Metal revision: the netlist of the layout it starts from with the table
+# of eco/NAME/metal_eco.txt applied, new cells standing in for the spares,
+# against the revision's RTL (make ECO=NAME). The hints are the base
+# synthesis's, which made the base netlist. Registers pair one to one, the
+# tree step's copies of clock gates taken as their gate; the free spare
+# flops, inputs tied and outputs open, stay out of the copy, since no
+# register of the RTL pairs with them.
+EQ_HINTS = build/$(DESIGN)/stages
+
+# eq_metal: name, table
+define eq_metal
+	@python3 scripts/apply_metal_eco.py --without-spare-flops $(ECO_START)/final.v $(2) $(EQ_DIR)/$(1)_full.v
+	@python3 tools/drop_ports.py $(EQ_DIR)/$(1)_full.v $(EQ_DIR)/$(1).v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
+	@$(call eq_job,$(1),reference_placed.v,$(1).v)
+	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/$(1).job
+	@printf 'registers: paired\ncloned_gates: allow\n' >> $(EQ_DIR)/$(1).job
+endef
+
+eqcheck-metal: $(ECO_START)/final.v $(METAL_TABLE) scripts/apply_metal_eco.py $(MACRO_DIR)/views.done
 	@mkdir -p $(EQ_DIR)
 	@$(call eq_reference,reference_placed.v,$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)))
-	@python3 scripts/apply_metal_eco.py --without-spare-flops $(BASE_BUILD)/final.v $(METAL_TABLE) $(EQ_DIR)/metal_full.v
-	@python3 tools/drop_ports.py $(EQ_DIR)/metal_full.v $(EQ_DIR)/metal.v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
-	@rm -rf $(BUILD)/base_stages && cp -r $(BASE_BUILD)/stages $(BUILD)/base_stages
-	@$(call eq_job,metal,reference_placed.v,metal.v)
-	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/metal.job
-	@printf 'registers: paired\ncloned_gates: allow\n' >> $(EQ_DIR)/metal.job
+	@rm -rf $(BUILD)/base_stages && cp -r $(EQ_HINTS) $(BUILD)/base_stages
+	$(call eq_metal,metal,$(METAL_TABLE))
 	@$(call eq_check,metal); exit $$status
 
-# The check must find a table whose ID mux has its inputs swapped. It
-# names apb_prdata[0] among the points that differ, and then gives no answer
-# (exit 2) once the registers behind the difference lose their partners.
+# The check must find a table with one change of its own (ECO_WRONG, a sed
+# command on the table) and name ECO_WRONG_POINT (a pattern) among the
+# points that differ; it may then give no answer (exit 2) once the registers behind the
+# difference lose their partners.
 eqcheck-metal-fails: eqcheck-metal
-	@sed 's/A0=@HI A1=net11343/A0=net11343 A1=@HI/' $(METAL_TABLE) > $(EQ_DIR)/metal_wrong.txt
+	@sed '$(ECO_WRONG)' $(METAL_TABLE) > $(EQ_DIR)/metal_wrong.txt
 	@! cmp -s $(METAL_TABLE) $(EQ_DIR)/metal_wrong.txt || { echo "eqcheck-metal-fails: the table was not changed"; exit 1; }
-	@python3 scripts/apply_metal_eco.py --without-spare-flops $(BASE_BUILD)/final.v $(EQ_DIR)/metal_wrong.txt $(EQ_DIR)/wrong_full.v
-	@python3 tools/drop_ports.py $(EQ_DIR)/wrong_full.v $(EQ_DIR)/wrong.v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
-	@$(call eq_job,wrong,reference_placed.v,wrong.v)
-	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/wrong.job
-	@printf 'registers: paired\ncloned_gates: allow\n' >> $(EQ_DIR)/wrong.job
+	$(call eq_metal,wrong,$(EQ_DIR)/metal_wrong.txt)
 	@$(call eq_check,wrong); \
 	if [ $$status -eq 0 ]; then echo "eqcheck-metal-fails: the wrong table passed"; exit 1; fi; \
-	grep -q 'points that differ.*apb_prdata\[0\]' $(abspath $(EQ_DIR))/wrong.detail.log \
-	    || { echo "eqcheck-metal-fails: exit $$status without apb_prdata[0] among the points that differ"; exit 1; }; \
-	echo "fails as expected: the ID mux with its inputs swapped (apb_prdata[0] differs)"
+	grep -q 'points that differ.*$(ECO_WRONG_POINT)' $(abspath $(EQ_DIR))/wrong.detail.log \
+	    || { echo "eqcheck-metal-fails: exit $$status without $(ECO_WRONG_POINT) among the points that differ"; exit 1; }; \
+	echo "fails as expected: $(ECO_WRONG_WHAT)"
 
 .PHONY: eqcheck-metal eqcheck-metal-fails
 

@@ -1,7 +1,9 @@
 # Unit testbenches in the four-state simulator, with the kit's cell models
 UNIT = $(BUILD)/unit
 UNIT_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-UNIT_BENCHES = $(sort $(patsubst tb/unit/%_tb.sv,%,$(wildcard tb/unit/*_tb.sv)))
+UNIT_DIR = $(if $(ECO),$(BUILD)/src/tb/unit,tb/unit)
+UNIT_RTL = $(if $(ECO),$(BUILD)/src/rtl,rtl)
+UNIT_BENCHES = $(sort $(patsubst $(UNIT_DIR)/%_tb.sv,%,$(wildcard $(UNIT_DIR)/*_tb.sv)))
 UNIT_TIMEOUT = 120
 
 # Runs beyond each testbench's own, as name=testbench:parameter
@@ -24,7 +26,7 @@ endef
 
 # unit_sim: file list, testbench, log, more arguments; sets status
 define unit_sim
-$(PIN) timeout $(UNIT_TIMEOUT) poppy sim -f $(1) tb/unit/$(2)_tb.sv --top $(2)_tb --seed 1 --threads $(THREADS) \
+$(PIN) timeout $(UNIT_TIMEOUT) poppy sim -f $(1) $(UNIT_DIR)/$(2)_tb.sv --top $(2)_tb --seed 1 --threads $(THREADS) \
     +vec=$(UNIT)/vectors +vectors=$(UNIT)/vectors/picker $(4) > $(3) 2>&1; status=$$?
 endef
 
@@ -43,7 +45,7 @@ unit:
 	@rm -rf $(UNIT)/runs $(UNIT)/vectors
 	@mkdir -p $(UNIT)/runs
 	@$(call unit_files,$(UNIT)/files.f)
-	@$(PIN) python3 tb/unit/rake_vectors.py $(UNIT)/vectors > $(UNIT)/vectors.log 2>&1 \
+	@$(PIN) python3 $(UNIT_DIR)/rake_vectors.py $(UNIT)/vectors > $(UNIT)/vectors.log 2>&1 \
 	    || { tail -5 $(UNIT)/vectors.log; echo "FAIL unit: vectors not written"; exit 1; }
 	@passed=0; failed=0; \
 	for run in $(UNIT_BENCHES) $(UNIT_VARIANTS); do \
@@ -90,9 +92,9 @@ unit_reason_no_reset_clear = expected to rest low
 # unit_fault: fault name
 define unit_fault
 ( dir=$(UNIT)/fails/$(1); mkdir -p $$dir; \
-  sed -e "$(unit_edit_$(1))" rtl/stikine_clock_mux.sv > $$dir/stikine_clock_mux.sv || exit 1; \
-  if cmp -s rtl/stikine_clock_mux.sv $$dir/stikine_clock_mux.sv; then echo "FAIL $(1): the edit changed nothing"; exit 1; fi; \
-  sed "s#^rtl/stikine_clock_mux.sv\$$#$$dir/stikine_clock_mux.sv#" $(UNIT)/fails/files.f > $$dir/files.f; \
+  sed -e "$(unit_edit_$(1))" $(UNIT_RTL)/stikine_clock_mux.sv > $$dir/stikine_clock_mux.sv || exit 1; \
+  if cmp -s $(UNIT_RTL)/stikine_clock_mux.sv $$dir/stikine_clock_mux.sv; then echo "FAIL $(1): the edit changed nothing"; exit 1; fi; \
+  sed "s#^$(UNIT_RTL)/stikine_clock_mux.sv\$$#$$dir/stikine_clock_mux.sv#" $(UNIT)/fails/files.f > $$dir/files.f; \
   grep -qx "$$dir/stikine_clock_mux.sv" $$dir/files.f || { echo "FAIL $(1): the mux is not in the file list"; exit 1; }; \
   $(call unit_sim,$$dir/files.f,clocks,$$dir/clocks.log); \
   $(call unit_reason,$$dir/clocks.log); \

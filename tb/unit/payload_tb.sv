@@ -34,7 +34,6 @@ module payload_tb;
   logic       pl_valid;
   logic       pl_last;
   logic       ev_reset_close;
-  logic       draining;
 
   int errors = 0;
 
@@ -94,8 +93,7 @@ module payload_tb;
     .pl_data        (pl_data),
     .pl_valid       (pl_valid),
     .pl_last        (pl_last),
-    .ev_reset_close (ev_reset_close),
-    .draining       (draining)
+    .ev_reset_close (ev_reset_close)
   );
 
   task automatic fail(input string what);

@@ -54,7 +54,6 @@ module regs_tb;
   logic        core_busy = 1'b0;
   logic [5:0]  toggles = '0;
   logic        ev_reset_close = 1'b0;
-  logic        draining = 1'b0;
 
   int errors = 0;
 
@@ -119,8 +118,7 @@ module regs_tb;
     .ev_cir_dropped    (toggles[3]),
     .ev_overflow       (toggles[4]),
     .ev_packet_done    (toggles[5]),
-    .ev_reset_close    (ev_reset_close),
-    .draining          (draining)
+    .ev_reset_close    (ev_reset_close)
   );
 
   task automatic fail(input string what);
@@ -244,7 +242,7 @@ module regs_tb;
   logic [31:0] model [12];
 
   task automatic model_reset();
-    model[0] = 32'h5354_0101;
+    model[0] = 32'h5354_0100;
     model[1] = 32'h0;
     model[2] = 32'h0;
     model[3] = 32'd16;
@@ -372,13 +370,7 @@ module regs_tb;
     write_reg(A_STATUS, 32'hffff_ffff, 1'b0);
     write_reg(A_PACKETS, 32'hffff_ffff, 1'b0);
     write_reg(A_CIR_PEAK, 32'hffff_ffff, 1'b0);
-    check_reg(A_ID, 32'h5354_0101, 1'b0);
-
-    // STATUS.DRAINING follows the payload stream's level in the same cycle, with no synchronizer
-    draining = 1'b1;
-    check_reg(A_STATUS, 32'h28, 1'b0);
-    draining = 1'b0;
-    check_reg(A_STATUS, 32'h8, 1'b0);
+    check_reg(A_ID, 32'h5354_0100, 1'b0);
     check_reg(A_PACKETS, 32'h0, 1'b0);
     check_reg(A_CIR_PEAK, 32'h0, 1'b0);
 
@@ -540,7 +532,7 @@ module regs_tb;
       #1;
       penable = 1'b1;
       @(posedge clk);
-      if (prdata !== 32'h5354_0101 || pslverr !== 1'b0 || pready !== 1'b1)
+      if (prdata !== 32'h5354_0100 || pslverr !== 1'b0 || pready !== 1'b1)
         fail("access in the first cycle after presetn");
       #1;
       psel = 1'b0;
