@@ -6,14 +6,14 @@ PLACE_SDCS ?= $(filter-out %scan_shift.sdc,$(MODE_SDCS))
 MACRO_DIR = build/macros
 MACRO_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-# Release 1.1.1 is a metal revision of release 1.1: its layout is the base
-# release's, rebuilt from that commit, with the change of METAL_TABLE
-BASE_COMMIT = a731d1f7c708f0f42854af8e59ff8f13121e73f0
-BASE_DIR = build/base-1.1
-BASE_BUILD = $(BASE_DIR)/src/build/$(DESIGN)
-BASE_DEF_SHA256 = flow/base-1.1.sha256
-METAL_TABLE = flow/metal_eco.txt
-export BASE_BUILD METAL_TABLE
+# rtl/, tb/, model/, constraints/ and flow/ hold the design of the release
+# 1.1 base layers. The metal revisions in eco/ patch a copy of it, and inside
+# a revision's own make ECO names it (see eco/eco.mk).
+ECO ?=
+ifneq ($(ECO),)
+BUILD = build/eco/$(ECO)
+DESIGN_JSON = $(BUILD)/design.json
+endif
 
 include tools/tools.mk
 
@@ -135,6 +135,7 @@ check-floorplan-fails: $(BUILD)/6_dplace.odb
 	    echo "fails as expected: $$fault"; \
 	done
 
+include eco/eco.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
@@ -145,26 +146,39 @@ $(BUILD)/final.odb: $(BUILD)/final.def
 # The scan check reads the stitched netlist
 $(BUILD)/5_stitch.v: $(BUILD)/5_stitch.odb
 
-# Sign-off runs, each with its own folder
+# Sign-off runs, each with its own folder. The base layers and each metal
+# revision have a configuration of their own, and the latest revision is the
+# release.
 SIGNOFF_RUN = signoff run signoff/$(DESIGN).toml -j $(THREADS)
+RELEASE_CONFIG = signoff/$(DESIGN)_$(RELEASE_ECO).toml
+RELEASE_SRC = build/eco/$(RELEASE_ECO)/src.done
 
-.PHONY: model-test function early ci prove-scrambler prove-scrambler-fails
+.PHONY: model-test function function-base early ci prove-scrambler prove-scrambler-fails
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
 
-function:
-	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+# The release's function checks, and the base's design check
+function: $(RELEASE_SRC)
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
+
+function-base:
+	$(SIGNOFF_RUN) --only design --out build/signoff/function-base
+
+# Any target on the release's patched sources and build, as release-TARGET
+release-%: $(RELEASE_SRC)
+	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) $*
 
 # The scrambler's arm for a take of two lanes in HPRF changes no output: a
-# proof on the sequencer and the rake, and the same proof failing on a copy
-# that holds the scrambler on a take of three
-FORMAL = FORMAL_WORK=$(abspath $(BUILD))/formal FORMAL_CPUS=$(CPUS) tests/formal/run.sh
+# proof on the release's sequencer and rake, and the same proof failing on a
+# copy that holds the scrambler on a take of three
+FORMAL = FORMAL_WORK=$(abspath $(BUILD))/formal FORMAL_CPUS=$(CPUS) \
+    FORMAL_RTL=$(abspath build/eco/$(RELEASE_ECO)/src/rtl) tests/formal/run.sh
 
-prove-scrambler:
+prove-scrambler: $(RELEASE_SRC)
 	@$(FORMAL) > $(BUILD)/formal.log 2>&1; status=$$?; grep '^run.sh' $(BUILD)/formal.log; exit $$status
 
-prove-scrambler-fails:
+prove-scrambler-fails: $(RELEASE_SRC)
 	@if $(FORMAL) --alt held3 > $(BUILD)/formal_fails.log 2>&1; then echo "proof passed a changed take of three"; exit 1; fi
 	@grep -q 'seq_take_held3_kind: sby rc=[1-9]' $(BUILD)/formal_fails.log || { tail -5 $(BUILD)/formal_fails.log; exit 1; }
 	@echo "fails as expected: scrambler held on a take of three"
@@ -172,12 +186,13 @@ prove-scrambler-fails:
 early: $(BUILD)/6_dplace.odb
 	$(SIGNOFF_RUN) --early $(BUILD)/6_dplace.def --out build/signoff/early
 
-# Continuous integration: function checks, the flow through placement with
+# Continuous integration: the release's function checks, unit benches and
+# seed sweep, the base's design check, the base flow through placement with
 # its floorplan check, equivalence of the placed netlist, early sign-off in
 # every mode, and the project's own checks. Each step runs even where an
 # earlier one failed, and the count is of the steps run here.
-CI_STEPS = model-test unit unit-fails function prove-scrambler prove-scrambler-fails check-bench-seeds \
-    check-bench-seeds-fails place check-floorplan \
+CI_STEPS = model-test release-unit release-unit-fails function function-base prove-scrambler prove-scrambler-fails \
+    release-check-bench-seeds release-check-bench-seeds-fails place check-floorplan \
     check-floorplan-fails equivalence equivalence-fails early checks-placed checks-fail
 
 ci:
@@ -190,19 +205,26 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean checkout: the layout to GDS, the hand-off views,
-# the pictures, the project's own checks on the routed netlist, the whole
-# sign-off, and the BPRF power from its own run
+# Everything from a clean checkout: the base layers' layout to GDS, each
+# metal revision on it, the release's hand-off views and pictures, the
+# project's own checks on the release's routed netlist, each revision's
+# equivalence and mask checks, the whole sign-off of the base and of each
+# revision, and the release's BPRF power from its own run
+RELEASE_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
+RELEASE_NETLIST = build/eco/$(RELEASE_ECO)/final.v
+
 .PHONY: signoff
-signoff: synth gds handoff picture
+signoff: gds $(ECOS)
 	@status=0; \
-	$(MAKE) checks CHECK_NETLIST=$(BUILD)/final.v SCAN_NETLIST=$(BUILD)/final.v || status=1; \
-	$(MAKE) checks-fail-routed || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) clock-stages || status=1; \
-	$(MAKE) handoff-check || status=1; \
-	$(MAKE) equivalence-metal-fails || status=1; \
-	$(MAKE) mask-diff mask-diff-fails || status=1; \
+	$(RELEASE_MAKE) handoff picture || status=1; \
+	$(RELEASE_MAKE) checks CHECK_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) || status=1; \
+	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
+	for eco in $(ECOS); do \
+	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
+	done; \
 	$(SIGNOFF_RUN) || status=1; \
+	for eco in $(ECOS); do \
+	    signoff run signoff/$(DESIGN)_$$eco.toml -j $(THREADS) || status=1; \
+	done; \
 	signoff run signoff/$(DESIGN)_bprf_power.toml -j $(THREADS) --only power || status=1; \
 	exit $$status

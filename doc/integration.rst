@@ -20,11 +20,46 @@ so every figure of 1.1 in this note holds for it unless the metal
 revision's section says otherwise, and the timing-view table below is
 printed again from its own views.
 
+Source tree and releases
+------------------------
+
+The tree holds the design of the release 1.1 base layers and, in ``eco/``,
+each metal revision made on them since, in order. ``rtl/``, ``tb/``,
+``model/``, ``constraints/`` and ``flow/`` are release 1.1's, and ``make
+gds`` builds its layout into ``build/stikine_demod`` and checks the routed
+DEF against the checksum of the 1.1 record (``flow/base-1.1.sha256``). A
+revision is a patch set and a change table:
+
+==================== ========= ==================================================
+folder               release   contents
+==================== ========= ==================================================
+``eco/metal1``       1.1.1     ``rtl.patch`` (RTL), ``bench.patch`` (top-level
+                               and unit benches, run list, design file),
+                               ``metal_eco.txt`` (spares and rewiring),
+                               ``files.sha256`` and ``final.sha256`` (the
+                               release's patched sources and routed DEF)
+==================== ========= ==================================================
+
+``make metal1`` copies the sources to ``build/eco/metal1/src``, applies the
+patches of every revision up to metal1 in order, checks the copy against
+``files.sha256``, synthesizes it, and runs the metal stage
+(``eco/metal_eco.tcl``) with the change table on the layout that the
+revision starts from, here the base layers' routed database. The routed
+DEF is checked against ``final.sha256``, so the release is rebuilt bit for
+bit. Each configuration in ``signoff/`` judges one of them:
+``stikine_demod.toml`` the base layers as at release 1.1, and
+``stikine_demod_metal1.toml`` release 1.1.1, with the patched copy as its
+design, a frozen table against the base layers' layout and its own goals
+on the frozen figures. ``make release-TARGET`` runs a target of the flow
+or the checks on the latest revision's copy and build (``make ECO=NAME
+TARGET`` on any revision).
+
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into
-``build/stikine_demod/handoff/``.
+``make handoff`` writes every view of a layout from its routed database
+into its build folder's ``handoff/``; ``make release-handoff`` writes
+those of the release (``build/eco/metal1/handoff/`` for release 1.1.1).
 
 =================================== ==================================================
 view                                file

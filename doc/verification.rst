@@ -227,18 +227,23 @@ handoff-check        each hand-off SDC, SPEF and Liberty view loaded alone, the 
                      abstract's outline, pins, obstructions and supplies
 prove-scrambler      the scrambler's arm for a take of two lanes in HPRF changes no   RTL of the sequencer and
                      output (Mutants, below), by k-induction in two halves            the rake
-equivalence-metal    the release 1.1 routed netlist with the metal table applied is   base netlist, metal table,
-                     equivalent to the RTL                                            RTL
-mask-diff            the GDS layers whose shapes differ from release 1.1 are metal    both GDS files
-                     and via layers only
+equivalence-metal    the start layout's routed netlist with the metal table applied   start netlist, metal table,
+                     is equivalent to the revision's RTL                              RTL
+mask-diff            the GDS layers whose shapes differ from the start layout are     both GDS files
+                     metal and via layers only
 check-bench-seeds    every bench run with seeds 1 to 30 in place of its own, from     RTL
                      zeros (360 runs)
 ==================== ================================================================ ===========================
 
-The last two serve the metal revision 1.1.1 alone: the base layout is
-release 1.1, rebuilt from its release commit and checked against the
-routed DEF's checksum of its run record before the stage
-``12_metal_eco`` changes it.
+The last three run on a metal revision's patched copy (``make ECO=NAME``
+or ``make release-TARGET``, see the integration notes, Source tree and
+releases). The base layout is release 1.1, built from ``rtl/`` and
+``flow/`` and checked against the routed DEF's checksum of its run record
+before the metal stage changes it, and the mask comparison is against the
+layout that the revision starts from. The bench, unit benches, seed
+sweep, proof, mutants and coverage in CI judge the release's copy, and
+``signoff/stikine_demod.toml`` judges the base layers' design in CI and
+their whole layout in ``make signoff``.
 
 The bench's runs use one seed each in sign-off, so check-bench-seeds
 runs them with 30 others in Poppy's Verilator-compatible build. All 360
@@ -392,7 +397,7 @@ Known gaps
   equivalent and also seen by an assertion. The draw cannot count an
   assertion failure because it reads the RTL without assertions
   (sign-off's fault check plants both and sees the bench catch them;
-  ``signoff/pending`` lists this as ``mutant_assertions``, a limit of the
+  ``tb/pending`` lists this as ``mutant_assertions``, a limit of the
   sign-off command). The APB test mux's ``clk_scan`` stuck at 0 is caught
   by the test_mode test since 1.1.1. The scrambler held on a take of two
   lanes is proved harmless at the sequencer's and the rake's ports under
@@ -423,7 +428,7 @@ Known gaps
   start, so about one random stream in a thousand meets it, and the
   sign-off seed does not. Release 1.1 behaves the same. A fix changes the
   reset of that crossing end, which is a base-layer change. The item is
-  listed here and not in ``signoff/pending``, whose rows may only narrow
+  listed here and not in ``tb/pending``, whose rows may only narrow
   the released list or name faults of the sign-off command.
 - The bench runs the RTL from Verilator's default start only. Built with
   random initial values of every variable, the RTL fails about 28% of

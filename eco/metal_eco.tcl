@@ -1,8 +1,8 @@
-# Metal revision on the routed layout of release 1.1: spares and wiring only
+# Metal revision on a routed layout: spares and wiring only
 source flow/settings.tcl
 source flow/backend_settings.tcl
 set build $::env(BUILD)
-set base $::env(BASE_BUILD)
+set base $::env(ECO_START)
 set table_file $::env(METAL_TABLE)
 
 read_db $base/final.odb
@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 source flow/corner_rc.tcl
 foreach scene $scenes {
-    read_spef -corner $scene $base/11_eco.[lindex [split $scene _] end].spef
+    read_spef -corner $scene $base/$::env(ECO_START_SPEF).[lindex [split $scene _] end].spef
 }
 
 # Cells and places of the base, which the change must keep

@@ -18,7 +18,7 @@ groute: $(BUILD)/8_groute.odb
 route: $(BUILD)/9_droute.odb
 eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.def
-gds: $(BUILD)/final.gds
+gds: $(BUILD)/final.gds $(BUILD)/final.checked
 
 # Clock tree and repair after it
 $(STAMPS)/7_cts: flow/7_cts.tcl flow/clock_roots.tcl flow/scan.tcl $(BACKEND_COMMON) $(MODE_SDC_FILES) $(BUILD)/6_dplace.odb FORCE
@@ -52,47 +52,43 @@ $(BUILD)/11_eco.odb: $(STAMPS)/11_eco
 	$(BACKEND) flow/11_eco.tcl > $(BUILD)/11_eco.log 2>&1 || { tail -20 $(BUILD)/11_eco.log; exit 1; }
 	@grep -E '^(eco|clock_trim):|DRT-0199|violations' $(BUILD)/11_eco.log | tail -12
 
-# Fill and the final views of a layout built here from the RTL. Release
-# 1.1.1 is a metal revision, so its final views come from the base layout
-# below instead, and this stage serves only the base release's own flow.
+# Fill and the final views of the base layers' layout, which is built at
+# four threads whatever THREADS says, the thread count of its recorded
+# layout, and checked against the routed DEF's checksum in that run's record
+ifeq ($(ECO),)
+BASE_DEF_SHA256 = flow/base-1.1.sha256
+
 $(STAMPS)/10_finish: flow/10_finish.tcl flow/settings.tcl flow/backend_settings.tcl $(BUILD)/11_eco.odb FORCE
 	$(call stamp)
 
-$(BUILD)/10_finish.done: $(STAMPS)/10_finish
+$(BUILD)/final.def: $(STAMPS)/10_finish
 	$(LAYOUT) flow/10_finish.tcl > $(BUILD)/10_finish.log 2>&1 || { tail -20 $(BUILD)/10_finish.log; exit 1; }
-	touch $@
 
-# Base layout: release 1.1, rebuilt from the release commit's files through
-# that commit's own flow at four threads, the thread count of its recorded
-# layout, and checked against the routed DEF's checksum in that run's record
-$(BASE_DIR)/src/Makefile:
-	rm -rf $(BASE_DIR)/src
-	mkdir -p $(BASE_DIR)/src/build
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/src
-
-$(BASE_BUILD)/final.def $(BASE_BUILD)/final.odb $(BASE_BUILD)/final.v &: $(BASE_DIR)/src/Makefile
-	$(MAKE) -C $(BASE_DIR)/src gds CPUS=$(CPUS) THREADS=4 > $(BASE_DIR)/make.log 2>&1 \
-	    || { tail -20 $(BASE_DIR)/make.log; exit 1; }
-
-$(BASE_DIR)/checked: $(BASE_BUILD)/final.def $(BASE_DEF_SHA256)
-	@cd $(BASE_BUILD) && sha256sum --check --quiet $(CURDIR)/$(BASE_DEF_SHA256) \
-	    || { echo "base: the rebuilt DEF is not that of release 1.1"; exit 1; }
-	@echo "base: routed DEF of release 1.1 rebuilt, checksum as recorded"
+$(BUILD)/final.checked: $(BUILD)/final.def $(BASE_DEF_SHA256)
+	@cd $(BUILD) && sha256sum --check --quiet $(CURDIR)/$(BASE_DEF_SHA256) \
+	    || { echo "base: the routed DEF is not that of release 1.1"; exit 1; }
+	@echo "base: routed DEF of release 1.1, checksum as recorded"
 	@touch $@
 
-.PHONY: base
-base: $(BASE_DIR)/checked
+$(BUILD)/%.odb $(BUILD)/final.def: override THREADS = 4
+else
 
-# Metal revision on the base layout: spares and wiring only
-$(STAMPS)/12_metal_eco: flow/12_metal_eco.tcl $(METAL_TABLE) $(BACKEND_COMMON) $(MODE_SDC_FILES) $(MACRO_DIR)/views.done $(BASE_DIR)/checked FORCE
-	$(call stamp,$(MODE_SDCS) $(BASE_BUILD)/final.def)
+# Metal revision on the layout it starts from: spares and wiring only, routed
+# at four threads so that it comes out the same from any command line
+$(STAMPS)/12_metal_eco: eco/metal_eco.tcl $(METAL_TABLE) $(BACKEND_COMMON) $(MODE_SDC_FILES) $(MACRO_DIR)/views.done FORCE
+	$(call stamp,$(MODE_SDCS) $(ECO_START)/final.def $(ECO_START)/final.odb)
 
-# The stage routes at four threads whatever THREADS says, so that the metal
-# revision comes out the same from any command line
 $(BUILD)/final.def: override THREADS = 4
 $(BUILD)/final.def: $(STAMPS)/12_metal_eco
-	$(BACKEND) flow/12_metal_eco.tcl > $(BUILD)/12_metal_eco.log 2>&1 || { tail -20 $(BUILD)/12_metal_eco.log; exit 1; }
+	$(BACKEND) eco/metal_eco.tcl > $(BUILD)/12_metal_eco.log 2>&1 || { tail -20 $(BUILD)/12_metal_eco.log; exit 1; }
 	@grep -E '^metal_eco: (group|spare|rewire|[0-9]+ (spares|cells))' $(BUILD)/12_metal_eco.log
+
+$(BUILD)/final.checked: $(BUILD)/final.def $(ECO_DEF_SHA256)
+	@cd $(BUILD) && sha256sum --check --quiet $(CURDIR)/$(ECO_DEF_SHA256) \
+	    || { echo "eco: the routed DEF of $(ECO) is not that of its record"; exit 1; }
+	@echo "eco: routed DEF of $(ECO), checksum as recorded"
+	@touch $@
+endif
 
 $(STAMPS)/gds: scripts/gds_merge.py $(BUILD)/final.def $(GDS_LEFS) $(GDS_LAYOUTS) FORCE
 	$(call stamp)
@@ -147,23 +143,23 @@ $(BUILD)/layout.png $(BUILD)/layout_small.png &: scripts/layout_picture.py $(BUI
 	    > $(BUILD)/layout_picture.log 2>&1 || { tail -20 $(BUILD)/layout_picture.log; exit 1; }
 	@tail -4 $(BUILD)/layout_picture.log
 
-# Masks made again for the metal revision: the GDS layers whose shapes
-# differ from the base release's, which may be metal and via layers only
+# Masks made again for a metal revision: the GDS layers whose shapes
+# differ from those of the layout it starts from, which may be metal and via layers only
 # (mcon, met1 to met4 and the vias between them, drawn, pin and label)
 MASK_ALLOWED = 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20 \
     67/16 68/16 69/16 70/16 71/16 67/5 68/5 69/5 70/5 71/5
 MASK_DIFF = $(PIN) $(PYTHON_EXE) scripts/mask_diff.py --top $(DESIGN) --allowed "$(MASK_ALLOWED)"
 
 .PHONY: mask-diff mask-diff-fails
-mask-diff: $(BUILD)/final.gds $(BASE_DIR)/checked
-	@$(MASK_DIFF) --base $(BASE_BUILD)/final.gds --new $(BUILD)/final.gds > $(BUILD)/mask_diff.log 2>&1; status=$$?; \
+mask-diff: $(BUILD)/final.gds
+	@$(MASK_DIFF) --base $(ECO_START)/final.gds --new $(BUILD)/final.gds > $(BUILD)/mask_diff.log 2>&1; status=$$?; \
 	grep '^mask_diff' $(BUILD)/mask_diff.log; exit $$status
 
 # The check must fail on the same layout with one standard cell moved by a site
-mask-diff-fails: $(BUILD)/final.gds $(BASE_DIR)/checked
+mask-diff-fails: $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/tests
-	@$(MASK_DIFF) --base $(BASE_BUILD)/final.gds --new $(BUILD)/final.gds --move-cell $(BUILD)/tests/moved.gds
-	@if $(MASK_DIFF) --base $(BASE_BUILD)/final.gds --new $(BUILD)/tests/moved.gds > $(BUILD)/tests/mask_diff.log 2>&1; then \
+	@$(MASK_DIFF) --base $(ECO_START)/final.gds --new $(BUILD)/final.gds --move-cell $(BUILD)/tests/moved.gds
+	@if $(MASK_DIFF) --base $(ECO_START)/final.gds --new $(BUILD)/tests/moved.gds > $(BUILD)/tests/mask_diff.log 2>&1; then \
 	    echo "mask diff passed a layout with a moved cell"; exit 1; fi
 	@grep -q 'FAIL, base layers differ' $(BUILD)/tests/mask_diff.log || { echo "mask diff failed for another reason"; exit 1; }
 	@grep 'FAIL' $(BUILD)/tests/mask_diff.log

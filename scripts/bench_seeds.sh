@@ -1,17 +1,19 @@
 #!/bin/bash
 # Every bench run of the RTL with other seeds than its own
-# usage: scripts/bench_seeds.sh [--seeds FIRST-LAST] [--runs FILE] [--bench FILE] [--out DIR]
+# usage: scripts/bench_seeds.sh [--seeds FIRST-LAST] [--design FILE] [--runs FILE] [--bench FILE] [--out DIR]
 set -u
 cd "$(dirname "$0")/.."
 
 seeds=1-30
-runs=tb/runs.txt
+design=design.json
+runs=""
 bench=""
 out=build/checks/bench_seeds
 while [ $# -gt 0 ]; do
     case $1 in
         --seeds) seeds=$2; shift 2 ;;
         --runs) runs=$2; shift 2 ;;
+        --design) design=$2; shift 2 ;;
         --bench) bench=$2; shift 2 ;;
         --out) out=$2; shift 2 ;;
         *) echo "BENCH_SEEDS FAIL: unknown option $1"; exit 1 ;;
@@ -27,6 +29,8 @@ simulate=${SIMULATE:-tools/simulate.sh}
 kit=${PDK_ROOT:-/nonexistent}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 [ -x "$simulate" ] || fail "no simulator hook at $simulate"
 [ -f "$kit/sky130_fd_sc_hd.v" ] || fail "no cell models under $kit"
+[ -s "$design" ] || fail "no design file $design"
+[ -n "$runs" ] || runs=$(dirname "$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["files"][-1])' "$design")")/runs.txt
 [ -s "$runs" ] || fail "no run list $runs"
 first=${seeds%-*}
 last=${seeds#*-}
@@ -42,11 +46,11 @@ mkdir -p "$out/logs"
     echo "$kit/primitives.v"
     echo "$kit/sky130_fd_sc_hd.v"
     ls tb/models/*.sv
-    python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+    python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))'
 } > "$out/files.f" || fail "no file list"
 if [ -n "$bench" ]; then
     [ -s "$bench" ] || fail "no bench $bench"
-    sed -i "s|^tb/stikine_tb.sv$|$bench|" "$out/files.f"
+    sed -i "s|^\(.*/\)\{0,1\}tb/stikine_tb.sv$|$bench|" "$out/files.f"
     grep -qx "$bench" "$out/files.f" || fail "the file list has no tb/stikine_tb.sv to replace"
 fi
 

@@ -1,13 +1,15 @@
 # Project checks outside sign-off: latency, four-state reset, rate switch, scan shift, test-mode timing
-CHECKS = build/checks
+CHECKS = build/checks$(if $(ECO),/$(ECO))
 CHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_NETLIST ?= $(BUILD)/5_stitch.v
 TESTMODE_NETLIST ?= $(BUILD)/final.v
-TESTMODE_SPEF_SLOW ?= $(BUILD)/12_metal_eco.slow.spef
-TESTMODE_SPEF_FAST ?= $(BUILD)/12_metal_eco.fast.spef
+ROUTED_SPEF = $(BUILD)/$(if $(ECO),12_metal_eco,11_eco)
+TESTMODE_SPEF_SLOW ?= $(ROUTED_SPEF).slow.spef
+TESTMODE_SPEF_FAST ?= $(ROUTED_SPEF).fast.spef
 TESTMODE_DELAY = LAYOUT='$(LAYOUT)' $(PIN) scripts/testmode_delay.sh \
     --spef-slow $(TESTMODE_SPEF_SLOW) --spef-fast $(TESTMODE_SPEF_FAST)
 SIMULATE ?= tools/simulate.sh
+RTL_DIR = $(if $(ECO),$(BUILD)/src/rtl,rtl)
 export SIMULATE THREADS
 
 .PHONY: checks checks-placed check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift \
@@ -18,10 +20,10 @@ checks-placed: check-latency check-xreset check-xreset-netlist check-rate-switch
 checks: checks-placed check-testmode-delay
 
 check-latency:
-	$(PIN) python3 scripts/latency.py --out $(CHECKS)/latency
+	$(PIN) python3 scripts/latency.py --rtl $(RTL_DIR) --out $(CHECKS)/latency
 
 check-xreset:
-	$(PIN) scripts/xreset.sh --out $(CHECKS)/xreset
+	$(PIN) scripts/xreset.sh --rtl $(RTL_DIR) --out $(CHECKS)/xreset
 
 check-xreset-netlist: $(CHECK_NETLIST)
 	$(PIN) scripts/xreset.sh --netlist $(CHECK_NETLIST) --out $(CHECKS)/xreset_netlist
@@ -51,13 +53,13 @@ checks-fail: $(CHECK_NETLIST)
 	@mkdir -p $(MUTANTS)
 
 	@# Soft values reach the buffer two cycles late
-	@cp -r rtl $(MUTANTS)/late_rtl
+	@cp -r $(RTL_DIR) $(MUTANTS)/late_rtl
 	@perl -0pi -e 's/(stikine_softbuf u_softbuf.*?\);)/my $$b = $$1; $$b =~ s{\(soft_(valid|value|last)\)}{(late_$$1\[1\])}g; $$b/se' $(MUTANTS)/late_rtl/stikine_demod.sv
 	@perl -0pi -e 's|  stikine_softbuf u_softbuf|  logic [1:0] late_valid;\n  logic [1:0][7:0] late_value;\n  logic [1:0] late_last;\n\n  always_ff \@(posedge core_clk or negedge core_rst_n)\n    if (!core_rst_n)\n      late_valid <= 0;\n    else\n      late_valid <= {late_valid[0], soft_valid};\n\n  always_ff \@(posedge core_clk) begin\n    late_value <= {late_value[0], soft_value};\n    late_last <= {late_last[0], soft_last};\n  end\n\n  stikine_softbuf u_softbuf|' $(MUTANTS)/late_rtl/stikine_demod.sv
 	$(call expect_fail,latency_late,$(PIN) python3 scripts/latency.py --rtl $(MUTANTS)/late_rtl --out $(MUTANTS)/latency_late)
 
 	@# Scan side of the core clock mux no longer cleared while deselected
-	@cp -r rtl $(MUTANTS)/dr9_rtl
+	@cp -r $(RTL_DIR) $(MUTANTS)/dr9_rtl
 	@sed -i 's/assign clear1_n = rst1_n & select;/assign clear1_n = rst1_n;/' $(MUTANTS)/dr9_rtl/stikine_clock_mux.sv
 	$(call expect_fail,xreset_dr9,$(PIN) scripts/xreset.sh --rtl $(MUTANTS)/dr9_rtl --out $(MUTANTS)/xreset_dr9)
 
@@ -82,7 +84,8 @@ checks-fail: $(CHECK_NETLIST)
 	$(call expect_fail,scan_stopped,$(PIN) scripts/scan_shift.sh --netlist $(MUTANTS)/scan/stopped.v --out $(MUTANTS)/scan_stopped)
 
 # Every bench run of the RTL with seeds 1 to 30 in place of its own
-BENCH_SEEDS = $(PIN) scripts/bench_seeds.sh
+BENCH_SEEDS = $(PIN) scripts/bench_seeds.sh --design $(DESIGN_JSON)
+BENCH_DIR = $(if $(ECO),$(BUILD)/src/tb,tb)
 
 check-bench-seeds:
 	$(BENCH_SEEDS) --seeds 1-30 --out $(CHECKS)/bench_seeds
@@ -90,9 +93,9 @@ check-bench-seeds:
 # The errors run with the equalizer back on at STEP 6, where decoding errs
 check-bench-seeds-fails:
 	@mkdir -p $(MUTANTS)
-	@sed 's/reg_write(REG_DFE, 32'"'"'h0000_0331);/reg_write(REG_DFE, 32'"'"'h0000_0361);/' tb/stikine_tb.sv > $(MUTANTS)/step6_tb.sv
-	@! cmp -s tb/stikine_tb.sv $(MUTANTS)/step6_tb.sv || { echo "step6: the bench has no STEP 3 write to change"; exit 1; }
-	@grep '+test=errors' tb/runs.txt > $(MUTANTS)/step6_runs.txt
+	@sed 's/reg_write(REG_DFE, 32'"'"'h0000_0331);/reg_write(REG_DFE, 32'"'"'h0000_0361);/' $(BENCH_DIR)/stikine_tb.sv > $(MUTANTS)/step6_tb.sv
+	@! cmp -s $(BENCH_DIR)/stikine_tb.sv $(MUTANTS)/step6_tb.sv || { echo "step6: the bench has no STEP 3 write to change"; exit 1; }
+	@grep '+test=errors' $(BENCH_DIR)/runs.txt > $(MUTANTS)/step6_runs.txt
 	$(call expect_fail,bench_seeds_step6,$(BENCH_SEEDS) --seeds 1-12 --runs $(MUTANTS)/step6_runs.txt \
 	    --bench $(MUTANTS)/step6_tb.sv --out $(MUTANTS)/bench_seeds_step6)
 

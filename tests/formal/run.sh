@@ -27,6 +27,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+rtl=${FORMAL_RTL:-$root/rtl}
 alt=held2
 engine=kind
 free=0
@@ -48,7 +49,7 @@ for tool in sby yosys yosys-abc yosys-smtbmc yices-smt2 timeout taskset; do
 done
 case "$engine" in kind|pdr) ;; *) echo "run.sh: unknown --engine $engine" >&2; exit 2 ;; esac
 
-seq=$root/rtl/stikine_sequencer.sv
+seq=$rtl/stikine_sequencer.sv
 arm2="2'd2: scrambler <= scrambler_after(scrambler, 2);"
 arm3="2'd3: scrambler <= scrambler_after(scrambler, 3);"
 case "$alt" in
@@ -80,14 +81,14 @@ mkdir -p "$work" || exit 3
 ok=0
 
 # first half
-common="$root/rtl/stikine_pkg.sv $root/rtl/cells/sync_bit.sv $root/rtl/stikine_sequencer.sv"
+common="$rtl/stikine_pkg.sv $rtl/cells/sync_bit.sv $rtl/stikine_sequencer.sv"
 if [ "$free" = 1 ]; then task1=kind_free; else task1=$engine; fi
 if [ "$trace" = 1 ]; then task1=""; fi
 altfile=""
-[ -n "$task1" ] && { run_sby "take_rake_$task1" take_rake.sby "$task1" $common "$root/rtl/stikine_rake.sv" \
+[ -n "$task1" ] && { run_sby "take_rake_$task1" take_rake.sby "$task1" $common "$rtl/stikine_rake.sv" \
   "$here/take_rake.sv" "$here/take_rake_check.v" "$here/stubs.sv" || ok=1; }
 if [ "$trace" = 0 ] && [ "$free" = 0 ]; then
-  run_sby take_rake_cover take_rake.sby cover $common "$root/rtl/stikine_rake.sv" \
+  run_sby take_rake_cover take_rake.sby cover $common "$rtl/stikine_rake.sv" \
     "$here/take_rake.sv" "$here/take_rake_check.v" "$here/stubs.sv" || ok=1
 fi
 

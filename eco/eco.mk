@@ -1,0 +1,71 @@
+# Metal revisions on the base layers of release 1.1
+#
+# make NAME (metal1, ...) patches a copy of rtl/, tb/, model/ and design.json
+# under build/eco/NAME/src with the patches of every revision up to NAME, in
+# order, synthesizes the copy and runs the metal stage on the layout of the
+# revision before it. Inside a revision's own make, ECO names it and BUILD is
+# its folder.
+
+# Revisions in order, each with its patches and the layout it starts from
+ECOS = metal1
+RELEASE_ECO = $(lastword $(ECOS))
+
+PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
+START_metal1 = build/$(DESIGN)
+START_SPEF_metal1 = 11_eco
+WRONG_metal1 = s/A0=@HI A1=net11343/A0=net11343 A1=@HI/
+WRONG_POINT_metal1 = apb_prdata\[0\]
+WRONG_WHAT_metal1 = the ID mux with its inputs swapped
+
+# tb/pending is the list of open items, not a source
+ECO_SOURCES = $(sort $(shell find rtl tb model -type f -not -name '*.pyc' -not -path tb/pending)) design.json
+
+.PHONY: $(ECOS) eco-src eco-files eco-layout
+
+# Patched copy of the sources, and a design file that points into it
+build/eco/%/src.done: $(ECO_SOURCES) eco/eco.mk FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(ECO_SOURCES) $(PATCHES_$*); echo '$(PATCHES_$*)'; } > $@.new
+	@if cmp -s $@.new $@ && [ -f build/eco/$*/design.json ]; then rm $@.new; \
+	else rm -f $@; $(MAKE) --no-print-directory eco-copy-$* && mv $@.new $@; fi
+
+eco-copy-%:
+	@rm -rf build/eco/$*/src build/eco/$*/design.json
+	@mkdir -p build/eco/$*/src
+	@cp -r rtl tb model design.json build/eco/$*/src/
+	@find build/eco/$*/src -name '__pycache__' -prune -exec rm -rf {} +
+	@rm -f build/eco/$*/src/tb/pending
+	@for patch in $(PATCHES_$*); do \
+	    patch -d build/eco/$*/src -p1 -s --no-backup-if-mismatch < $$patch \
+	        || { echo "eco: $$patch does not apply"; rm -f build/eco/$*/src.done; exit 1; }; \
+	done
+	@python3 eco/design_copy.py build/eco/$*/src/design.json build/eco/$*/src build/eco/$*/design.json
+	@echo "eco: build/eco/$*/src patched with $(PATCHES_$*)"
+
+# The patched sources must equal the release's own, file for file
+eco-files-%: build/eco/%/src.done
+	@cd build/eco/$*/src && find rtl tb model design.json -type f -not -path '*__pycache__*' | sort > ../files.list
+	@cd build/eco/$*/src && awk '{print $$2}' $(CURDIR)/eco/$*/files.sha256 | sort | cmp -s - ../files.list \
+	    || { echo "eco: the files of build/eco/$*/src are not those recorded in eco/$*/files.sha256"; exit 1; }
+	@cd build/eco/$*/src && sha256sum --check --quiet $(CURDIR)/eco/$*/files.sha256 \
+	    || { echo "eco: patched sources of $* differ from eco/$*/files.sha256"; exit 1; }
+	@echo "eco: patched sources of $* as recorded ($$(wc -l < eco/$*/files.sha256) files)"
+
+# A revision: its sources, its synthesis, and its layout from the one before
+metal1: gds
+$(ECOS): %: build/eco/%/src.done
+	@$(MAKE) --no-print-directory eco-files-$*
+	@$(MAKE) --no-print-directory ECO=$* eco-layout
+
+ifneq ($(ECO),)
+ECO_START = $(START_$(ECO))
+ECO_START_SPEF = $(START_SPEF_$(ECO))
+METAL_TABLE = eco/$(ECO)/metal_eco.txt
+ECO_DEF_SHA256 = eco/$(ECO)/final.sha256
+ECO_WRONG = $(WRONG_$(ECO))
+ECO_WRONG_POINT = $(WRONG_POINT_$(ECO))
+ECO_WRONG_WHAT = $(WRONG_WHAT_$(ECO))
+export ECO_START ECO_START_SPEF METAL_TABLE
+
+eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked
+endif
