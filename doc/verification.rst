@@ -23,7 +23,10 @@ without it, or with four times as much. The equalizer's step matters far
 more than the noise. Its taps move by 2^STEP per value, and at STEP 6 about
 one packet in ten decodes wrong, with or without noise, so the bench sets
 no STEP above 4. A decode that is not exact is checked in the cases run,
-where the bytes must equal the model's decoded bytes.
+where the bytes must equal the model's decoded bytes. Three of its cases
+(``tests/cases/step6``) run the equalizer at STEP 6 on channels that the
+model decodes exactly at STEP 3 and 4 and with two or three wrong bytes at
+STEP 6, so the design must reproduce the model's errors there.
 
 On every run the stream rules are checked at each pclk edge: data and
 ``pl_last`` stay stable while a byte waits, ``pl_last`` marks exactly the
@@ -98,15 +101,41 @@ test=reset_apb                ``presetn`` alone mid-packet and during the picker
                               five phases, three set-up points each (15 resets); the
                               RESET_ABORT window of ``presetn`` around a packet's end, from
                               calibrated anchors, each fall in its zone (required, free or
-                              forbidden)
+                              forbidden). Then presetn_start_bprf, the ``presetn`` start sweep
+                              (below) in BPRF
 test=reset_sweep              both resets at minimum length in each cycle of the
                               configuration and start crossings; the RESET_ABORT window of
                               ``rf_rst_n`` from three cycles before to four after the last
-                              byte is offered
+                              byte is offered. Then presetn_start_hprf, the same sweep in HPRF
 test=cases                    the model's cases (``tests/cases``, FINGERS = 6) through the
-                              ports; noisy ones must give the model's decoded bytes, errors
-                              included, so any deviation in the datapath changes bytes
+                              ports; noisy ones and the three at DFE STEP 6 must give the
+                              model's decoded bytes, errors included, so any deviation in
+                              the datapath changes bytes
 ============================= ===============================================================
+
+The ``presetn`` start sweep lets ``presetn`` alone fall for its minimum
+length (105 ns) at every whole ns from two ``clk_hi`` cycles before the
+edge that samples ``fe_start`` (E0) to four after it, and at both ends,
+while the start would be accepted. Eleven more falls, from two cycles
+before E0 to four after, meet starts refused for a reason of their own,
+once with CTRL.ENABLE low and once with PAYLOAD_LEN 0. Each of the 97
+trials checks, against the interface specification's Resets section:
+
+- ERRORS.RESET_ABORT set for a fall after E0 and clear for one more than
+  7 ns before it, either inside that window. For a refused start it is
+  set only up to 7 ns before the edge two cycles after E0 (E2), either
+  from there to E2, and clear later.
+- No other ERRORS flag, PACKETS at 0, and no byte on the stream.
+- A PACKETS read set up at once after the release, which must complete
+  at the third pclk edge (the fourth for a release within 0.5 ns of an
+  edge) and read 0.
+- The register bank at its reset values, ``fe_gain`` unchanged for a
+  refused start, idle STATUS with PICKER_DONE and CIR_PEAK once the cut
+  packet's picker run would have finished, and the rate back in HPRF.
+- A packet of 1 to 4 bytes decoded exactly after the recovery.
+
+Each run prints the count of trials by zone. The sweep takes about 2 ms
+of simulated time and about 4 s in each mode.
 
 A run may name a second test with ``+then=NAME``, which follows the first
 on the same bench and state, so the two new tests of release 1.1.1 ride on
@@ -412,24 +441,23 @@ Known gaps
   to zero it failed as often (41 of seeds 1 to 120 on the RTL), and the
   model decodes the same wrong bytes. At STEP 3 the RTL passes the run with
   seeds 1 to 300, in Verilator 5.046 and in check-bench-seeds, and
-  sign-off's netlist simulation passes every run on both netlists.
-- With ``presetn`` alone falling before the second ``clk_hi`` edge after
-  the ``fe_start`` word of a packet that would be accepted (4.3 to 10.8 ns
-  after the edge that samples it, at a 12.019 ns period), RESET_ABORT stays
-  clear, where the Resets section requires it for a packet in progress.
-  The capture side decides acceptance at the edge after the one that
-  samples ``fe_start``, and ``presetn`` clears its end of the configuration
-  crossing (CFG_VALID) asynchronously before then. The ``fe_start`` is then
-  refused, and the refusal sets no flag because the error events' crossing
-  is in reset too. No byte of the packet is sent. The reset_apb run fails
-  there in Verilator 5.046 (seed 26 of 1 to 30: ERRORS expected
-  0x00000010, seen 0x00000000); Poppy's draws for seeds 1 to 30 do not
-  meet the window. One of its rounds waits 1 to 500 ``clk_hi`` cycles after the
-  start, so about one random stream in a thousand meets it, and the
-  sign-off seed does not. Release 1.1 behaves the same. A fix changes the
-  reset of that crossing end, which is a base-layer change. The item is
-  listed here and not in ``tb/pending``, whose rows may only narrow
-  the released list or name faults of the sign-off command.
+  sign-off's netlist simulation passes every run on both netlists. STEP 6
+  is checked instead by the three cases of ``tests/cases/step6``, whose
+  expected bytes are the model's own output.
+- Releases 1.1 and 1.1.1 (the base layers and metal revision 1): with
+  ``presetn`` alone falling after the edge that samples an ``fe_start``
+  and before the next (4.3 to 10.8 ns after it in Verilator, at a
+  12.019 ns period), RESET_ABORT stays clear, where the Resets section
+  requires it. The capture side judges the start one edge later, and
+  ``presetn`` clears the configuration there at once, so the start is
+  refused, and the refusal sets no flag because the error events'
+  crossing is in reset too. The reset_apb run found it in Verilator 5.046
+  (seed 26 of 1 to 30). Release 1.2 (metal revision 2) counts such a
+  start as a packet cut by the reset. The ``presetn`` start sweep fails on
+  the capture side of 1.1.1 at every fall from 2 to 12 ns after the
+  sampling edge of a start to be accepted, and at every fall tried from
+  2 ns after that edge to the one before E2 outside the window for a
+  refused start, and passes on that of 1.2.
 - The bench runs the RTL from Verilator's default start only. Built with
   random initial values of every variable, the RTL fails about 28% of
   starts (assertions at the first ``clk_hi`` edge, stray bytes on the

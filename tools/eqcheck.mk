@@ -74,14 +74,15 @@ eqcheck-fails: eqcheck-place
 # of eco/NAME/metal_eco.txt applied, new cells standing in for the spares,
 # against the revision's RTL (make ECO=NAME). The hints are the base
 # synthesis's, which made the base netlist. Registers pair one to one, the
-# tree step's copies of clock gates taken as their gate; the free spare
-# flops, inputs tied and outputs open, stay out of the copy, since no
+# tree step's copies of clock gates taken as their gate, and a spare flop
+# that the table uses is named after its register (ECO_FLOP_NAMES); the free
+# spare flops, inputs tied and outputs open, stay out of the copy, since no
 # register of the RTL pairs with them.
 EQ_HINTS = build/$(DESIGN)/stages
 
 # eq_metal: name, table
 define eq_metal
-	@python3 scripts/apply_metal_eco.py --without-spare-flops $(ECO_START)/final.v $(2) $(EQ_DIR)/$(1)_full.v
+	@python3 scripts/apply_metal_eco.py --without-spare-flops --flop-names '$(ECO_FLOP_NAMES)' $(ECO_START)/final.v $(2) $(EQ_DIR)/$(1)_full.v
 	@python3 tools/drop_ports.py $(EQ_DIR)/$(1)_full.v $(EQ_DIR)/$(1).v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
 	@$(call eq_job,$(1),reference_placed.v,$(1).v)
 	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/$(1).job
@@ -96,8 +97,8 @@ eqcheck-metal: $(ECO_START)/final.v $(METAL_TABLE) scripts/apply_metal_eco.py $(
 	@$(call eq_check,metal); exit $$status
 
 # The check must find a table with one change of its own (ECO_WRONG, a sed
-# command on the table) and name ECO_WRONG_POINT (a pattern) among the
-# points that differ; it may then give no answer (exit 2) once the registers behind the
+# command on the table) and say what ECO_WRONG_POINT matches in its
+# diagnosis (a point that differs, or the cell it suspects); it may then give no answer (exit 2) once the registers behind the
 # difference lose their partners.
 eqcheck-metal-fails: eqcheck-metal
 	@sed '$(ECO_WRONG)' $(METAL_TABLE) > $(EQ_DIR)/metal_wrong.txt
@@ -105,8 +106,8 @@ eqcheck-metal-fails: eqcheck-metal
 	$(call eq_metal,wrong,$(EQ_DIR)/metal_wrong.txt)
 	@$(call eq_check,wrong); \
 	if [ $$status -eq 0 ]; then echo "eqcheck-metal-fails: the wrong table passed"; exit 1; fi; \
-	grep -q 'points that differ.*$(ECO_WRONG_POINT)' $(abspath $(EQ_DIR))/wrong.detail.log \
-	    || { echo "eqcheck-metal-fails: exit $$status without $(ECO_WRONG_POINT) among the points that differ"; exit 1; }; \
+	grep -q '$(ECO_WRONG_POINT)' $(abspath $(EQ_DIR))/wrong.detail.log \
+	    || { echo "eqcheck-metal-fails: exit $$status without a line matching $(ECO_WRONG_POINT)"; exit 1; }; \
 	echo "fails as expected: $(ECO_WRONG_WHAT)"
 
 .PHONY: eqcheck-metal eqcheck-metal-fails
