@@ -14,6 +14,7 @@ ifneq ($(ECO),)
 BUILD = build/eco/$(ECO)
 DESIGN_JSON = $(BUILD)/design.json
 endif
+include eco/eco.mk
 
 include tools/tools.mk
 
@@ -135,7 +136,6 @@ check-floorplan-fails: $(BUILD)/6_dplace.odb
 	    echo "fails as expected: $$fault"; \
 	done
 
-include eco/eco.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
@@ -155,8 +155,9 @@ RELEASE_SRC = build/eco/$(RELEASE_ECO)/src.done
 
 .PHONY: model-test function function-base early ci prove-scrambler prove-scrambler-fails
 
-model-test:
-	python3 -m unittest discover -s model -p 'test_*.py'
+# The release's model and its tests, beside a copy of the cases
+model-test: $(RELEASE_SRC)
+	cd build/eco/$(RELEASE_ECO)/src && python3 -m unittest discover -s model -p 'test_*.py'
 
 # The release's function checks, and the base's design check
 function: $(RELEASE_SRC)
@@ -176,9 +177,11 @@ FORMAL = FORMAL_WORK=$(abspath $(BUILD))/formal FORMAL_CPUS=$(CPUS) \
     FORMAL_RTL=$(abspath build/eco/$(RELEASE_ECO)/src/rtl) tests/formal/run.sh
 
 prove-scrambler: $(RELEASE_SRC)
+	@mkdir -p $(BUILD)
 	@$(FORMAL) > $(BUILD)/formal.log 2>&1; status=$$?; grep '^run.sh' $(BUILD)/formal.log; exit $$status
 
 prove-scrambler-fails: $(RELEASE_SRC)
+	@mkdir -p $(BUILD)
 	@if $(FORMAL) --alt held3 > $(BUILD)/formal_fails.log 2>&1; then echo "proof passed a changed take of three"; exit 1; fi
 	@grep -q 'seq_take_held3_kind: sby rc=[1-9]' $(BUILD)/formal_fails.log || { tail -5 $(BUILD)/formal_fails.log; exit 1; }
 	@echo "fails as expected: scrambler held on a take of three"
@@ -192,7 +195,7 @@ early: $(BUILD)/6_dplace.odb
 # every mode, and the project's own checks. Each step runs even where an
 # earlier one failed, and the count is of the steps run here.
 CI_STEPS = model-test release-unit release-unit-fails function function-base prove-scrambler prove-scrambler-fails \
-    release-check-bench-seeds release-check-bench-seeds-fails place check-floorplan \
+    release-check-bench-seeds release-check-bench-seeds-fails release-check-presetn-sweep-fails place check-floorplan \
     check-floorplan-fails equivalence equivalence-fails early checks-placed checks-fail
 
 ci:

@@ -34,6 +34,15 @@ the logic right in each reset alone and together and in test mode (its
 cones were compared with the RTL exhaustively); its findings were about
 drive, delay and the stage's handling of the base layout.
 
+Release 1.2 changes the capture side's RTL for a reset case that the bench's
+seed sweep found in 1.1 and 1.1.1 (F-1), made in metal alone on the 1.1.1
+layout (F-2). The first version of the change was read before its layout
+by a reviewer with no part in it, for failures in each reset alone and
+both together, across both rate modes and the crossing, at power-up and in
+test mode, with directed simulations of the capture unit. It found F-3 to
+F-8, and the change was fixed before the layout. The fixed version was not
+read again; the bench's sweep and seed runs were made on it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 32 24
@@ -431,3 +440,90 @@ drive, delay and the stage's handling of the base layout.
      - The integration notes ask for those patterns to be made again; a
        functional read of ID and STATUS exercises the new gates.
      - integration notes, metal revision
+   * - F-1
+     - ``presetn`` alone falling after the edge that samples ``fe_start``
+       (E0) and before the edge that judges it (E1) clears the capture copy
+       of the configuration, so the start is refused, and the refusal's
+       flag is lost in the crossing's reset: the packet vanishes without
+       RESET_ABORT (reset_apb, seed 26, Verilator 5.046).
+     - major
+     - A start sampled with a valid configuration and not taken by the edge
+       after E1, whose configuration is gone by then, sets a flag that is
+       held until the capture side's synchronizer sees the reset, and then
+       sets abort_pending_q as a cut packet does. The Resets section gives
+       the outcome at every time of the fall.
+     - bench: ``presetn`` start sweep in HPRF and BPRF; reset_apb with
+       seeds 1 to 300
+   * - F-2
+     - The change needs three registers and eleven gates on the 1.1.1
+       layout, whose cells, places and tree must stay.
+     - minor
+     - Two spare islands beside the capture control (26 and 18): three
+       spare flops on the capture clock leaf of abort_pending_q, the gates
+       from the islands' NAND2, NOR2, inverters and MUX2, and one moved
+       pin (abort_pending_q's D). The flops join the clock tree as sinks,
+       listed in the frozen table.
+     - sign-off frozen, timing and equivalence; the metal table's
+       equivalence
+   * - F-3
+     - The configuration-valid history taken from CFG_VALID's output lags
+       by one edge: a start sampled at the edge where CFG_VALID rises, with
+       ``presetn`` falling 3 ns later, is still dropped without a flag.
+     - minor
+     - The history register takes CFG_VALID's next state (the D pin's
+       net), so it equals CFG_VALID after every edge.
+     - reasoning; no bench case starts a packet at the edge where
+       CFG_VALID rises
+   * - F-4
+     - The first specification text gave no end to the case: a start
+       refused for a reason of its own (CTRL.ENABLE low) gets RESET_ABORT
+       for a fall at E0 + 3 ns and none for one at E1 + 3 ns.
+     - minor
+     - The Resets section bounds it: such a start counts as cut for a fall
+       before E2, with a window before E2, and leaves no flag after.
+     - sweep's refused starts (CTRL.ENABLE low, PAYLOAD_LEN 0)
+   * - F-5
+     - Judged at E1, the refusal and the acceptance read the cleared
+       configuration over separate paths. Where the clear reaches the
+       state register before E1 and the refusal's register after, neither
+       records the start, and it vanishes silently.
+     - major
+     - The refusal is judged one edge later (E2) from cap_busy, which
+       ``presetn`` does not reset, and from a registered copy of the start
+       with a valid configuration, so either the acceptance or the
+       refusal holds the start. One more spare flop.
+     - reasoning; the split needs gate delays, which the zero-delay
+       simulations do not have
+   * - F-6
+     - The first window in the specification (4 ns before to 1 ns after
+       E0) rested on no timing: the clear reaches the new registers up to
+       8.4 ns after the pin at ss.
+     - minor
+     - The window is 7 ns before E0 (and E2), from static timing of the
+       routed layout at ss and ff (run record of release 1.2).
+     - run record; sweep's zones
+   * - F-7
+     - The three new flops gain the capture clock, which the frozen table
+       of a metal revision keeps.
+     - minor
+     - They are listed under the frozen table's exceptions with the
+       reason; the clock report gives skew and insertion after the change.
+     - sign-off frozen; clock report
+   * - F-8
+     - The new flops stand outside the scan chains. In a structural
+       capture cycle the held flag is unknown, which hides faults on the
+       other inputs of the abort condition.
+     - note
+     - Left as it is: the project makes no structural patterns, and the
+       integration notes ask for the patterns of that cone to be made
+       again. After test mode both resets clear the flops within one
+       ``clk_hi`` edge.
+     - integration notes, metal revision 2
+   * - F-9
+     - Software could not tell release 1.2 from 1.1.1, whose ID both read
+       0x53540101, although the outcome of ``presetn`` at a start differs.
+     - minor
+     - ID reads 0x53540102, as its low byte counts metal revisions: bit 0
+       of the ID mux of revision 1 takes the island's tie-low, and bit 1
+       gets a mux of its own at its output buffer on the same decode.
+     - every ID read of the bench; the metal table's equivalence

@@ -38,6 +38,9 @@ folder               release   contents
                                ``metal_eco.txt`` (spares and rewiring),
                                ``files.sha256`` and ``final.sha256`` (the
                                release's patched sources and routed DEF)
+``eco/metal2``       1.2       the same for revision 2, made on 1.1.1, with
+                               ``model.patch`` (the generator of the STEP 6
+                               cases in ``tests/cases/step6``)
 ==================== ========= ==================================================
 
 ``make metal1`` copies the sources to ``build/eco/metal1/src``, applies the
@@ -46,11 +49,13 @@ patches of every revision up to metal1 in order, checks the copy against
 (``eco/metal_eco.tcl``) with the change table on the layout that the
 revision starts from, here the base layers' routed database. The routed
 DEF is checked against ``final.sha256``, so the release is rebuilt bit for
-bit. Each configuration in ``signoff/`` judges one of them:
-``stikine_demod.toml`` the base layers as at release 1.1, and
-``stikine_demod_metal1.toml`` release 1.1.1, with the patched copy as its
-design, a frozen table against the base layers' layout and its own goals
-on the frozen figures. ``make release-TARGET`` runs a target of the flow
+bit. ``make metal2`` does the same for release 1.2 on top of metal1's
+patches and layout. Each configuration in ``signoff/`` judges one of them:
+``stikine_demod.toml`` the base layers as at release 1.1,
+``stikine_demod_metal1.toml`` release 1.1.1 and
+``stikine_demod_metal2.toml`` release 1.2, each with its patched copy as
+its design, a frozen table against the layout it starts from and its own
+goals on the frozen figures. ``make release-TARGET`` runs a target of the flow
 or the checks on the latest revision's copy and build (``make ECO=NAME
 TARGET`` on any revision).
 
@@ -59,7 +64,7 @@ Hand-off views
 
 ``make handoff`` writes every view of a layout from its routed database
 into its build folder's ``handoff/``; ``make release-handoff`` writes
-those of the release (``build/eco/metal1/handoff/`` for release 1.1.1).
+those of the release (``build/eco/metal2/handoff/`` for release 1.2).
 
 =================================== ==================================================
 view                                file
@@ -426,3 +431,27 @@ of release 1.1.
   ID and STATUS exercises the new gates.
 - Slack through the changed outputs at ss and the whole block's worst
   slack are in the run records of metal revision 1.1.1 and release 1.1.1.
+
+Metal revision 1.2
+------------------
+
+Release 1.2 (ID 0x53540102) makes ``presetn`` alone at a packet's start
+exact: a start that the reset meets after the edge that samples it, and
+before the start is judged, now counts as a packet cut by the reset and
+sets RESET_ABORT after ``presetn`` rises (interface specification,
+Resets). Releases 1.1 and 1.1.1 dropped such a packet without a flag.
+
+It is made on the layout of release 1.1.1 from 12 spare cells of spare
+islands 26 and 18 beside the capture control: three spare flops, which
+join the capture clock on one leaf of its tree, and nine gates, with one
+moved pin (the D pin of the capture side's abort register). No cell is
+added, removed, moved or resized, and the masks to make again are those
+that ``make release-mask-diff`` lists against 1.1.1. The hand-off views
+are written again from the new layout.
+
+- Software reads ID first: 0x53540102 is this revision.
+- The three flops stand outside the scan chains, on the cone of the
+  capture side's abort register. Structural test patterns that observe
+  that register must be made again. After test mode, both resets clear
+  the flops within one ``clk_hi`` edge.
+- Slack and the clock figures of the release are in its run record.

@@ -66,7 +66,7 @@ ignore writes. A write to a read-only register is ignored without error.
 ======= ================= ====== ============ =====================================================
 offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
-0x000   ID                RO     0x53540101   identification, see below
+0x000   ID                RO     0x53540102   identification, see below
 0x004   CTRL              RW     0            [0] ENABLE: accept packets
 0x008   RATE              RW     0            [0] BPRF: 1 selects BPRF for the next packets
 0x00C   PAYLOAD_LEN       RW     16           [9:0] payload length in bytes, 1 to 1023
@@ -81,11 +81,13 @@ offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
 
 ID reads 0x5354 in [31:16]. [15:8] is 0x01, the register map's version
-in releases 1.0 to 1.1.1, and [7:0] counts metal revisions made on the
-base layers of the release: 0x00 in releases 1.0 to 1.1 (ID 0x53540100),
-0x01 in release 1.1.1, metal revision 1 of the release 1.1 base layers
-(ID 0x53540101). STATUS.DRAINING exists where [7:0] is 0x01 or more; with
-0x00, STATUS bit 5 reads 0.
+in releases 1.0 to 1.2, and [7:0] counts metal revisions made on the base
+layers of the release: 0x00 in releases 1.0 to 1.1 (ID 0x53540100), 0x01
+in release 1.1.1, metal revision 1 of the release 1.1 base layers (ID
+0x53540101), and 0x02 in release 1.2, metal revision 2 (ID 0x53540102).
+STATUS.DRAINING exists where [7:0] is 0x01 or more; with 0x00, STATUS bit
+5 reads 0. The outcome of ``presetn`` at a packet's start (Resets) is
+exact where [7:0] is 0x02 or more.
 
 ``apb_pslverr`` is raised, and nothing is written, for:
 
@@ -314,7 +316,8 @@ reset (about 100 ns after the release). While ``presetn`` is low
 An ``fe_start`` or CIR write sampled while either reset is asserted, or by
 the first ``clk_hi`` edge after the later of the two releases, sets no flag
 when it is refused or dropped, because the crossing of the error events is
-still in reset.
+still in reset. The one exception is an ``fe_start`` that ``presetn`` meets
+after the edge that samples it and before it has been judged, below.
 
 =============================== ============================================= =============================================
 what                            ``rf_rst_n`` alone                            ``presetn`` alone
@@ -390,6 +393,33 @@ either outcome is allowed:
   first byte of the packet's last block has entered it, which is no
   earlier than 4 pclk cycles before that first byte is offered when the
   FIFO was empty before it, and before STATUS.BUSY reads low.
+
+- ``presetn`` alone at a packet's start: ``fe_start`` is sampled at one
+  ``clk_hi`` edge (E0) and judged at the next (E1), and ``presetn`` clears
+  the configuration (and CFG_VALID) in the capture domain at once. Take a
+  start for which the capture side holds CFG_VALID high after E0 (the
+  STATUS bit shows it 2 to 4 pclk cycles later). Where ``presetn`` falls after
+  E0 and the start is accepted at E1, the packet is cut as any packet in
+  progress. Where it falls after E0 and the start is refused at E1, for
+  whatever reason (the reset has cleared the configuration, CTRL.ENABLE is
+  low or PAYLOAD_LEN is 0, for instance), and ``presetn`` falls before the
+  edge after E1 (E2), the start counts as a packet in progress as well. In
+  both cases no byte of it is sent, no other flag is set, it does not
+  count in PACKETS, and RESET_ABORT is set after ``presetn`` rises. A
+  refused start runs no picker, and leaves ``fe_gain`` unchanged. A start refused at E1 with
+  ``presetn`` falling after E2 leaves no flag, since the reset returns
+  ERRORS to 0. Where ``presetn`` falls before E0, the start is refused and
+  no flag is set. The edges that count are those at the capture registers:
+  ``presetn`` reaches them through the clear of the capture domain's
+  crossing-reset synchronizer and its buffer tree, later than ``clk_hi``
+  reaches them through the clock tree. At the pins, ``presetn`` falling
+  in the 7 ns before E0 may give either outcome, and so may one falling in
+  the 7 ns before E2 for a start refused for a reason of its own. A fall
+  anywhere else gives exactly the outcome above. The window holds at every
+  corner: the clear reaches the capture registers' inputs up to 8.4 ns
+  after the pin at ss and 2.7 ns at ff, and always later than ``clk_hi``
+  reaches their clock pins (2.8 and 1.0 ns after its own pin), so the
+  boundary lies between about 6 and 0.5 ns before the edge at the pins.
 
 The core clock stops while ``rf_rst_n`` is low and restarts about 12
 ``clk_hi`` cycles after it rises.

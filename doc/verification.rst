@@ -48,7 +48,7 @@ taken, and during and after each reset as the specification's Resets
 section fixes it. Where the ports cannot place the FIFO's last byte to the
 cycle (within two pclk cycles of the first read that shows BUSY low) the
 read leaves DRAINING free, and each run prints how many reads it checked
-exactly and how many it left free. Every ID read expects 0x53540101.
+exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in release 1.2).
 
 ============================= ===============================================================
 run                           content

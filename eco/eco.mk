@@ -7,22 +7,32 @@
 # its folder.
 
 # Revisions in order, each with its patches and the layout it starts from
-ECOS = metal1
+ECOS = metal1 metal2
 RELEASE_ECO = $(lastword $(ECOS))
 
 PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
 START_metal1 = build/$(DESIGN)
 START_SPEF_metal1 = 11_eco
 WRONG_metal1 = s/A0=@HI A1=net11343/A0=net11343 A1=@HI/
-WRONG_POINT_metal1 = apb_prdata\[0\]
+WRONG_POINT_metal1 = points that differ.*apb_prdata\[0\]
 WRONG_WHAT_metal1 = the ID mux with its inputs swapped
 
-# tb/pending is the list of open items, not a source
-ECO_SOURCES = $(sort $(shell find rtl tb model -type f -not -name '*.pyc' -not -path tb/pending)) design.json
+PATCHES_metal2 = $(PATCHES_metal1) eco/metal2/rtl.patch eco/metal2/bench.patch eco/metal2/model.patch
+START_metal2 = build/eco/metal1
+START_SPEF_metal2 = 12_metal_eco
+WRONG_metal2 = /refused_next/s/A0=eco_refuse_set A1=\([^ ]*\)/A0=\1 A1=eco_refuse_set/
+WRONG_POINT_metal2 = suspect: spare_for_refused_next (
+WRONG_WHAT_metal2 = the refused flag's hold mux with its inputs swapped
+FLOP_NAMES_metal2 = valid=u_capture.valid_q,start_valid=u_capture.start_valid_q,refused=u_capture.refused_q
+
+# tb/pending is the list of open items, not a source. The test cases go
+# along, since the model's tests read them beside the model.
+ECO_SOURCES = $(sort $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' -not -path tb/pending)) design.json
 
 .PHONY: $(ECOS) eco-src eco-files eco-layout
 
-# Patched copy of the sources, and a design file that points into it
+# Patched copy of the sources, and a design file that points into it. The
+# bench still reads its cases from tests/cases of the tree.
 build/eco/%/src.done: $(ECO_SOURCES) eco/eco.mk FORCE
 	@mkdir -p $(dir $@)
 	@{ sha256sum $(ECO_SOURCES) $(PATCHES_$*); echo '$(PATCHES_$*)'; } > $@.new
@@ -33,6 +43,7 @@ eco-copy-%:
 	@rm -rf build/eco/$*/src build/eco/$*/design.json
 	@mkdir -p build/eco/$*/src
 	@cp -r rtl tb model design.json build/eco/$*/src/
+	@mkdir -p build/eco/$*/src/tests && cp -r tests/cases build/eco/$*/src/tests/
 	@find build/eco/$*/src -name '__pycache__' -prune -exec rm -rf {} +
 	@rm -f build/eco/$*/src/tb/pending
 	@for patch in $(PATCHES_$*); do \
@@ -53,6 +64,7 @@ eco-files-%: build/eco/%/src.done
 
 # A revision: its sources, its synthesis, and its layout from the one before
 metal1: gds
+metal2: metal1
 $(ECOS): %: build/eco/%/src.done
 	@$(MAKE) --no-print-directory eco-files-$*
 	@$(MAKE) --no-print-directory ECO=$* eco-layout
@@ -65,7 +77,14 @@ ECO_DEF_SHA256 = eco/$(ECO)/final.sha256
 ECO_WRONG = $(WRONG_$(ECO))
 ECO_WRONG_POINT = $(WRONG_POINT_$(ECO))
 ECO_WRONG_WHAT = $(WRONG_WHAT_$(ECO))
+ECO_FLOP_NAMES = $(FLOP_NAMES_$(ECO))
 export ECO_START ECO_START_SPEF METAL_TABLE
 
 eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked
 endif
+
+# Record of a revision's patched sources, written once when the revision is
+# released (make eco-record-NAME), and checked by every build after
+eco-record-%: build/eco/%/src.done
+	@cd build/eco/$*/src && find rtl tb model design.json -type f -not -path '*__pycache__*' | sort | xargs sha256sum > $(CURDIR)/eco/$*/files.sha256
+	@echo "eco: eco/$*/files.sha256 written, $$(wc -l < eco/$*/files.sha256) files"

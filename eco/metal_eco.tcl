@@ -286,6 +286,8 @@ foreach row $rows {
         touch [$block findNet spare_${island}_lo]
     } else {
         set inst [$block findInst $name]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
     }
     foreach {pin net_name} $connections {
         set iterm [$inst findITerm $pin]
@@ -307,6 +309,9 @@ foreach row $rows {
         $net setDoNotTouch 0
         $iterm disconnect
         $iterm connect $net
+    }
+    if {$kind ne "spare"} {
+        $inst setDoNotTouch $kept
     }
     if {$kind eq "spare"} {
         $inst setDoNotTouch 1

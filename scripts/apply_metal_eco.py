@@ -6,6 +6,8 @@ import sys
 
 
 def verilog_name(name):
+    # The database escapes a bus index (stage\[1\]), which Verilog's escaped name holds plain
+    name = name.replace("\\[", "[").replace("\\]", "]")
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
         return name
     return "\\" + name + " "
@@ -36,26 +38,32 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("table")
     parser.add_argument("output")
+    parser.add_argument("--flop-names", default="",
+                        help="NAME=REGISTER,...: a spare flop of the table takes the name of the RTL register it stands for")
     parser.add_argument("--without-spare-flops", action="store_true",
                         help="leave out the spare flops, whose inputs are tied and whose outputs are open")
     args = parser.parse_args()
     text = open(args.netlist).read()
     rows = read_table(args.table)
+    flop_names = dict(item.split("=", 1) for item in args.flop_names.split(",") if item)
 
     declared = set(re.findall(r"^\s*wire\s+(\\\S+|\S+?)\s*;", text, re.M))
     new_nets = []
     cells = []
     for kind, group, name, master, pins in rows:
         for net in pins.values():
-            if net.startswith("eco_") and net not in new_nets:
+            if net.startswith("eco_") and net not in new_nets and net not in declared:
                 new_nets.append(net)
+            elif net.startswith("eco_"):
+                continue
             elif not net.startswith(("eco_", "@")) and verilog_name(net).strip() not in declared \
                     and not re.search(r"\b(input|output)\b[^;]*\b" + re.escape(net) + r"\b", text):
                 sys.exit(f"apply_metal_eco: net {net} is not in {args.netlist}")
         if kind == "spare":
             connections = ",\n    ".join(
                 f".{pin}({'1' + chr(39) + 'b1' if net == '@HI' else verilog_name(net)})" for pin, net in pins.items())
-            cells.append(f" {master} spare_for_{name} ({connections});\n")
+            cell = verilog_name(flop_names[name] + "$_DFF_P_") if name in flop_names else f"spare_for_{name}"
+            cells.append(f" {master} {cell} ({connections});\n")
         else:
             pattern = re.compile(r"(^\s*\S+\s+" + re.escape(verilog_name(name)) + r"\s*\()(.*?)(\);)", re.M | re.S)
             found = pattern.search(text)

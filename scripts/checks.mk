@@ -13,7 +13,8 @@ RTL_DIR = $(if $(ECO),$(BUILD)/src/rtl,rtl)
 export SIMULATE THREADS
 
 .PHONY: checks checks-placed check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift \
-    check-testmode-delay checks-fail checks-fail-routed check-bench-seeds check-bench-seeds-fails
+    check-testmode-delay checks-fail checks-fail-routed check-bench-seeds check-bench-seeds-fails \
+    check-presetn-sweep-fails
 
 # checks-placed needs no routed layout (CI); check-testmode-delay needs the routed netlist and its SPEF
 checks-placed: check-latency check-xreset check-xreset-netlist check-rate-switch check-scan-shift
@@ -98,6 +99,17 @@ check-bench-seeds-fails:
 	@grep '+test=errors' $(BENCH_DIR)/runs.txt > $(MUTANTS)/step6_runs.txt
 	$(call expect_fail,bench_seeds_step6,$(BENCH_SEEDS) --seeds 1-12 --runs $(MUTANTS)/step6_runs.txt \
 	    --bench $(MUTANTS)/step6_tb.sv --out $(MUTANTS)/bench_seeds_step6)
+
+# The presetn start sweep on the capture side of release 1.1.1: the release's
+# copy with metal revision 2's RTL patch taken back out (make release-...)
+check-presetn-sweep-fails:
+	@mkdir -p $(MUTANTS)
+	@rm -rf $(MUTANTS)/capture_111 && cp -r $(BUILD)/src $(MUTANTS)/capture_111
+	@patch -R -d $(MUTANTS)/capture_111 -p1 -s < eco/metal2/rtl.patch
+	@sed 's#$(BUILD)/src/rtl/#$(MUTANTS)/capture_111/rtl/#' $(DESIGN_JSON) > $(MUTANTS)/capture_111.json
+	@grep 'presetn_start' $(BENCH_DIR)/runs.txt > $(MUTANTS)/presetn_runs.txt || { echo "presetn_sweep: no run carries the sweep"; exit 1; }
+	$(call expect_fail,presetn_sweep_111,$(BENCH_SEEDS) --design $(MUTANTS)/capture_111.json --seeds 1-1 \
+	    --runs $(MUTANTS)/presetn_runs.txt --out $(MUTANTS)/presetn_sweep_111)
 
 # The bad input of the test-mode timing check, on the routed netlist
 checks-fail-routed: $(MACRO_DIR)/views.done
