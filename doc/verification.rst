@@ -262,6 +262,8 @@ mask-diff            the GDS layers whose shapes differ from the start layout ar
                      metal and via layers only
 check-bench-seeds    every bench run with seeds 1 to 30 in place of its own, from     RTL
                      zeros (360 runs)
+sweep fail test      the ``presetn`` start sweep fails on the capture side of        RTL with revision 2's
+                     release 1.1.1 (``make release-check-presetn-sweep-fails``)       RTL patch reversed
 ==================== ================================================================ ===========================
 
 The last three run on a metal revision's patched copy (``make ECO=NAME``

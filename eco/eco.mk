@@ -1,10 +1,10 @@
 # Metal revisions on the base layers of release 1.1
 #
-# make NAME (metal1, ...) patches a copy of rtl/, tb/, model/ and design.json
-# under build/eco/NAME/src with the patches of every revision up to NAME, in
-# order, synthesizes the copy and runs the metal stage on the layout of the
-# revision before it. Inside a revision's own make, ECO names it and BUILD is
-# its folder.
+# make NAME (metal1, ...) patches a copy of rtl/, tb/, model/, tests/cases and
+# design.json under build/eco/NAME/src with the patches of every revision up
+# to NAME, in order, synthesizes the copy and runs the metal stage on the
+# layout of the revision before it. Inside a revision's own make, ECO names
+# it and BUILD is its folder.
 
 # Revisions in order, each with its patches and the layout it starts from
 ECOS = metal1 metal2

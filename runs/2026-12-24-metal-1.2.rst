@@ -68,7 +68,11 @@ new flops' D, hold ff          n/a          +0.25 to +0.41
 
 Sign-off of ``signoff/stikine_demod_metal2.toml``, first run: 31 checks
 passed and ``record`` failed, since ``runs/signoff.csv`` had no figures for
-the new configuration. A run with ``--record`` follows. Excerpt::
+the new configuration. The run with ``--record`` then gave SIGNOFF PASS,
+31 passed (record not applicable while it writes), and wrote the
+configuration's figures to ``runs/signoff.csv``; so did a run of
+``signoff/stikine_demod_metal1.toml`` on the rebuilt 1.1.1 layout (SIGNOFF
+PASS, 31 passed). Excerpt of the first run::
 
     PASS  frozen       10 of 10 items passed
     PASS  slack        72 of 72 items passed

@@ -16,3 +16,37 @@ stikine_demod,setup_slack_ns,0.215505
 stikine_demod,synth_cells,40088
 stikine_demod,timed_endpoints,41980
 stikine_demod,wire_length_um,2.43257e+06
+stikine_demod_metal1,bench_bprf_mbps,6.81
+stikine_demod_metal1,bench_hprf_mbps,27.223
+stikine_demod_metal1,bench_power_from_ns,53443.8
+stikine_demod_metal1,bench_power_to_ns,86282.8
+stikine_demod_metal1,cell_area_um2,451064
+stikine_demod_metal1,core_area_um2,1.19084e+06
+stikine_demod_metal1,die_area_um2,2.68877e+06
+stikine_demod_metal1,excepted_endpoints,1174
+stikine_demod_metal1,exceptions,42
+stikine_demod_metal1,hold_slack_ns,0.100843
+stikine_demod_metal1,max_delays_ns,76.057
+stikine_demod_metal1,period_ns,12.019
+stikine_demod_metal1,power_mw,111.574
+stikine_demod_metal1,setup_slack_ns,0.215505
+stikine_demod_metal1,synth_cells,39943
+stikine_demod_metal1,timed_endpoints,41980
+stikine_demod_metal1,wire_length_um,2.43389e+06
+stikine_demod_metal2,bench_bprf_mbps,6.81
+stikine_demod_metal2,bench_hprf_mbps,27.223
+stikine_demod_metal2,bench_power_from_ns,53443.8
+stikine_demod_metal2,bench_power_to_ns,86282.8
+stikine_demod_metal2,cell_area_um2,451064
+stikine_demod_metal2,core_area_um2,1.19084e+06
+stikine_demod_metal2,die_area_um2,2.68877e+06
+stikine_demod_metal2,excepted_endpoints,1176
+stikine_demod_metal2,exceptions,42
+stikine_demod_metal2,hold_slack_ns,0.100636
+stikine_demod_metal2,max_delays_ns,76.057
+stikine_demod_metal2,period_ns,12.019
+stikine_demod_metal2,power_mw,111.594
+stikine_demod_metal2,setup_slack_ns,0.215435
+stikine_demod_metal2,synth_cells,40151
+stikine_demod_metal2,timed_endpoints,41989
+stikine_demod_metal2,wire_length_um,2.43558e+06
