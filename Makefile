@@ -222,6 +222,7 @@ signoff: gds $(ECOS)
 	$(RELEASE_MAKE) handoff picture || status=1; \
 	$(RELEASE_MAKE) checks CHECK_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) || status=1; \
 	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
+	$(RELEASE_MAKE) check-presetn-window check-presetn-window-fails || status=1; \
 	for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
 	done; \

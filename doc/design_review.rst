@@ -455,7 +455,7 @@ read again; the bench's sweep and seed runs were made on it.
      - bench: ``presetn`` start sweep in HPRF and BPRF; reset_apb with
        seeds 1 to 300
    * - F-2
-     - The change needs three registers and eleven gates on the 1.1.1
+     - The change needs three registers and nine gates on the 1.1.1
        layout, whose cells, places and tree must stay.
      - minor
      - Two spare islands beside the capture control (26 and 18): three

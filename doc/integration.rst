@@ -441,17 +441,20 @@ before the start is judged, now counts as a packet cut by the reset and
 sets RESET_ABORT after ``presetn`` rises (interface specification,
 Resets). Releases 1.1 and 1.1.1 dropped such a packet without a flag.
 
-It is made on the layout of release 1.1.1 from 12 spare cells of spare
-islands 26 and 18 beside the capture control: three spare flops, which
-join the capture clock on one leaf of its tree, and nine gates, with one
-moved pin (the D pin of the capture side's abort register). No cell is
+It is made on the layout of release 1.1.1 from 13 spare cells: in
+islands 26 and 18 beside the capture control, three spare flops, which
+join the capture clock on one leaf of its tree, and nine gates; in island
+31, the mux of ID bit 1. Three pins move: the D pin of the capture side's
+abort register, the input of ``apb_prdata[1]``'s output buffer, and one
+input of revision 1's ID mux (bit 0), which takes its island's tie-low. No cell is
 added, removed, moved or resized, and the masks to make again are those
 that ``make release-mask-diff`` lists against 1.1.1. The hand-off views
 are written again from the new layout.
 
 - Software reads ID first: 0x53540102 is this revision.
 - The three flops stand outside the scan chains, on the cone of the
-  capture side's abort register. Structural test patterns that observe
-  that register must be made again. After test mode, both resets clear
+  capture side's abort register, and the new mux on the read path of
+  ``apb_prdata[1]``. Structural test patterns that observe that register
+  or those outputs must be made again. After test mode, both resets clear
   the flops within one ``clk_hi`` edge.
 - Slack and the clock figures of the release are in its run record.

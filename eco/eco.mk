@@ -23,6 +23,7 @@ START_SPEF_metal2 = 12_metal_eco
 WRONG_metal2 = /refused_next/s/A0=eco_refuse_set A1=\([^ ]*\)/A0=\1 A1=eco_refuse_set/
 WRONG_POINT_metal2 = suspect: spare_for_refused_next (
 WRONG_WHAT_metal2 = the refused flag's hold mux with its inputs swapped
+WINDOW_FLOPS_metal2 = spare_26_7 spare_18_7
 FLOP_NAMES_metal2 = valid=u_capture.valid_q,start_valid=u_capture.start_valid_q,refused=u_capture.refused_q
 
 # tb/pending is the list of open items, not a source. The test cases go
@@ -78,6 +79,7 @@ ECO_WRONG = $(WRONG_$(ECO))
 ECO_WRONG_POINT = $(WRONG_POINT_$(ECO))
 ECO_WRONG_WHAT = $(WRONG_WHAT_$(ECO))
 ECO_FLOP_NAMES = $(FLOP_NAMES_$(ECO))
+ECO_WINDOW_FLOPS = $(WINDOW_FLOPS_$(ECO))
 export ECO_START ECO_START_SPEF METAL_TABLE
 
 eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked

@@ -131,3 +131,58 @@ zone, all pass on the RTL. ``make release-check-presetn-sweep-fails``
 takes revision 2's RTL patch back out and sees both runs fail, first at a
 fall 1 ns after E0 (RESET_ABORT 0 where it is required). The reset_apb run
 with the BPRF sweep passes seeds 1 to 300. The three STEP 6 cases pass.
+
+Bench diff against 1.1.1, by check
+----------------------------------
+
+Every check of the 1.1.1 bench stays; the run list keeps its twelve lines,
+two of which now carry the sweep with ``+then``. New or changed:
+
+- RESET_ABORT for ``presetn`` alone at every whole ns from two ``clk_hi``
+  cycles before to four after the edge that samples ``fe_start``, in HPRF
+  and BPRF, in three zones (required, free inside the stated window,
+  forbidden).
+- The same for starts refused for a reason of their own (CTRL.ENABLE low,
+  PAYLOAD_LEN 0): set up to 7 ns before E2, free in the window, clear
+  after E2.
+- For each of those trials: no other ERRORS flag, PACKETS 0, no byte on
+  the stream, a PACKETS read set up at once after the release completing
+  at the third pclk edge (the fourth for a release within 0.5 ns of an
+  edge) and reading 0, the register bank at its reset values, ``fe_gain``
+  unchanged for a refused start, idle STATUS with PICKER_DONE and CIR_PEAK,
+  the rate back in HPRF, and a packet of 1 to 4 bytes decoded exactly
+  after the recovery (194 resets).
+- Every ID read expects 0x53540102.
+- The cases run replays three cases at DFE STEP 6 (``tests/cases/step6``)
+  whose expected bytes are the reference model's own, two or three of
+  them wrong; with one expected byte set to the byte sent, the run fails.
+- The model's tests check that the STEP 6 files match their generator and
+  hold the model's wrong bytes.
+
+The sweep's window was first written as 4 ns before to 1 ns after E0.
+Static timing of this layout put the boundary up to 5.8 ns before the
+edge at ss (F-6 in the design review), so the specification and the
+bench's zones were changed to the 7 ns before E0 and E2 before the runs
+above.
+
+The window at the pins
+----------------------
+
+``make release-check-presetn-window`` (``scripts/presetn_window.tcl``)
+reads this layout at ss and at ff, each corner in a session of its own
+with its extracted wires and propagated clocks: the latest arrival from the
+``presetn`` pin (no input delay) at the D pins of the new flops, against
+``clk_hi``'s arrivals at their clock pins::
+
+    presetn_window: slow spare_26_7 presetn to D 8.414 ns, clk_hi to clock 2.509 to 2.773 ns, boundary -5.641 ns (window -7.0 to 0) pass
+    presetn_window: slow spare_18_7 presetn to D 6.834 ns, clk_hi to clock 2.512 to 2.776 ns, boundary -4.058 ns (window -7.0 to 0) pass
+    presetn_window: fast spare_26_7 presetn to D 2.698 ns, clk_hi to clock 0.911 to 1.007 ns, boundary -1.690 ns (window -7.0 to 0) pass
+    presetn_window: fast spare_18_7 presetn to D 2.161 ns, clk_hi to clock 0.913 to 1.009 ns, boundary -1.152 ns (window -7.0 to 0) pass
+
+``spare_26_7`` is ``valid_q`` (boundary before E0) and ``spare_18_7`` is
+``refused_q`` (before E2). The longest path to ``valid_q`` runs through the
+configuration's rate compare, which the clear makes irrelevant once
+CFG_VALID and ``cfg_arrived`` are low, so the true boundary lies nearer the
+edge. Only the latest arrival is read: a shorter clear path would move a
+boundary toward the edge, and the check does not bound it there. Its fail
+test asks for a 1 ns window, which the slow corner misses.

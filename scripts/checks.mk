@@ -120,3 +120,22 @@ checks-fail-routed: $(MACRO_DIR)/views.done
 	@! cmp -s $(TESTMODE_NETLIST) $(MUTANTS)/testmode_latch_open.v || { echo "testmode_latch_open: the netlist has no rate mux latch"; exit 1; }
 	$(call expect_fail,testmode_latch,$(TESTMODE_DELAY) --netlist $(MUTANTS)/testmode_latch_open.v --out $(MUTANTS)/testmode_latch)
 	@grep -q 'misses: .*u_rate_mux\.u_gate' $(MUTANTS)/testmode_latch.log || { echo "testmode_latch failed for another reason"; exit 1; }
+
+# Where presetn at the pins meets the capture side's new registers, at ss and
+# ff on the routed netlist, against the 7 ns window of the interface
+# specification (make release-check-presetn-window); the fail test asks
+# for a window of 1 ns, which the slow corner misses
+PRESETN_WINDOW = DESIGN=$(DESIGN) MACRO_DIR=$(MACRO_DIR) NETLIST=$(BUILD)/final.v FLOPS='$(ECO_WINDOW_FLOPS)' $(LAYOUT) scripts/presetn_window.tcl
+
+.PHONY: check-presetn-window check-presetn-window-fails
+check-presetn-window: $(BUILD)/final.def
+	@[ -n '$(ECO_WINDOW_FLOPS)' ] || { echo "presetn_window: FAIL, no flops named for $(ECO)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in slow fast; do \
+	    CORNER=$$corner SPEF=$(ROUTED_SPEF).$$corner.spef WINDOW_NS=7.0 $(PRESETN_WINDOW) > $(CHECKS)/presetn_window.$$corner.log 2>&1 || status=1; \
+	    grep '^presetn_window' $(CHECKS)/presetn_window.$$corner.log; \
+	done; exit $$status
+
+check-presetn-window-fails: $(BUILD)/final.def
+	@mkdir -p $(MUTANTS)
+	$(call expect_fail,presetn_window_1ns,env CORNER=slow SPEF=$(ROUTED_SPEF).slow.spef WINDOW_NS=1.0 $(PRESETN_WINDOW))
