@@ -303,7 +303,10 @@ domain. Each is asserted asynchronously and released through a
 synchronizer on every clock it serves. Both ends of every crossing between
 pclk and the RF clocks are reset while either pin is low. The minimum
 length is 100 ns for ``rf_rst_n`` (four ``clk_lo`` cycles) and 105 ns for
-``presetn`` (four pclk cycles), with the clocks running.
+``presetn`` (four pclk cycles), with the clocks running. The length of
+``presetn`` also covers the three ``clk_hi`` edges (about 36 ns) in which
+the capture side's synchronizer sees it, which the flag of a start cut at
+its acceptance needs (below).
 
 While ``rf_rst_n`` is low, and for two ``clk_hi`` cycles after it rises
 (the reset synchronizer), the ports behind it take nothing: ``fe_start``,
