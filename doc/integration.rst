@@ -351,9 +351,9 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 1.1.1 (the metal revision's layout, run
-record of release 1.1.1), and it is regenerated, not typed, for every
-layout. Against release 1.1 its figures move by 2 ps at most. The view figures are at 0 ns
+the hand-off views of release 1.2 (the clean-clone build, run record of
+release 1.2), and it is regenerated, not typed, for every layout. Against
+release 1.1.1 its figures move by 2 ps at most. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
 Clock-to-output is from the rising clock edge to any bit of the bus, and
@@ -365,23 +365,23 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
 ss_100C_1v60 clk_hi to fe_gain  3.333    3.448    3.211     3.663
-ss_100C_1v60 pclk to apb_prdata 4.011    7.222    3.841     7.584
-ss_100C_1v60 clk_hi latency     0.802    2.854    0.762     2.997
+ss_100C_1v60 pclk to apb_prdata 4.011    7.224    3.842     7.586
+ss_100C_1v60 clk_hi latency     0.802    2.856    0.762     2.998
 ss_100C_1v60 clk_lo latency     0.747    0.747    0.709     0.784
-ss_100C_1v60 clk_scan latency   0.985    0.986    0.936     1.035
-ss_100C_1v60 pclk latency       2.147    2.180    2.040     2.289
+ss_100C_1v60 clk_scan latency   0.986    0.987    0.937     1.036
+ss_100C_1v60 pclk latency       2.148    2.181    2.041     2.290
 tt_025C_1v80 clk_hi to fe_gain  1.770    1.843    1.705     1.966
-tt_025C_1v80 pclk to apb_prdata 2.100    3.689    2.009     3.874
-tt_025C_1v80 clk_hi latency     0.438    1.564    0.416     1.642
+tt_025C_1v80 pclk to apb_prdata 2.100    3.690    2.010     3.875
+tt_025C_1v80 clk_hi latency     0.438    1.564    0.416     1.643
 tt_025C_1v80 clk_lo latency     0.404    0.404    0.384     0.424
-tt_025C_1v80 clk_scan latency   0.531    0.531    0.504     0.558
-tt_025C_1v80 pclk latency       1.163    1.179    1.105     1.237
+tt_025C_1v80 clk_scan latency   0.531    0.532    0.505     0.558
+tt_025C_1v80 pclk latency       1.163    1.179    1.105     1.238
 ff_n40C_1v95 clk_hi to fe_gain  1.156    1.209    1.113     1.289
 ff_n40C_1v95 pclk to apb_prdata 1.356    2.262    1.298     2.377
-ff_n40C_1v95 clk_hi latency     0.288    1.030    0.273     1.082
+ff_n40C_1v95 clk_hi latency     0.288    1.030    0.274     1.082
 ff_n40C_1v95 clk_lo latency     0.265    0.265    0.252     0.279
 ff_n40C_1v95 clk_scan latency   0.342    0.342    0.325     0.359
-ff_n40C_1v95 pclk latency       0.759    0.771    0.721     0.809
+ff_n40C_1v95 pclk latency       0.759    0.771    0.721     0.810
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its

@@ -14,7 +14,7 @@ The noise adds -1 or +1 to one chip component in eight, on every chip
 that the bench drives itself (the cases run sends the model's own words
 instead). The specification does not promise an error-free decode
 of a noisy channel, so the exact comparison of the bytes rests on the
-margin of the bench's own channels (a main path with |I| + |Q| of 4 to 6,
+margin of the bench's own channels (a main path with ``|I| + |Q|`` of 4 to 6,
 echoes of 1 to 3) and settings. The reference model gives that margin: of
 about 28,000 packets drawn as the bench draws them, in both modes and at
 the DFE settings the bench uses (the reset value, the equalizer off, and
@@ -262,7 +262,7 @@ mask-diff            the GDS layers whose shapes differ from the start layout ar
                      metal and via layers only
 check-bench-seeds    every bench run with seeds 1 to 30 in place of its own, from     RTL
                      zeros (360 runs)
-sweep fail test      the ``presetn`` start sweep fails on the capture side of        RTL with revision 2's
+sweep fail test      the ``presetn`` start sweep fails on the capture side of         RTL with revision 2's
                      release 1.1.1 (``make release-check-presetn-sweep-fails``)       RTL patch reversed
 ==================== ================================================================ ===========================
 
@@ -460,6 +460,23 @@ Known gaps
   sampling edge of a start to be accepted, and at every fall tried from
   2 ns after that edge to the one before E2 outside the window for a
   refused start, and passes on that of 1.2.
+- Release 1.2: the fix's review found a start sampled at the edge where
+  CFG_VALID rises would have been missed by a history taken from
+  CFG_VALID's output; the history takes its next state instead, but no
+  bench case starts a packet at that edge. That the acceptance and the
+  refusal cannot both miss a start whose configuration the reset clears
+  at E1 rests on the refusal being judged one edge later from registered
+  values; the zero-delay simulations cannot show a split under gate
+  delays. ``make release-check-presetn-window`` reads only the latest
+  clear path, so it bounds the window's start and not how near the edge a
+  shorter path could bring the boundary. The three new flops stand outside
+  the scan chains, and the project makes no structural patterns.
+- Release 1.2: eqcheck of the 1.1.1 netlist against the RTL of 1.2, meant
+  to show that nothing outside the changed cone differs, gave no answer
+  (exit 2): without partners for the new registers it paired others by
+  behaviour wrongly. The change table's equivalence with the RTL of 1.2
+  (EQUIVALENT), sign-off's frozen check and its comparison of the routed
+  netlist with the resynthesized RTL stand in.
 - The bench runs the RTL from Verilator's default start only. Built with
   random initial values of every variable, the RTL fails about 28% of
   starts (assertions at the first ``clk_hi`` edge, stray bytes on the

@@ -32,4 +32,5 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-24  metal revision 1.1.1         ECO, sign-off     +0.216   0.0      +0.101  0          0     0.451       2026-12-24-metal-1.1.1.rst
 2026-12-24  release 1.1.1, clean clone   ECO, sign-off     +0.216   0.0      +0.101  0          0     0.451       2026-12-24-release-1.1.1.rst
 2026-12-24  metal revision 1.2           ECO, sign-off     +0.215   0.0      +0.101  0          0     0.451       2026-12-24-metal-1.2.rst
+2026-12-24  release 1.2, clean clone     ECO, sign-off     +0.215   0.0      +0.101  0          0     0.451       2026-12-24-release-1.2.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes an excerpt of a sign-off report.json (signoff-excerpt.txt beside
-this file unless an output path is given): the frozen, equivalence, netlist
+this file unless an output path is given, for the layout named third):
+the frozen, equivalence, netlist
 simulation (items not passed), mutant, coverage and goal items, and the
 frozen check's and timing figures.
 
-    python3 runs/metal-1.1.1/excerpt.py build/signoff/stikine_demod/report.json [OUTPUT]
+    python3 runs/metal-1.1.1/excerpt.py build/signoff/stikine_demod/report.json [OUTPUT [LAYOUT]]
 """
 import json
 import os
@@ -13,9 +14,10 @@ import sys
 report = json.load(open(sys.argv[1]))
 path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                            "signoff-excerpt.txt")
+layout = sys.argv[3] if len(sys.argv) > 3 else "the metal revision 1.1.1 layout"
 with open(path, "w") as out:
-    out.write("Excerpt of sign-off's report.json for the metal revision 1.1.1 layout\n"
-              "(written by runs/metal-1.1.1/excerpt.py; verdict %s)\n\n" % report["verdict"])
+    out.write("Excerpt of sign-off's report.json for %s\n"
+              "(written by runs/metal-1.1.1/excerpt.py; verdict %s)\n\n" % (layout, report["verdict"]))
     for name in ["lock", "frozen", "equiv", "gatesim", "mutants", "coverage", "goals"]:
         if name not in report["checks"]:
             continue
