@@ -110,6 +110,42 @@ eqcheck-metal-fails: eqcheck-metal
 	    || { echo "eqcheck-metal-fails: exit $$status without a line matching $(ECO_WRONG_POINT)"; exit 1; }; \
 	echo "fails as expected: $(ECO_WRONG_WHAT)"
 
+# The next revision's routed netlist with the pins that it moves back on
+# their nets here (eco/NEXT/revert.txt) and its spare flops left out,
+# against this revision's RTL: outside the changed cone nothing differs
+# (make ECO=metal1 equivalence-outside NEXT=metal2). The fail test leaves
+# the first pin moved, which must differ.
+eq_outside = python3 scripts/apply_metal_eco.py --without-spare-flops build/eco/$(NEXT)/final.v $(2) $(EQ_DIR)/$(1)_full.v \
+	&& python3 tools/drop_ports.py $(EQ_DIR)/$(1)_full.v $(EQ_DIR)/$(1).v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
+
+eqcheck-outside: build/eco/$(NEXT)/final.v eco/$(NEXT)/revert.txt scripts/apply_metal_eco.py $(MACRO_DIR)/views.done
+	@mkdir -p $(EQ_DIR)
+	@$(call eq_reference,reference_placed.v,$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)))
+	@rm -rf $(BUILD)/base_stages && cp -r $(EQ_HINTS) $(BUILD)/base_stages
+	@$(call eq_outside,outside,eco/$(NEXT)/revert.txt)
+	@$(call eq_job,outside,reference_placed.v,outside.v)
+	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/outside.job
+	@printf 'registers: paired\ncloned_gates: allow\n' >> $(EQ_DIR)/outside.job
+	@$(call eq_check,outside); exit $$status
+
+eqcheck-outside-fails: eqcheck-outside
+	@grep '^rewire' eco/$(NEXT)/revert.txt | tail -n +2 > $(EQ_DIR)/revert_short.txt
+	@$(call eq_outside,outside_short,$(EQ_DIR)/revert_short.txt)
+	@$(call eq_job,outside_short,reference_placed.v,outside_short.v)
+	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/outside_short.job
+	@printf 'registers: paired\ncloned_gates: allow\n' >> $(EQ_DIR)/outside_short.job
+	@$(call eq_check,outside_short); \
+	if [ $$status -eq 0 ]; then echo "eqcheck-outside-fails: a moved pin left in place passed"; exit 1; fi; \
+	if [ $$status -ge 3 ]; then echo "eqcheck-outside-fails: exit $$status, refused or not run"; exit 1; fi; \
+	grep -q 'points that differ' $(abspath $(EQ_DIR))/outside_short.detail.log \
+	    || { echo "eqcheck-outside-fails: exit $$status without points that differ"; exit 1; }; \
+	echo "fails as expected: the first pin of eco/$(NEXT)/revert.txt left moved (exit $$status, points differ)"
+
+.PHONY: eqcheck-outside eqcheck-outside-fails
+equivalence-outside: eqcheck-outside
+equivalence-outside-fails: eqcheck-outside-fails
+.PHONY: equivalence-outside equivalence-outside-fails
+
 .PHONY: eqcheck-metal eqcheck-metal-fails
 
 # Tool-neutral names for the project's make file
