@@ -223,8 +223,12 @@ signoff: gds $(ECOS)
 	$(RELEASE_MAKE) checks CHECK_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) || status=1; \
 	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
 	$(RELEASE_MAKE) check-presetn-window check-presetn-window-fails || status=1; \
-	for eco in $(ECOS); do \
+	previous=; for eco in $(ECOS); do \
 	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
+	    if [ -f eco/$$eco/revert.txt ]; then \
+	        $(MAKE) --no-print-directory ECO=$$previous equivalence-outside-fails NEXT=$$eco || status=1; \
+	    fi; \
+	    previous=$$eco; \
 	done; \
 	$(SIGNOFF_RUN) || status=1; \
 	for eco in $(ECOS); do \

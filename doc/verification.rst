@@ -471,12 +471,13 @@ Known gaps
   clear path, so it bounds the window's start and not how near the edge a
   shorter path could bring the boundary. The three new flops stand outside
   the scan chains, and the project makes no structural patterns.
-- Release 1.2: eqcheck of the 1.1.1 netlist against the RTL of 1.2, meant
-  to show that nothing outside the changed cone differs, gave no answer
-  (exit 2): without partners for the new registers it paired others by
-  behaviour wrongly. The change table's equivalence with the RTL of 1.2
-  (EQUIVALENT), sign-off's frozen check and its comparison of the routed
-  netlist with the resynthesized RTL stand in.
+- Release 1.2: eqcheck of the 1.1.1 netlist against the RTL of 1.2 as it
+  stands gives no answer (exit 2), since the new registers have no
+  partner and others are then paired by behaviour wrongly. The comparison
+  outside the changed cone is made the other way round instead (``make
+  ECO=metal1 equivalence-outside NEXT=metal2``): 1.2's routed netlist with
+  its three moved pins put back and its spare flops left out is
+  EQUIVALENT to the RTL of 1.1.1.
 - The bench runs the RTL from Verilator's default start only. Built with
   random initial values of every variable, the RTL fails about 28% of
   starts (assertions at the first ``clk_hi`` edge, stray bytes on the

@@ -118,9 +118,14 @@ gave no answer: the three new registers have no partner, and with them
 missing eqcheck paired some registers by behaviour wrongly and listed 14
 points, among them ``apb_prdata[0]`` and ``[1]`` and registers of the soft
 buffer and register bank that the change does not reach. It is not a
-result. The frozen check (no cell changed, the nets rerouted counted) and
-sign-off's comparison of the routed netlist with the resynthesized RTL of
-1.2 (``equiv``, PASS) stand in.
+result. The comparison was then made the other way round: ``make ECO=metal1
+equivalence-outside NEXT=metal2`` takes 1.2's routed netlist, puts the
+three pins that the revision moves back on their 1.1.1 nets
+(``eco/metal2/revert.txt``), leaves the spare flops out, and proves it
+EQUIVALENT to the RTL of 1.1.1 (exit 0 after 22 s). So outside the changed
+cone the two releases are the same logic, and inside it the table is
+proved against the RTL of 1.2 (above). Its fail test leaves the ID bit 1
+pin moved: exit 2 with ``apb_prdata[1]`` among the points that differ.
 
 Bench
 -----
