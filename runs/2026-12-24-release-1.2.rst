@@ -110,7 +110,11 @@ equivalence, early sign-off and the checks on the placed netlist.
 Not run
 -------
 
-The presetn window check (``make release-check-presetn-window``) came in
-the commit after the clone's; it was run on the project's build of the
+The equivalence outside the changed cone (``make ECO=metal1
+equivalence-outside NEXT=metal2``, with its fail test) came two commits
+after the release run and ran on the project's build, whose routed DEF has
+the recorded checksum (run record of metal revision 1.2). The presetn
+window check (``make release-check-presetn-window``) came in the commit
+after the clone's; it was run on the project's build of the
 same layout (same routed DEF checksum), with the figures in the run record
 of metal revision 1.2.
