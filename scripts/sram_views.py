@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Slow or fast Liberty view of an SRAM macro, derived from its typical view
+with the factors of sram_corners.py.
+
+    sram_views.py TYPICAL_LIB CORNER FACTORS OUT [--flow]
+
+Delays and output transitions take the corner's factor. The setup and
+minimum pulse-width figures take the late factor at the slow corner and stay
+typical at the fast one. A negative hold figure becomes zero at both, since
+the kit's views give it flat at every corner. --flow writes the flow's copy,
+whose address and mask pins take the view's 0.5 ns default transition limit
+in place of 0.04 ns.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from liberty_arcs import NUMBER, TOKEN  # noqa: E402
+
+CORNERS = {
+    'ss_100C_1v60': {'voltage': 1.60, 'temperature': 100.0, 'role': 'slow'},
+    'ff_n40C_1v95': {'voltage': 1.95, 'temperature': -40.0, 'role': 'fast'},
+}
+DELAY_TABLES = ('cell_rise', 'cell_fall', 'rise_transition', 'fall_transition')
+HOLD_FLOOR = 0.0
+
+
+def read_factors(path, corner):
+    factors = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 3 and not line.startswith('#'):
+            factors[(fields[0], fields[1])] = float(fields[2])
+    if (corner, 'delay') not in factors:
+        raise SystemExit(f'sram_views: no delay factor for {corner} in {path}')
+    return factors[(corner, 'delay')]
+
+
+def scale(values_text, function):
+    return NUMBER.sub(lambda number: f'{function(float(number.group(0))):.4f}', values_text)
+
+
+def derive(text, corner, factor):
+    slow = CORNERS[corner]['role'] == 'slow'
+    rules = {
+        'delay': lambda value: value * factor,
+        'setup': (lambda value: value * factor) if slow else None,
+        'pulse': (lambda value: value * factor) if slow else None,
+        'hold': lambda value: max(value, HOLD_FLOOR),
+    }
+    stack = []
+    edits = []
+    counts = {name: 0 for name in rules}
+    for match in TOKEN.finditer(text):
+        group, argument, name, value, numbers = match.groups()
+        if group:
+            stack.append([group, {}])
+        elif match.group(0) == '}':
+            stack.pop()
+        elif name and stack:
+            stack[-1][1][name] = value.strip().strip('"')
+        elif numbers is not None:
+            edits.append((match.start(5), match.end(5), list(stack)))
+
+    output = []
+    position = 0
+    for start, end, groups in edits:
+        table = groups[-1][0]
+        timing = next((fields for group, fields in reversed(groups) if group == 'timing'), None)
+        kind = None
+        if timing is not None:
+            timing_type = timing.get('timing_type', '')
+            if timing_type in ('rising_edge', 'falling_edge') and table in DELAY_TABLES:
+                kind = 'delay'
+            elif timing_type.startswith('setup_'):
+                kind = 'setup'
+            elif timing_type.startswith('hold_'):
+                kind = 'hold'
+            elif timing_type in ('min_pulse_width', 'minimum_period'):
+                kind = 'pulse'
+            elif table in DELAY_TABLES or table.endswith('_constraint'):
+                raise SystemExit(f'sram_views: timing type {timing_type!r} has no rule')
+        output.append(text[position:start])
+        if kind and rules[kind]:
+            output.append(scale(text[start:end], rules[kind]))
+            counts[kind] += 1
+        else:
+            output.append(text[start:end])
+        position = end
+    output.append(text[position:])
+    return ''.join(output), counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('typical')
+    parser.add_argument('corner', choices=sorted(CORNERS))
+    parser.add_argument('factors')
+    parser.add_argument('out')
+    parser.add_argument('--flow', action='store_true')
+    args = parser.parse_args()
+
+    text = open(args.typical).read()
+    factor = read_factors(args.factors, args.corner)
+    text, counts = derive(text, args.corner, factor)
+    if not counts['delay'] or not counts['setup'] and CORNERS[args.corner]['role'] == 'slow':
+        raise SystemExit(f'sram_views: nothing scaled in {args.typical}: {counts}')
+
+    # Library name, operating point and supply of the corner
+    corner = CORNERS[args.corner]
+    text, renamed = re.subn(r'^library\s*\(\s*(\S+?)_TT_1p8V_25C_lib\s*\)',
+                            lambda match: f'library ({match.group(1)}_{args.corner}_lib)', text, count=1, flags=re.M)
+    replacements = [
+        (r'(\bvoltage\s*:\s*)[0-9.]+', corner['voltage']),
+        (r'(\btemperature\s*:\s*)-?[0-9.]+', corner['temperature']),
+        (r'(\bnom_voltage\s*:\s*)[0-9.]+', corner['voltage']),
+        (r'(\bnom_temperature\s*:\s*)-?[0-9.]+', corner['temperature']),
+        (r'(voltage_map\s*\(\s*\w+\s*,\s*)1\.8\b', corner['voltage']),
+    ]
+    for pattern, number in replacements:
+        text, count = re.subn(pattern, lambda match: f'{match.group(1)}{number:g}', text, count=1)
+        if count != 1:
+            raise SystemExit(f'sram_views: no match for {pattern} in {args.typical}')
+    if renamed != 1:
+        raise SystemExit(f'sram_views: no typical library name in {args.typical}')
+    if args.flow:
+        text = re.sub(r'^(\s*max_transition\s*:\s*)0\.04(\s*;)', r'\g<1>0.5\g<2>', text, flags=re.M)
+
+    header = (f'/* Derived view at {args.corner}, generated by scripts/sram_views.py from the kit\'s typical view\n'
+              f'   {os.path.basename(args.typical)}: delays and output transitions x{factor:.2f}, '
+              f'setup and pulse width {"x%.2f" % factor if corner["role"] == "slow" else "as typical"}, '
+              f'negative hold taken as {HOLD_FLOOR:g}. Not a characterization. */\n')
+    with open(args.out, 'w') as out:
+        out.write(header + text)
+    print(f'sram_views: {os.path.basename(args.out)} at {args.corner}, factor {factor:.2f}, tables '
+          + ', '.join(f'{name} {count}' for name, count in counts.items()))
+
+
+if __name__ == '__main__':
+    main()
