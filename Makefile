@@ -40,22 +40,41 @@ define stamp
 endef
 
 # Macro views
-$(STAMPS)/macros: flow/macro_views.tcl FORCE
-	$(call stamp,$(MACRO_MASTERS))
+$(STAMPS)/macros: flow/macro_views.tcl $(if $(MACRO_CORNER_VIEWS),scripts/sram_corners.py scripts/sram_views.py scripts/liberty_arcs.py) FORCE
+	$(call stamp,$(strip $(MACRO_MASTERS) $(MACRO_CORNER_VIEWS)))
 
 $(MACRO_DIR)/views.done: $(STAMPS)/macros
 	tclsh flow/macro_views.tcl $(MACRO_DIR) $(MACRO_MASTERS)
+	$(if $(MACRO_CORNER_VIEWS),$(CORNER_VIEWS))
 	cd $(MACRO_DIR) && sha256sum *.lib *.lef > views.done
+
+# SRAM views at the slow and fast corners, derived from the typical ones with
+# the factors of the kit's sibling macro: the flow's copies beside the
+# typical ones, and the sign-off's under signoff/
+SRAM_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+define CORNER_VIEWS
+mkdir -p $(MACRO_DIR)/signoff
+	python3 scripts/sram_corners.py --factors $(MACRO_DIR)/factors.txt > $(MACRO_DIR)/derivation.txt
+	for master in $(MACRO_MASTERS); do for corner in $(MACRO_CORNER_VIEWS); do \
+	    python3 scripts/sram_views.py $(SRAM_KIT_LIB)/$${master}_TT_1p8V_25C.lib $$corner $(MACRO_DIR)/factors.txt \
+	        $(MACRO_DIR)/signoff/$${master}_$$corner.lib || exit 1; \
+	    python3 scripts/sram_views.py $(SRAM_KIT_LIB)/$${master}_TT_1p8V_25C.lib $$corner $(MACRO_DIR)/factors.txt \
+	        $(MACRO_DIR)/$${master}_$$corner.lib --flow > /dev/null || exit 1; \
+	done; done
+	sed -n '/^term/,$$p' $(MACRO_DIR)/derivation.txt
+endef
 
 # Synthesis
 $(STAMPS)/synth: tools/synth.tcl tools/tools.mk flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(MACRO_DIR)/views.done FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SDC))
 
+ifneq ($(ECO_KIND),views)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@awk '/ cells$$/ && !total {cells = $$1; total = $$2} /sky130_sram_/ {macros += $$1; macro_area += $$2} \
 	    END {printf "synth: %d cells, %.0f um2 of standard cells, %d macros\n", cells - macros, total - macro_area, macros}' \
 	    $(BUILD)/synth.cells.rpt | tee $(BUILD)/synth.record
+endif
 
 # Floorplan, scan swap and power grid
 LAYOUT_COMMON = tools/tools.mk tools/layout_hooks.tcl flow/settings.tcl flow/scan.tcl flow/timing.tcl

@@ -7,7 +7,7 @@
 # it and BUILD is its folder.
 
 # Revisions in order, each with its patches and the layout it starts from
-ECOS = metal1 metal2
+ECOS = metal1 metal2 sram_views
 RELEASE_ECO = $(lastword $(ECOS))
 
 PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
@@ -26,9 +26,21 @@ WRONG_WHAT_metal2 = the refused flag's hold mux with its inputs swapped
 WINDOW_FLOPS_metal2 = spare_26_7 spare_18_7
 FLOP_NAMES_metal2 = valid=u_capture.valid_q,start_valid=u_capture.start_valid_q,refused=u_capture.refused_q
 
+# Release 1.2.1 times the SRAMs at ss and ff with views derived from the kit's
+# corner data, on the layout of release 1.2 unchanged: a constraints patch,
+# SRAM views of its own and no metal stage
+PATCHES_sram_views = $(PATCHES_metal2) eco/sram_views/constraints.patch
+KIND_sram_views = views
+START_sram_views = build/eco/metal2
+START_SPEF_sram_views = 12_metal_eco
+WINDOW_FLOPS_sram_views = $(WINDOW_FLOPS_metal2)
+FLOP_NAMES_sram_views = $(FLOP_NAMES_metal2)
+MACRO_DIR_sram_views = build/eco/sram_views/macros
+RECORDED_sram_views = rtl tb model constraints design.json
+
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.
-ECO_SOURCES = $(sort $(shell find rtl tb model tests/cases -type f -not -name '*.pyc' -not -path tb/pending)) design.json
+ECO_SOURCES = $(sort $(shell find rtl tb model tests/cases constraints -type f -not -name '*.pyc' -not -path tb/pending)) design.json
 
 .PHONY: $(ECOS) eco-src eco-files eco-layout
 
@@ -43,7 +55,7 @@ build/eco/%/src.done: $(ECO_SOURCES) eco/eco.mk FORCE
 eco-copy-%:
 	@rm -rf build/eco/$*/src build/eco/$*/design.json
 	@mkdir -p build/eco/$*/src
-	@cp -r rtl tb model design.json build/eco/$*/src/
+	@cp -r rtl tb model constraints design.json build/eco/$*/src/
 	@mkdir -p build/eco/$*/src/tests && cp -r tests/cases build/eco/$*/src/tests/
 	@find build/eco/$*/src -name '__pycache__' -prune -exec rm -rf {} +
 	@rm -f build/eco/$*/src/tb/pending
@@ -51,12 +63,15 @@ eco-copy-%:
 	    patch -d build/eco/$*/src -p1 -s --no-backup-if-mismatch < $$patch \
 	        || { echo "eco: $$patch does not apply"; rm -f build/eco/$*/src.done; exit 1; }; \
 	done
-	@python3 eco/design_copy.py build/eco/$*/src/design.json build/eco/$*/src build/eco/$*/design.json
+	@python3 eco/design_copy.py build/eco/$*/src/design.json build/eco/$*/src build/eco/$*/design.json \
+	    $(if $(filter %/constraints.patch,$(PATCHES_$*)),--constraints)
 	@echo "eco: build/eco/$*/src patched with $(PATCHES_$*)"
 
 # The patched sources must equal the release's own, file for file
+RECORDED = $(or $(RECORDED_$(1)),rtl tb model design.json)
+
 eco-files-%: build/eco/%/src.done
-	@cd build/eco/$*/src && find rtl tb model design.json -type f -not -path '*__pycache__*' | sort > ../files.list
+	@cd build/eco/$*/src && find $(call RECORDED,$*) -type f -not -path '*__pycache__*' | sort > ../files.list
 	@cd build/eco/$*/src && awk '{print $$2}' $(CURDIR)/eco/$*/files.sha256 | sort | cmp -s - ../files.list \
 	    || { echo "eco: the files of build/eco/$*/src are not those recorded in eco/$*/files.sha256"; exit 1; }
 	@cd build/eco/$*/src && sha256sum --check --quiet $(CURDIR)/eco/$*/files.sha256 \
@@ -66,11 +81,13 @@ eco-files-%: build/eco/%/src.done
 # A revision: its sources, its synthesis, and its layout from the one before
 metal1: gds
 metal2: metal1
+sram_views: metal2
 $(ECOS): %: build/eco/%/src.done
 	@$(MAKE) --no-print-directory eco-files-$*
 	@$(MAKE) --no-print-directory ECO=$* eco-layout
 
 ifneq ($(ECO),)
+ECO_KIND = $(or $(KIND_$(ECO)),metal)
 ECO_START = $(START_$(ECO))
 ECO_START_SPEF = $(START_SPEF_$(ECO))
 METAL_TABLE = eco/$(ECO)/metal_eco.txt
@@ -82,11 +99,21 @@ ECO_FLOP_NAMES = $(FLOP_NAMES_$(ECO))
 ECO_WINDOW_FLOPS = $(WINDOW_FLOPS_$(ECO))
 export ECO_START ECO_START_SPEF METAL_TABLE
 
-eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked
+# A revision with constraints of its own times every mode with its copy,
+# and one with SRAM views of its own reads them from its own folder
+ifneq ($(wildcard eco/$(ECO)/constraints.patch),)
+MODE_SDCS = $(addprefix $(BUILD)/src/constraints/,hprf.sdc bprf.sdc scan_shift.sdc)
+endif
+ifneq ($(MACRO_DIR_$(ECO)),)
+MACRO_DIR = $(MACRO_DIR_$(ECO))
+MACRO_CORNER_VIEWS = ss_100C_1v60 ff_n40C_1v95
+endif
+
+eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked $(if $(MACRO_CORNER_VIEWS),$(MACRO_DIR)/views.done)
 endif
 
 # Record of a revision's patched sources, written once when the revision is
 # released (make eco-record-NAME), and checked by every build after
 eco-record-%: build/eco/%/src.done
-	@cd build/eco/$*/src && find rtl tb model design.json -type f -not -path '*__pycache__*' | sort | xargs sha256sum > $(CURDIR)/eco/$*/files.sha256
+	@cd build/eco/$*/src && find $(call RECORDED,$*) -type f -not -path '*__pycache__*' | sort | xargs sha256sum > $(CURDIR)/eco/$*/files.sha256
 	@echo "eco: eco/$*/files.sha256 written, $$(wc -l < eco/$*/files.sha256) files"

@@ -6,7 +6,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_TIMING_SDC = $(BUILD)/handoff_sdc/$(HANDOFF_MODE).sdc
 HANDOFF_SDC_INPUTS = flow/handoff_sdc.tcl $(MODE_SDCS) $(wildcard $(addsuffix *.tcl,$(sort $(dir $(MODE_SDCS)))))
-HANDOFF_SCRIPTS = flow/settings.tcl flow/backend_settings.tcl flow/corner_rc.tcl flow/handoff_corners.tcl \
+HANDOFF_SCRIPTS = flow/settings.tcl flow/macro_libs.tcl flow/backend_settings.tcl flow/corner_rc.tcl flow/handoff_corners.tcl \
     tools/tools.mk tools/layout_hooks.tcl
 HANDOFF_RUN = HANDOFF_FROM=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF) $(LAYOUT)
 HANDOFF_MODES = $(basename $(notdir $(MODE_SDCS)))

@@ -1,12 +1,11 @@
 # Mean register clock arrival of every clock in one mode, for the hand-off SDC
 source flow/settings.tcl
+source flow/macro_libs.tcl
 set corner $::env(CORNER)
 
 read_db $::env(HANDOFF_FROM)
 read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
-foreach master $macro_masters {
-    read_liberty $::env(MACRO_DIR)/$master.lib
-}
+read_macro_libs $corner
 read_spef $::env(HANDOFF_SPEF)
 
 # The mode SDC takes its port budgets from the mean arrival of the built tree

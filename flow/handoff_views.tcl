@@ -1,5 +1,6 @@
 # Abstract and netlist (VIEW=abstract), or one corner's timing view (VIEW=CORNER)
 source flow/settings.tcl
+source flow/macro_libs.tcl
 source flow/backend_settings.tcl
 set view $::env(VIEW)
 set out_dir $::env(HANDOFF_DIR)
@@ -158,15 +159,14 @@ if {$view eq "abstract"} {
 }
 
 # One corner per session: with several loaded, each view would take the
-# slow corner's clock-to-output. The SRAMs have a typical view only, which
-# the SDC derates.
+# slow corner's clock-to-output. The SRAMs take the corner's derived view
+# where the macro folder holds one, else the typical view, which the SDC
+# derates.
 if {![dict exists $handoff_corners $view]} {
     error "views: no corner $view, only [dict keys $handoff_corners]"
 }
 read_liberty $lib_dir/sky130_fd_sc_hd__$view.lib
-foreach master $macro_masters {
-    read_liberty $::env(MACRO_DIR)/$master.lib
-}
+read_macro_libs $view
 
 # Wires extracted with the corner's rules, as in its SPEF. They come ahead
 # of the SDC, whose port budgets start from the registers' clock arrival.

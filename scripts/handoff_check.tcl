@@ -1,5 +1,6 @@
 # Hand-off netlist, Liberty, SPEF and one mode's SDC in a plain timing session
 source flow/settings.tcl
+source flow/macro_libs.tcl
 set handoff $::env(HANDOFF_DIR)
 set design $::env(DESIGN)
 set corner $::env(CORNER)
@@ -41,9 +42,7 @@ foreach line $lines {
 
 step liberty {
     read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
-    foreach master $macro_masters {
-        read_liberty $::env(MACRO_DIR)/$master.lib
-    }
+    read_macro_libs $corner
 }
 step netlist {
     read_verilog $handoff/$design.v

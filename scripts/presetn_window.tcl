@@ -6,15 +6,14 @@
 # edge to the edge itself. Only the latest data arrival is read, so a
 # shorter clear path could move the boundary nearer the edge.
 source flow/settings.tcl
+source flow/macro_libs.tcl
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 foreach master $macro_masters {
     read_lef $::env(MACRO_DIR)/$master.lef
 }
 read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $::env(CORNER)]
-foreach master $macro_masters {
-    read_liberty $::env(MACRO_DIR)/$master.lib
-}
+read_macro_libs $::env(CORNER)
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 

@@ -1,10 +1,9 @@
 # SDF of the routed netlist at one corner, from the netlist, its SPEF and the corner's Liberty
 source flow/settings.tcl
+source flow/macro_libs.tcl
 
 read_liberty [dict get [dict create slow $slow_lib fast $fast_lib] $::env(CORNER)]
-foreach master $macro_masters {
-    read_liberty $::env(MACRO_DIR)/$master.lib
-}
+read_macro_libs $::env(CORNER)
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 

@@ -1,4 +1,4 @@
-include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml"]
+include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml", "signoff/stikine_demod_macros.toml"]
 design = "design.json"
 patience = 3
 
@@ -8,6 +8,7 @@ related_clocks = [["clk_hi", "clk_lo"]]
 # Build folder of the layout to judge (signoff run ... -D build=FOLDER): the
 # base layers of release 1.1, built from rtl/ and flow/
 [vars]
+constraints = "constraints"
 build = "build/stikine_demod"
 
 [files]

@@ -1,17 +1,18 @@
-# Modes, ports, macros, crossings and allowances of the one flat level, the same
+# Modes, ports, SRAM pins, crossings and allowances of the one flat level, the same
 # for the base layers and every metal revision
 
+# Each configuration names its constraints folder in [vars]
 [[mode]]
 name = "hprf"
-sdc = ["constraints/hprf.sdc"]
+sdc = ["$constraints/hprf.sdc"]
 
 [[mode]]
 name = "bprf"
-sdc = ["constraints/bprf.sdc"]
+sdc = ["$constraints/bprf.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["$constraints/scan_shift.sdc"]
 
 # The limits budget the functional ports in hprf and bprf and the scan ports
 # in scan_shift. Every port still needs a delay in the other modes, on the
@@ -27,21 +28,6 @@ name = ["scan_in*", "scan_out*"]
 modes = ["hprf", "bprf"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
-
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
-lef = "build/macros/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
-model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 # The SRAMs' address and mask pins carry a 0.04 ns slew limit that no cell
 # meets at ss from outside the 10 um keep-out (46 ps from the best driver).

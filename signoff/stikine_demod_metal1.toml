@@ -1,6 +1,6 @@
 # Release 1.1.1, metal revision 1 of the release 1.1 base layers: the
 # sources patched by eco/metal1 and the layout of its metal stage
-include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml"]
+include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml", "signoff/stikine_demod_macros.toml"]
 design = "build/eco/metal1/design.json"
 patience = 3
 
@@ -8,6 +8,7 @@ patience = 3
 related_clocks = [["clk_hi", "clk_lo"]]
 
 [vars]
+constraints = "constraints"
 build = "build/eco/metal1"
 start = "build/stikine_demod"
 

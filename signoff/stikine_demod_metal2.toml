@@ -1,7 +1,7 @@
 # Release 1.2, metal revision 2 of the release 1.1 base layers, made on
 # release 1.1.1: the sources patched by eco/metal1 and eco/metal2 and the
 # layout of its metal stage
-include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml"]
+include = ["signoff/stikine_demod.limits.toml", "signoff/stikine_demod_common.toml", "signoff/stikine_demod_macros.toml"]
 design = "build/eco/metal2/design.json"
 patience = 3
 
@@ -9,6 +9,7 @@ patience = 3
 related_clocks = [["clk_hi", "clk_lo"]]
 
 [vars]
+constraints = "constraints"
 build = "build/eco/metal2"
 start = "build/eco/metal1"
 
@@ -25,7 +26,7 @@ start = "$start/final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via4", "met5"]
 except = ["spare_18_7", "spare_26_7", "spare_26_8"]
-reason = "metal revision 2 of the release 1.1 base layers: RESET_ABORT for presetn at a packet's start, from spare cells; the three spare flops that it uses join the capture clock on leaf capture_leaf12169, and nothing else of the tree changes"
+reason = "metal revision 2 of the release 1.1 base layers: RESET_ABORT for presetn at a packet's start, from spare cells; the three spare flops that it uses join the capture clock on the leaf net capture_leaf12170 (driven by the leaf buffer capture_leaf12169), and nothing else of the tree changes"
 
 # The revision's own targets: no cell added, removed, resized or moved
 [[goal]]
