@@ -139,3 +139,46 @@ check-presetn-window: $(BUILD)/final.def
 check-presetn-window-fails: $(BUILD)/final.def
 	@mkdir -p $(MUTANTS)
 	$(call expect_fail,presetn_window_1ns,env CORNER=slow SPEF=$(ROUTED_SPEF).slow.spef WINDOW_NS=1.0 $(PRESETN_WINDOW))
+
+# Worst slack into each SRAM's pins and out of its read data, in every mode
+# at ss and ff on the routed layout, with the revision's own SRAM views and
+# constraints. A negative slack fails the check. With views derived from the
+# kit's corner data, the read paths are timed again at ss with the sibling
+# macro's 100 C figures taken as true, which must fail.
+SRAM_SLACK = DB=$(BUILD)/final.odb MACRO_DIR=$(MACRO_DIR) $(LAYOUT) scripts/sram_slack.tcl
+SRAM_CORNERS = ss_100C_1v60:slow ff_n40C_1v95:fast
+
+.PHONY: sram-slack sram-slack-table
+sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
+	@mkdir -p $(CHECKS)/sram_slack
+	@rm -f $(CHECKS)/sram_slack/*.log
+	@for sdc in $(MODE_SDCS); do \
+	    mode=$$(basename $$sdc .sdc); \
+	    for entry in $(SRAM_CORNERS); do \
+	        corner=$${entry%%:*}; \
+	        CORNER=$$corner MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).$${entry#*:}.spef $(SRAM_SLACK) \
+	            > $(CHECKS)/sram_slack/$$mode.$$corner.log 2>&1 || echo "sram_slack: FAIL $$mode at $$corner" >> $(CHECKS)/sram_slack/$$mode.$$corner.log; \
+	    done & \
+	done; wait
+	@status=0; for log in $(CHECKS)/sram_slack/*.log; do \
+	    grep -E '^sram_slack: (FAIL|[a-z_]+ +[a-z]+_)' $$log | cut -c1-150; \
+	    grep -q '^sram_slack: done' $$log && ! grep -q 'FAIL' $$log || status=1; \
+	done; \
+	if [ -n "$(MACRO_CORNER_VIEWS)" ]; then \
+	    scale=$$(awk '$$1 == "hot_view" && $$2 == "scale" {print $$3}' $(MACRO_DIR)/factors.txt); \
+	    [ -n "$$scale" ] || { echo "sram_slack: FAIL, no hot_view scale in $(MACRO_DIR)/factors.txt"; exit 1; }; \
+	    failed=0; for sdc in $(MODE_SDCS); do \
+	        mode=$$(basename $$sdc .sdc); log=$(CHECKS)/sram_slack/hot.$$mode.log; \
+	        HOT_SCALE=$$scale CORNER=ss_100C_1v60 MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK) > $$log 2>&1; \
+	        grep -q '^sram_slack: done' $$log || { echo "sram_slack: the 100 C run of $$mode did not finish"; status=1; }; \
+	        if grep -q FAIL $$log; then failed=$$((failed + 1)); fi; \
+	        echo "sram_slack: $$mode at the 100 C figures, $$(grep -c 'failing_reads [1-9]' $$log) of 8 SRAMs with failing reads"; \
+	    done; \
+	    [ $$failed -gt 0 ] || { echo "sram_slack: the 100 C figures passed in every mode"; status=1; }; \
+	    echo "sram_slack: the 100 C figures fail in $$failed modes, as expected"; \
+	fi; exit $$status
+
+# Old against new: release 1.2's SRAM slack (typical views, 10% derate)
+# beside this release's, with the read paths' room at ss
+sram-slack-table:
+	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(RELEASE_ECO)))/sram_slack build/checks/$(RELEASE_ECO)/sram_slack
