@@ -29,7 +29,7 @@ FLOP_NAMES_metal2 = valid=u_capture.valid_q,start_valid=u_capture.start_valid_q,
 # Release 1.2.1 times the SRAMs at ss and ff with views derived from the kit's
 # corner data, on the layout of release 1.2 unchanged: a constraints patch,
 # SRAM views of its own and no metal stage
-PATCHES_sram_views = $(PATCHES_metal2) eco/sram_views/constraints.patch
+PATCHES_sram_views = $(PATCHES_metal2) eco/sram_views/constraints.patch eco/sram_views/bench.patch
 KIND_sram_views = views
 START_sram_views = build/eco/metal2
 START_SPEF_sram_views = 12_metal_eco

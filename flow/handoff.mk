@@ -15,9 +15,12 @@ HANDOFF_HOLD_CORNER = ff_n40C_1v95
 HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER),$(BUILD)/handoff_sdc/$(mode).$(corner).arrival))
 
+# A revision with derived SRAM views hands them over too, for timing the
+# netlist flat
+HANDOFF_MACRO_VIEWS = $(foreach master,$(MACRO_MASTERS),$(foreach corner,$(MACRO_CORNER_VIEWS),$(HANDOFF)/$(master)_$(corner).lib))
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
-    $(addprefix $(HANDOFF)/,$(notdir $(MODE_SDCS)))
+    $(addprefix $(HANDOFF)/,$(notdir $(MODE_SDCS))) $(HANDOFF_MACRO_VIEWS)
 
 .PHONY: handoff
 .SECONDARY: $(HANDOFF_TIMING_SDC) $(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_$(corner).lib) \
@@ -33,6 +36,12 @@ $(STAMPS)/handoff_gds: $(HANDOFF_GDS) FORCE
 $(HANDOFF)/$(DESIGN).gds: $(STAMPS)/handoff_gds
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_GDS) $@
+
+ifneq ($(HANDOFF_MACRO_VIEWS),)
+$(HANDOFF_MACRO_VIEWS): $(HANDOFF)/%.lib: $(MACRO_DIR)/views.done
+	@mkdir -p $(dir $@)
+	cp $(MACRO_DIR)/signoff/$*.lib $@
+endif
 
 # Mode constraints, each in one file: for the hand-off with the budgets that
 # count from the mean register arrival resolved to numbers, and without the

@@ -47,6 +47,10 @@ def worst(results, sram, kind, corners=None):
     return min(rows)
 
 
+def place(mode, corner):
+    return f'({dict(hprf="H", bprf="B", scan_shift="S")[mode]} {corner.split("_")[0]})'
+
+
 def main():
     old_dir, new_dir = sys.argv[1:3]
     old = read(old_dir, '[a-z]*.[a-z]*_*.log')
@@ -57,16 +61,17 @@ def main():
     srams = sorted({sram for _, _, sram in new})
     modes = sorted({mode for mode, _, _ in new})
     corners = sorted({corner for _, corner, _ in new})
-    print(f'Worst slack in ns over {", ".join(modes)} at {", ".join(corners)}, old / new (mode and corner of the new worst)')
+    print(f'Worst slack in ns over {", ".join(modes)} at {", ".join(corners)}, old / new, each with its mode'
+          ' (H hprf, B bprf, S scan_shift) and corner')
     print()
     header = ['SRAM', 'setup into pins', 'hold into pins', 'read setup', 'read hold', 'read room at ss', '100 C figures']
     rows = []
     for sram in srams:
         row = [sram]
         for kind in KINDS:
-            slack_old = worst(old, sram, kind)[0]
+            slack_old, mode_old, corner_old = worst(old, sram, kind)
             slack_new, mode, corner = worst(new, sram, kind)
-            row.append(f'{slack_old:.3f} / {slack_new:.3f} ({mode} {corner.split("_")[0]})')
+            row.append(f'{slack_old:.3f} {place(mode_old, corner_old)} / {slack_new:.3f} {place(mode, corner)}')
         room = worst(new, sram, 'read_setup', ['ss_100C_1v60'])[0] / LATE_DERATE
         row.append(f'{room:.2f}')
         slack_hot, mode, _ = worst(hot, sram, 'read_setup')
