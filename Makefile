@@ -228,11 +228,13 @@ ci:
 	test $$failed -eq 0
 
 # Everything from a clean checkout: the base layers' layout to GDS, each
-# metal revision on it, the release's hand-off views and pictures, the
-# project's own checks on the release's routed netlist, each revision's
-# equivalence and mask checks, the whole sign-off of the base and of each
-# revision, and the release's BPRF power from its own run
+# revision on it, the release's hand-off views and pictures, the project's
+# own checks on the release's routed netlist, the SRAM slack of the release
+# beside that of the layout it starts from, each metal revision's
+# equivalence and every revision's mask check, the whole sign-off of the
+# base and of each revision, and the release's BPRF power from its own run
 RELEASE_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
+METAL_ECOS = $(foreach eco,$(ECOS),$(if $(KIND_$(eco)),,$(eco)))
 RELEASE_NETLIST = build/eco/$(RELEASE_ECO)/final.v
 
 .PHONY: signoff
@@ -242,8 +244,13 @@ signoff: gds $(ECOS)
 	$(RELEASE_MAKE) checks CHECK_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) || status=1; \
 	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
 	$(RELEASE_MAKE) check-presetn-window check-presetn-window-fails || status=1; \
+	$(MAKE) --no-print-directory ECO=$(notdir $(START_$(RELEASE_ECO))) sram-slack || status=1; \
+	$(RELEASE_MAKE) sram-slack sram-view-check-fails || status=1; \
+	$(MAKE) --no-print-directory sram-slack-table || status=1; \
 	previous=; for eco in $(ECOS); do \
-	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
+	    case " $(METAL_ECOS) " in *" $$eco "*) \
+	        $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails || status=1;; esac; \
+	    $(MAKE) --no-print-directory ECO=$$eco mask-diff mask-diff-fails || status=1; \
 	    if [ -f eco/$$eco/revert.txt ]; then \
 	        $(MAKE) --no-print-directory ECO=$$previous equivalence-outside-fails NEXT=$$eco || status=1; \
 	    fi; \

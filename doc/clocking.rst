@@ -161,6 +161,43 @@ timed as related clocks, which gives the capture-to-core paths one
 ``clk_hi`` period. The capture unit learns the ``clk_lo`` phase from a
 toggle register in the core domain, read as timed data.
 
+SRAM timing by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives our three SRAM macros a typical view only (tt, 1.80 V,
+25 C). Up to release 1.2 the constraints time them at ss and ff with that
+view and a 10% late and early derate. From release 1.2.1 they are timed
+with slow and fast views derived from the typical ones
+(``scripts/sram_views.py``), and take the cells' 5% derates like any cell.
+The factor comes from the kit's sibling macro of the same memory compiler,
+``sram_1rw1r_32_256_8_sky130``, which has views at SS, FF, 1.70 V, 1.90 V,
+0 C and 100 C, checked against the standard cells' own ratios
+(``scripts/sram_corners.py`` prints both):
+
+=================================================== ============ ============
+term (clock-to-output)                               ss, 1.60 V,  ff, 1.95 V,
+                                                     100 C        -40 C
+=================================================== ============ ============
+process, sibling's SS or FF view at 1.80 V, 25 C     1.100        0.899
+voltage, parabola through its 1.70, 1.80 and 1.90 V  1.129        0.921
+temperature, standard cells (90th, 10th percentile)  1.072        0.937
+product                                              1.331        0.776
+standard cells, tt to the corner (median of arcs)    2.139        0.671
+factor, the larger late and the smaller early        **2.14**     **0.67**
+=================================================== ============ ============
+
+The sibling's 100 C view scales every clock-to-output by 13.2 and its 0 C
+view by 0.765, while no standard-cell arc moves by more than 1.60 over
+25 C to 100 C or below 0.79 over 25 C to 0 C, and the sibling's leakage is
+the same in every view. Neither temperature view is taken. The sibling's
+ratios are single factors, equal to three digits at every table entry,
+which marks a model rather than a simulation at the corner, so the
+standard cells' whole-corner ratio bounds the product. The sibling's
+setup (0.165 ns) and hold (-0.052 ns) figures are flat in every view, so
+they get margins of their own: setup and the clock pin's pulse-width and
+period limits take the late factor at ss and stay typical at ff, and the
+negative hold figure is taken as 0 at both corners.
+
 Insertion budget
 ----------------
 

@@ -182,3 +182,16 @@ sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
 # beside this release's, with the read paths' room at ss
 sram-slack-table:
 	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(RELEASE_ECO)))/sram_slack build/checks/$(RELEASE_ECO)/sram_slack
+
+# The constraints of a revision with derived SRAM views must stop a session
+# that reads the typical SRAM view at ss
+.PHONY: sram-view-check-fails
+sram-view-check-fails: $(BUILD)/final.def
+	@[ -n "$(MACRO_CORNER_VIEWS)" ] || { echo "sram_views: FAIL, $(ECO) has no derived SRAM views"; exit 1; }
+	@mkdir -p $(MUTANTS)
+	@if CORNER=ss_100C_1v60 MODE_SDC=$(firstword $(MODE_SDCS)) SPEF=$(ROUTED_SPEF).slow.spef \
+	    DB=$(BUILD)/final.odb MACRO_DIR=build/macros $(LAYOUT) scripts/sram_slack.tcl > $(MUTANTS)/sram_typical_at_ss.log 2>&1; then \
+	    echo "check passed the bad input sram_typical_at_ss"; exit 1; fi
+	@grep -q "memories: SRAM view .*_TT_1p8V_25C_lib read with the cells at 'ss_100C_1v60'" $(MUTANTS)/sram_typical_at_ss.log \
+	    || { echo "sram_typical_at_ss failed for another reason"; tail -3 $(MUTANTS)/sram_typical_at_ss.log; exit 1; }
+	@echo "fails as expected: sram_typical_at_ss (typical SRAM view read at ss)"
