@@ -245,7 +245,7 @@ signoff: gds $(ECOS)
 	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
 	$(RELEASE_MAKE) check-presetn-window check-presetn-window-fails || status=1; \
 	$(MAKE) --no-print-directory ECO=$(notdir $(START_$(RELEASE_ECO))) sram-slack || status=1; \
-	$(RELEASE_MAKE) sram-slack sram-view-check-fails || status=1; \
+	$(RELEASE_MAKE) sram-slack sram-slack-fails sram-view-check-fails || status=1; \
 	$(MAKE) --no-print-directory sram-slack-table || status=1; \
 	previous=; for eco in $(ECOS); do \
 	    case " $(METAL_ECOS) " in *" $$eco "*) \

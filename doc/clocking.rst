@@ -169,10 +169,12 @@ The kit gives our three SRAM macros a typical view only (tt, 1.80 V,
 view and a 10% late and early derate. From release 1.2.1 they are timed
 with slow and fast views derived from the typical ones
 (``scripts/sram_views.py``), and take the cells' 5% derates like any cell.
-The factor comes from the kit's sibling macro of the same memory compiler,
-``sram_1rw1r_32_256_8_sky130``, which has views at SS, FF, 1.70 V, 1.90 V,
-0 C and 100 C, checked against the standard cells' own ratios
-(``scripts/sram_corners.py`` prints both):
+Two estimates give the factor, and the more pessimistic one is taken for
+each corner. The first comes from the kit's sibling macro of the same
+memory compiler, ``sram_1rw1r_32_256_8_sky130``, which has views at SS,
+FF, 1.70 V, 1.90 V, 0 C and 100 C. The second is the standard cells' own
+ratio from tt to the corner, at its 90th (late) or 10th (early) percentile
+over the library's delay arcs. ``scripts/sram_corners.py`` prints both:
 
 =================================================== ============ ============
 term (clock-to-output)                               ss, 1.60 V,  ff, 1.95 V,
@@ -180,23 +182,28 @@ term (clock-to-output)                               ss, 1.60 V,  ff, 1.95 V,
 =================================================== ============ ============
 process, sibling's SS or FF view at 1.80 V, 25 C     1.100        0.899
 voltage, parabola through its 1.70, 1.80 and 1.90 V  1.129        0.921
-temperature, standard cells (90th, 10th percentile)  1.072        0.937
-product                                              1.331        0.776
-standard cells, tt to the corner (median of arcs)    2.139        0.671
-factor, the larger late and the smaller early        **2.14**     **0.67**
+temperature (see below)                              1.072        0.497
+sibling's product                                    1.331        0.411
+standard cells, tt to the corner                     2.474        0.577
+factor                                               **2.48**     **0.41**
 =================================================== ============ ============
 
-The sibling's 100 C view scales every clock-to-output by 13.2 and its 0 C
-view by 0.765, while no standard-cell arc moves by more than 1.60 over
-25 C to 100 C or below 0.79 over 25 C to 0 C, and the sibling's leakage is
-the same in every view. Neither temperature view is taken. The sibling's
-ratios are single factors, equal to three digits at every table entry,
-which marks a model rather than a simulation at the corner, so the
-standard cells' whole-corner ratio bounds the product. The sibling's
-setup (0.165 ns) and hold (-0.052 ns) figures are flat in every view, so
-they get margins of their own: setup and the clock pin's pulse-width and
-period limits take the late factor at ss and stay typical at ff, and the
-negative hold figure is taken as 0 at both corners.
+A temperature view of the sibling is taken where its ratio lies within 10%
+of the standard cells' spread for the same step. The 100 C view scales
+every clock-to-output by 13.2, while the cells' arcs move by 0.86 to 1.60
+from 25 C to 100 C, so it is not taken, and the late temperature term is
+the cells' 90th percentile. The 0 C view (0.765) lies 3% below the cells'
+spread for 25 C to 0 C (0.79 to 1.05) and is taken, carried on to -40 C
+as a ratio per degree. The sibling's ratios are single factors, equal to
+three digits at every table entry, which marks its characterizer's model
+rather than a simulation at the corner. The late factor is therefore the
+cells' own, and the early one the sibling's. The sibling's setup
+(0.165 ns) and hold (-0.052 ns) figures are flat in every view, so they
+get margins of their own: setup and the clock pin's pulse-width and period
+limits take the late factor at ss and stay typical at ff, and the negative
+hold figure is taken as 0 at both corners. Internal power scales with the
+square of the supply, as in the sibling's voltage views, and leakage stays
+typical.
 
 Insertion budget
 ----------------

@@ -41,7 +41,16 @@ by a reviewer with no part in it, for failures in each reset alone and
 both together, across both rate modes and the crossing, at power-up and in
 test mode, with directed simulations of the capture unit. It found F-3 to
 F-8, and the change was fixed before the layout. The fixed version was not
-read again; the bench's sweep and seed runs were made on it.
+read again before release 1.2; the bench's sweep and seed runs were made
+on it.
+
+Release 1.2.1 keeps the 1.2 layout and times the SRAMs at ss and ff with
+views derived from the kit's corner data. A reviewer with no part in it
+read the final capture change of 1.2 and this release's derivation and
+constraints change before the release (V-1 to V-10). The reading found no
+logic error in the capture change, traced every fall time of F-1 against
+the RTL and the metal table, and confirmed the fixes of F-1 to F-9 except
+for the wording of F-6 and F-8 (V-9, V-10).
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +525,8 @@ read again; the bench's sweep and seed runs were made on it.
      - note
      - Left as it is: the project makes no structural patterns, and the
        integration notes ask for the patterns of that cone to be made
-       again. After test mode both resets clear the flops within one
-       ``clk_hi`` edge.
+       again. After test mode both resets clear the flops within two
+       ``clk_hi`` edges while ``clk_hi`` runs (V-10).
      - integration notes, metal revision 2
    * - F-9
      - Software could not tell release 1.2 from 1.1.1, whose ID both read
@@ -527,3 +536,87 @@ read again; the bench's sweep and seed runs were made on it.
        of the ID mux of revision 1 takes the island's tie-low, and bit 1
        gets a mux of its own at its output buffer on the same decode.
      - every ID read of the bench; the metal table's equivalence
+   * - V-3
+     - The late and early factors were the standard cells' median ratios
+       (2.14, 0.67), central estimates rather than bounds, while the SRAMs
+       lost their extra 5% derate.
+     - minor
+     - The cells' 90th and 10th percentiles over their delay arcs (2.474,
+       0.577) bound the sibling's product; the late factor is 2.48.
+     - ``scripts/sram_corners.py``; Clocking and resets
+   * - V-4
+     - The sibling's 0 C view (x0.765) was rejected although it lies only
+       3% outside the cells' spread, and rejecting it made the early factor
+       less pessimistic.
+     - minor
+     - A temperature view is taken within 10% of the cells' spread. The
+       0 C view is taken and carried on to -40 C as a ratio per degree,
+       which gives the early factor of 0.41.
+     - ``scripts/sram_corners.py``; SRAM slack table (read hold)
+   * - V-5
+     - The derived views kept 1.8 V internal power beside a 1.60 or 1.95 V
+       supply, named their operating point OC, passed a positive hold
+       figure through untouched and did not mark the scaled setup as an
+       estimate.
+     - minor
+     - Internal power scales with the square of the supply; the operating
+       point takes the corner's name (process 1.0, as in the kit's own ss
+       and ff cell libraries); a positive hold in the typical view stops
+       the generator; each view's header states every rule and that it is
+       no characterization. Leakage stays typical, and the block's power is
+       signed off at tt.
+     - ``scripts/sram_views.py``
+   * - V-6
+     - The constraints' view-corner check passed when no SRAM view matched,
+       judged a session with both cell corners against one of them, and
+       the flow's reader fell back to the typical view when a derived one
+       was missing.
+     - minor
+     - The check fails with no SRAM view or no cell library, and says that
+       it leaves out a session with both corners (the clock reports, which
+       measure the tree alone). The reader refuses to fall back where the
+       folder holds derived views. The check fails as expected on the
+       typical view read at ss (``make ECO=sram_views
+       sram-view-check-fails``).
+     - constraints patch of release 1.2.1; ``flow/macro_libs.tcl``
+   * - V-7
+     - The SRAM slack check failed when the read paths passed under the
+       sibling's 100 C figures, so a better view would have broken it, and
+       the risk note left out the minimum period.
+     - minor
+     - The 100 C run is a risk figure that judges nothing; the check's fail
+       test is its own (clock-to-output x20). The integration notes give
+       the minimum period under those figures (about 32 ns, over both core
+       clocks' periods).
+     - ``make sram-slack``, ``sram-slack-fails``
+   * - V-8
+     - The interface specification called the picker run and ``fe_gain``
+       exact for every fall outside the 7 ns windows, but the clear reaches
+       the registers that an accepted start loads at different times, and
+       for a fall between E0 and E1 they can split.
+     - minor
+     - The specification leaves the picker run and ``fe_gain`` free for a
+       fall between E0 and E1; RESET_ABORT, PACKETS and the stream stay
+       exact. The window check now measures all 64 capture registers that
+       CFG_VALID feeds: at ss their boundaries reach 11.0 ns before E1,
+       inside the 12.0 ns since E0.
+     - ``make release-check-presetn-window``
+   * - V-9
+     - The window check read only the latest clear arrival, while the
+       statement that the clear always comes after the clock needs the
+       earliest, and it was not run at tt.
+     - note
+     - The check reads the earliest and the latest arrival of the clear and
+       of the clock, at ss, tt and ff (tt with the hand-off's typical
+       parasitics). Boundaries at E0: -5.91 to -3.38 ns at ss, -2.84 to
+       -1.55 ns at tt, -1.79 to -0.94 ns at ff.
+     - ``make release-check-presetn-window``
+   * - V-10
+     - F-8 said both resets clear the new flops within one ``clk_hi`` edge;
+       ``refused_q`` can load a stale start at the first edge in reset and
+       clears at the second, and the three flops have no reset of their own.
+     - note
+     - F-8's wording corrected. The resets' minimum lengths hold them for
+       at least eight edges with ``clk_hi`` running, which the interface
+       specification requires.
+     - F-8

@@ -409,7 +409,14 @@ either outcome is allowed:
   edge after E1 (E2), the start counts as a packet in progress as well. In
   both cases no byte of it is sent, no other flag is set, it does not
   count in PACKETS, and RESET_ABORT is set after ``presetn`` rises. A
-  refused start runs no picker, and leaves ``fe_gain`` unchanged. A start refused at E1 with
+  start refused for a fall before E0, or for a reason of its own with
+  ``presetn`` falling after E1, runs no picker and leaves ``fe_gain``
+  unchanged. For a fall between E0 and E1, whether the picker runs and
+  whether ``fe_gain`` restarts at AGC.INIT is free: the clear reaches the
+  registers that an accepted start loads at different times, and at ss a
+  fall up to 11 ns before E1 may reach some of them after that edge and
+  others before it. RESET_ABORT, PACKETS and the stream stay exact there.
+  A start refused at E1 with
   ``presetn`` falling after E2 leaves no flag, since the reset returns
   ERRORS to 0. Where ``presetn`` falls before E0, the start is refused and
   no flag is set. The edges that count are those at the capture registers:
@@ -419,10 +426,11 @@ either outcome is allowed:
   in the 7 ns before E0 may give either outcome, and so may one falling in
   the 7 ns before E2 for a start refused for a reason of its own. A fall
   anywhere else gives exactly the outcome above. The window holds at every
-  corner: the clear reaches the capture registers' inputs up to 8.4 ns
-  after the pin at ss and 2.7 ns at ff, and always later than ``clk_hi``
-  reaches their clock pins (2.8 and 1.0 ns after its own pin), so the
-  boundary lies between about 6 and 0.5 ns before the edge at the pins.
+  corner: the clear reaches the capture registers' inputs 6.2 to 8.4 ns
+  after the pin at ss and 1.9 to 2.7 ns at ff, and always later than
+  ``clk_hi`` reaches their clock pins (2.8 and 1.0 ns after its own pin),
+  so the boundary lies between about 6 and 0.9 ns before the edge at the
+  pins.
 
 The core clock stops while ``rf_rst_n`` is low and restarts about 12
 ``clk_hi`` cycles after it rises.

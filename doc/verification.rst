@@ -48,7 +48,7 @@ taken, and during and after each reset as the specification's Resets
 section fixes it. Where the ports cannot place the FIFO's last byte to the
 cycle (within two pclk cycles of the first read that shows BUSY low) the
 read leaves DRAINING free, and each run prints how many reads it checked
-exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in release 1.2).
+exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in releases 1.2 and 1.2.1).
 
 ============================= ===============================================================
 run                           content
@@ -88,13 +88,16 @@ test=errors, then drain_cut   register map rules, refused starts, CIR writes dur
                               back through their end
 test=stall                    5 us stalls in both modes, one in the middle of a block so that
                               the drain is checked byte by byte, backpressure, OVERFLOW;
-                              part 2 of the BPRF end-of-packet sweep
+                              part 2 of the BPRF end-of-packet sweep. Then reset_bprf:
+                              twelve ``rf_rst_n`` pulses with RATE = BPRF, STATUS read back
+                              to back from each release (release 1.2.1, below)
 test=reset_rf (two seeds)     ``rf_rst_n`` alone mid-packet, accesses in the first cycle after;
                               the HPRF end-of-packet sweep, half each: ``rf_rst_n`` falling at
                               each ``clk_hi`` cycle from the last chip to the latency limit
                               plus two core cycles (15 HPRF, 31 BPRF trials), the next packet
                               as soon as CFG_VALID reads high, every byte and ``pl_last``
-                              compared
+                              compared. Then cfg_start_hprf (seed 17) or cfg_start_bprf (seed
+                              27), the configuration-arrival sweep (release 1.2.1, below)
 test=reset_apb                ``presetn`` alone mid-packet and during the picker, accesses in
                               the first cycle after, CIR_PEAK once the picker has finished,
                               a write held over ``presetn``; the release of ``presetn`` at
@@ -112,6 +115,39 @@ test=cases                    the model's cases (``tests/cases``, FINGERS = 6) t
                               model's decoded bytes, errors included, so any deviation in
                               the datapath changes bytes
 ============================= ===============================================================
+
+The configuration-arrival sweep (release 1.2.1) puts one ``fe_start`` in
+each trial, at the same phase of ``pclk`` against ``clk_hi`` and
+``clk_lo`` in every trial of a sweep, and moves it in single ``clk_hi``
+cycles across the moment the configuration reaches the capture side:
+after a PAYLOAD_LEN write (CTRL.ENABLE already set), after a PAYLOAD_LEN
+and CTRL.ENABLE write pair, and after an ``rf_rst_n`` release (every edge
+from the third to eight past the switch, then every 16th to 2 us). Each
+trial is either refused, with ERRORS reading START_REJECTED alone, BUSY
+low and PACKETS, PICKER_DONE, ``fe_gain`` and the stream unchanged, or
+accepted, with ERRORS 0, BUSY high, ``fe_gain`` at the new AGC.INIT and
+the packet decoded with the new PAYLOAD_LEN and seed. Anything else fails.
+Each sweep must switch from refused to accepted exactly once, within the
+specification's bounds (16 pclk cycles after the last write, 2 us after
+the release); between them the switch point itself is free. The last
+sweep repeats the ``rf_rst_n`` one with ``presetn`` alone falling 3 ns
+after the edge that samples the start: RESET_ABORT must follow exactly the
+trials that the replay accepted, and no flag may be set for the others
+(design review F-3). With the configuration-valid history taken from
+CFG_VALID's output instead of its next state, every run fails at the trial
+sampled where CFG_VALID rises (42 of 42 runs, seeds 1 to 20 and the run
+list's own). Seeds 1 to 20 pass on both run lines. Each seed covers one
+phase of ``pclk`` against ``clk_hi``.
+
+reset_bprf (release 1.2.1) sets RATE to BPRF and pulses ``rf_rst_n``
+alone twelve times at random phases. From each release it reads STATUS
+back to back until CFG_VALID reads 1 and five reads more: from the second
+read with CFG_VALID high on, CFG_VALID, RATE_BPRF and SWITCHING must show
+a finished switch, since CFG_VALID rises only once the core clock runs at
+the configured rate and the other bits follow within the crossing's lag.
+The first such read is left free, because the bits cross separately. A
+BPRF packet then decodes. It catches the mutant draw's survivor 104
+(below) in 60 of 60 seeds; one reset alone sees it about half the time.
 
 The ``presetn`` start sweep lets ``presetn`` alone fall for its minimum
 length (105 ns) at every whole ns from two ``clk_hi`` cycles before the

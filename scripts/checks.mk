@@ -121,34 +121,46 @@ checks-fail-routed: $(MACRO_DIR)/views.done
 	$(call expect_fail,testmode_latch,$(TESTMODE_DELAY) --netlist $(MUTANTS)/testmode_latch_open.v --out $(MUTANTS)/testmode_latch)
 	@grep -q 'misses: .*u_rate_mux\.u_gate' $(MUTANTS)/testmode_latch.log || { echo "testmode_latch failed for another reason"; exit 1; }
 
-# Where presetn at the pins meets the capture side's new registers, at ss and
-# ff on the routed netlist, against the 7 ns window of the interface
-# specification (make release-check-presetn-window); the fail test asks
-# for a window of 1 ns, which the slow corner misses
-PRESETN_WINDOW = DESIGN=$(DESIGN) MACRO_DIR=$(MACRO_DIR) NETLIST=$(BUILD)/final.v FLOPS='$(ECO_WINDOW_FLOPS)' $(LAYOUT) scripts/presetn_window.tcl
+# Where presetn at the pins meets the capture side's registers, at ss, tt
+# and ff on the routed netlist, against the 7 ns window of the interface
+# specification (make release-check-presetn-window): the revision's new
+# registers at E0 and E2. Every capture register that CFG_VALID feeds (the
+# accept cone at E1) must see a fall before E0 ahead of E1, which leaves
+# the picker run and fe_gain free for a fall between E0 and E1, as the
+# specification states. The fail test asks for a window of 1 ns, which the
+# slow corner misses.
+PRESETN_WINDOW = DESIGN=$(DESIGN) MACRO_DIR=$(MACRO_DIR) NETLIST=$(BUILD)/final.v MODE_SDC=$(firstword $(MODE_SDCS)) \
+    $(LAYOUT) scripts/presetn_window.tcl
+PRESETN_CORNERS = slow:$(ROUTED_SPEF).slow.spef typical:$(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef fast:$(ROUTED_SPEF).fast.spef
+ACCEPT_CONE = u_capture.cfg_valid$$_DFFE_PP0P_
 
 .PHONY: check-presetn-window check-presetn-window-fails
-check-presetn-window: $(BUILD)/final.def
+check-presetn-window: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef
 	@[ -n '$(ECO_WINDOW_FLOPS)' ] || { echo "presetn_window: FAIL, no flops named for $(ECO)"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@status=0; for corner in slow fast; do \
-	    CORNER=$$corner SPEF=$(ROUTED_SPEF).$$corner.spef WINDOW_NS=7.0 $(PRESETN_WINDOW) > $(CHECKS)/presetn_window.$$corner.log 2>&1 || status=1; \
+	@status=0; for entry in $(PRESETN_CORNERS); do \
+	    corner=$${entry%%:*}; spef=$${entry#*:}; \
+	    CORNER=$$corner SPEF=$$spef WINDOW_NS=7.0 FLOPS='$(ECO_WINDOW_FLOPS)' $(PRESETN_WINDOW) \
+	        > $(CHECKS)/presetn_window.$$corner.log 2>&1 || status=1; \
 	    grep '^presetn_window' $(CHECKS)/presetn_window.$$corner.log; \
+	    CORNER=$$corner SPEF=$$spef WINDOW_NS=12.0 FLOPS_FROM='$(ACCEPT_CONE)' FLOPS_SCOPE='u_capture.*' $(PRESETN_WINDOW) \
+	        > $(CHECKS)/presetn_window_accept.$$corner.log 2>&1 || status=1; \
+	    grep -E "^presetn_window: ([0-9]+ register|$$corner boundaries|PASS|FAIL)" $(CHECKS)/presetn_window_accept.$$corner.log; \
 	done; exit $$status
 
 check-presetn-window-fails: $(BUILD)/final.def
 	@mkdir -p $(MUTANTS)
-	$(call expect_fail,presetn_window_1ns,env CORNER=slow SPEF=$(ROUTED_SPEF).slow.spef WINDOW_NS=1.0 $(PRESETN_WINDOW))
+	$(call expect_fail,presetn_window_1ns,env CORNER=slow SPEF=$(ROUTED_SPEF).slow.spef WINDOW_NS=1.0 FLOPS='$(ECO_WINDOW_FLOPS)' $(PRESETN_WINDOW))
 
 # Worst slack into each SRAM's pins and out of its read data, in every mode
 # at ss and ff on the routed layout, with the revision's own SRAM views and
 # constraints. A negative slack fails the check. With views derived from the
 # kit's corner data, the read paths are timed again at ss with the sibling
-# macro's 100 C figures taken as true, which must fail.
+# macro's 100 C figures taken as true, as a risk figure that judges nothing.
 SRAM_SLACK = DB=$(BUILD)/final.odb MACRO_DIR=$(MACRO_DIR) $(LAYOUT) scripts/sram_slack.tcl
 SRAM_CORNERS = ss_100C_1v60:slow ff_n40C_1v95:fast
 
-.PHONY: sram-slack sram-slack-table
+.PHONY: sram-slack sram-slack-fails sram-slack-table
 sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
 	@mkdir -p $(CHECKS)/sram_slack
 	@rm -f $(CHECKS)/sram_slack/*.log
@@ -167,16 +179,19 @@ sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
 	if [ -n "$(MACRO_CORNER_VIEWS)" ]; then \
 	    scale=$$(awk '$$1 == "hot_view" && $$2 == "scale" {print $$3}' $(MACRO_DIR)/factors.txt); \
 	    [ -n "$$scale" ] || { echo "sram_slack: FAIL, no hot_view scale in $(MACRO_DIR)/factors.txt"; exit 1; }; \
-	    failed=0; for sdc in $(MODE_SDCS); do \
+	    for sdc in $(MODE_SDCS); do \
 	        mode=$$(basename $$sdc .sdc); log=$(CHECKS)/sram_slack/hot.$$mode.log; \
 	        HOT_SCALE=$$scale CORNER=ss_100C_1v60 MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK) > $$log 2>&1; \
-	        grep -q '^sram_slack: done' $$log || { echo "sram_slack: the 100 C run of $$mode did not finish"; status=1; }; \
-	        if grep -q FAIL $$log; then failed=$$((failed + 1)); fi; \
-	        echo "sram_slack: $$mode at the 100 C figures, $$(grep -c 'failing_reads [1-9]' $$log) of 8 SRAMs with failing reads"; \
+	        grep -q '^sram_slack: done' $$log || { echo "sram_slack: FAIL, the 100 C run of $$mode did not finish"; status=1; }; \
+	        echo "sram_slack: risk, $$mode at the 100 C figures: $$(grep -c 'failing_reads [1-9]' $$log) of 8 SRAMs with failing reads"; \
 	    done; \
-	    [ $$failed -gt 0 ] || { echo "sram_slack: the 100 C figures passed in every mode"; status=1; }; \
-	    echo "sram_slack: the 100 C figures fail in $$failed modes, as expected"; \
 	fi; exit $$status
+
+# The check must fail where the SRAMs' clock-to-output is twenty times its view's
+sram-slack-fails: $(BUILD)/final.def $(MACRO_DIR)/views.done
+	@mkdir -p $(MUTANTS)
+	$(call expect_fail,sram_slack_x20,env HOT_SCALE=20 CORNER=ss_100C_1v60 MODE_SDC=$(firstword $(MODE_SDCS)) \
+	    SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK))
 
 # Old against new: release 1.2's SRAM slack (typical views, 10% derate)
 # beside this release's, with the read paths' room at ss

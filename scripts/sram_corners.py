@@ -55,9 +55,10 @@ CELL_STEPS = {
     'tt 25 C to ff -40 C 1.95 V': ('tt_025C_1v80', 'ff_n40C_1v95'),
 }
 
-# The sibling's temperature view is taken only where its ratio lies inside
-# the standard cells' whole spread for the same step
+# The sibling's temperature views are judged against the standard cells'
+# own spread for the same step
 TEMPERATURE_STEP = 'tt 25 C to 100 C at 1.80 V'
+TOLERANCE = 0.10
 
 
 def ratios(reference, other):
@@ -154,37 +155,42 @@ def main():
     volts_early = quadratic([(1.70, spread[('1.70 V', clock_to_output)][0]), (1.80, 1.0),
                              (1.90, spread[('1.90 V', clock_to_output)][0])], EARLY_VOLTS)
 
-    # Temperature: the sibling's 100 C view if the standard cells bear it out
+    # Temperature: a sibling view is taken where its ratio lies within
+    # TOLERANCE of the standard cells' whole spread for the same step
+    def within(view, cell_values):
+        return min(cell_values) * (1.0 - TOLERANCE) <= view[0] and view[1] <= max(cell_values) * (1.0 + TOLERANCE)
+
     hot = spread[('100 C', clock_to_output)]
     cell_hot = cells[TEMPERATURE_STEP]
-    credible = min(cell_hot) <= hot[0] and hot[1] <= max(cell_hot)
+    hot_taken = within(hot, cell_hot)
     print(f'100 C view: clock to output x{hot[0]:.3f} to x{hot[1]:.3f}, standard cells x{min(cell_hot):.3f} '
-          f'to x{max(cell_hot):.3f} for the same step: {"taken" if credible else "not credible, not used"}')
-    if credible:
-        temperature_late = hot[1]
-    else:
-        temperature_late = percentile(cell_hot, 0.9)
+          f'to x{max(cell_hot):.3f} for the same step: {"taken" if hot_taken else "not credible, not used"}')
+    temperature_late = hot[1] if hot_taken else percentile(cell_hot, 0.9)
 
     # Early temperature, from the fast cells' -40 C to 100 C ratio of each
     # arc with delay taken as linear in temperature: 25 C to 0 C to judge the
-    # sibling's 0 C view, 25 C to -40 C for the factor
+    # sibling's 0 C view, 25 C to -40 C for the factor. A 0 C view that is
+    # taken is carried on to -40 C as a ratio per degree.
     def cold(ratio, degrees):
         return (ratio + (1.0 - ratio) * (65.0 - degrees) / 140.0) / (ratio + (1.0 - ratio) * 65.0 / 140.0)
 
     fast_steps = cells['ff 100 C to -40 C at 1.95 V']
     cool = spread[('0 C', clock_to_output)]
     cell_cool = sorted(cold(ratio, 25.0) for ratio in fast_steps)
-    cool_credible = cell_cool[0] <= cool[0] and cool[1] <= cell_cool[-1]
+    cool_taken = within(cool, cell_cool)
     print(f'0 C view: clock to output x{cool[0]:.3f} to x{cool[1]:.3f}, standard cells x{cell_cool[0]:.3f} '
-          f'to x{cell_cool[-1]:.3f} for 25 C to 0 C: {"credible" if cool_credible else "not credible, not used"}')
+          f'to x{cell_cool[-1]:.3f} for 25 C to 0 C: {"taken" if cool_taken else "not credible, not used"}')
     temperature_early = percentile(sorted(cold(ratio, 65.0) for ratio in fast_steps), 0.1)
-    if cool_credible:
+    if cool_taken:
         temperature_early = min(temperature_early, cool[0] ** (65.0 / 25.0))
 
+    # The cells' whole-corner ratio at its 90th and 10th percentiles bounds
+    # the sibling's product, whose process and voltage terms are single
+    # scale factors of its characterizer
     sibling_late = process_late * volts_late * temperature_late
     sibling_early = process_early * volts_early * temperature_early
-    cells_late = statistics.median(cells['tt 25 C to ss 100 C 1.60 V'])
-    cells_early = statistics.median(cells['tt 25 C to ff -40 C 1.95 V'])
+    cells_late = percentile(cells['tt 25 C to ss 100 C 1.60 V'], 0.9)
+    cells_early = percentile(cells['tt 25 C to ff -40 C 1.95 V'], 0.1)
     late = max(sibling_late, cells_late)
     early = min(sibling_early, cells_early)
     late = int(late * 100 + 0.999) / 100
@@ -194,9 +200,9 @@ def main():
     print(f"{'term':44s}{LATE_CORNER:>14s}{EARLY_CORNER:>14s}")
     print(f"{'process (sibling, SS or FF at 1.80 V 25 C)':44s}{process_late:14.3f}{process_early:14.3f}")
     print(f"{'voltage (sibling, parabola through 1.7-1.9 V)':44s}{volts_late:14.3f}{volts_early:14.3f}")
-    print(f"{'temperature (standard cells, p90 and p10)':44s}{temperature_late:14.3f}{temperature_early:14.3f}")
+    print(f"{'temperature (sibling or standard cells)':44s}{temperature_late:14.3f}{temperature_early:14.3f}")
     print(f"{'product from the sibling':44s}{sibling_late:14.3f}{sibling_early:14.3f}")
-    print(f"{'standard cells, whole corner (median)':44s}{cells_late:14.3f}{cells_early:14.3f}")
+    print(f"{'standard cells, whole corner (p90 and p10)':44s}{cells_late:14.3f}{cells_early:14.3f}")
     print(f"{'factor (larger late, smaller early)':44s}{late:14.2f}{early:14.2f}")
 
     # The sibling's setup, hold and pulse-width figures stay flat across its

@@ -1,11 +1,13 @@
 --- a/design.json
 +++ b/design.json
-@@ -88,8 +88,8 @@
+@@ -87,9 +87,9 @@
+       "+test=short +seed=23 +end_bprf=4of4",
        "+test=switch +seed=14 +scan_clock=0",
        "+test=errors +seed=15 +then=drain_cut",
-       "+test=stall +seed=16 +end_bprf=2of4",
+-      "+test=stall +seed=16 +end_bprf=2of4",
 -      "+test=reset_rf +seed=17 +end_hprf=1of2",
 -      "+test=reset_rf +seed=27 +end_hprf=2of2",
++      "+test=stall +seed=16 +end_bprf=2of4 +then=reset_bprf",
 +      "+test=reset_rf +seed=17 +end_hprf=1of2 +then=cfg_start_hprf",
 +      "+test=reset_rf +seed=27 +end_hprf=2of2 +then=cfg_start_bprf",
        "+test=reset_apb +seed=18 +then=presetn_start_bprf",
@@ -14,12 +16,14 @@
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -5,8 +5,8 @@
+@@ -4,9 +4,9 @@
+ +test=short +seed=23 +end_bprf=4of4
  +test=switch +seed=14 +scan_clock=0
  +test=errors +seed=15 +then=drain_cut
- +test=stall +seed=16 +end_bprf=2of4
+-+test=stall +seed=16 +end_bprf=2of4
 -+test=reset_rf +seed=17 +end_hprf=1of2
 -+test=reset_rf +seed=27 +end_hprf=2of2
+++test=stall +seed=16 +end_bprf=2of4 +then=reset_bprf
 ++test=reset_rf +seed=17 +end_hprf=1of2 +then=cfg_start_hprf
 ++test=reset_rf +seed=27 +end_hprf=2of2 +then=cfg_start_bprf
  +test=reset_apb +seed=18 +then=presetn_start_bprf
@@ -28,7 +32,57 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
 diff -ruN a/tb/stikine_tb.sv b/tb/stikine_tb.sv
 --- a/tb/stikine_tb.sv
 +++ b/tb/stikine_tb.sv
-@@ -2649,6 +2649,505 @@
+@@ -1962,6 +1962,49 @@
+     set_rate(1'b0);
+   endtask
+ 
++  // rf_rst_n alone in BPRF, with STATUS read back to back from each release. CFG_VALID waits for the core clock to
++  // run at RATE, but each STATUS bit shows a change 2 to 4 pclk cycles late on its own, so RATE_BPRF and SWITCHING
++  // are judged from the read after the first that shows CFG_VALID. Reads come only every two cycles, so the release
++  // is repeated at random phases.
++  task automatic test_reset_bprf();
++    logic [31:0] status;
++    bit error;
++    realtime released;
++    int valid_reads;
++
++    set_rate(1'b1);
++    for (int round = 0; round < 12; round++) begin
++      pulse_reset(1'b1, 1'b0, 100.0 + $urandom_range(0, 50000) / 1000.0, 0.0, 1'b0);
++      released = $realtime;
++      valid_reads = 0;
++      while (valid_reads < 6) begin
++        apb_access(1'b0, REG_STATUS, 32'h0, status, error, 1'b1);
++        if (error) begin
++          // PSLVERR until the release has passed the pclk synchronizer
++          if ($realtime - released > 4.0 * pclk_period) begin
++            fail($sformatf("apb_pslverr: STATUS read %0.1f ns after rf_rst_n rose", $realtime - released));
++            break;
++          end
++        end else if (valid_reads > 0) begin
++          valid_reads++;
++          if (status[ST_CFG_VALID] !== 1'b1 || status[ST_RATE_BPRF] !== 1'b1 || status[ST_SWITCHING] !== 1'b0)
++            fail($sformatf("STATUS: 0x%02x in read %0d after the first with CFG_VALID, expected CFG_VALID and RATE_BPRF high, SWITCHING low",
++                           status[5:0], valid_reads - 1));
++        end else if (status[ST_CFG_VALID] === 1'b1) begin
++          valid_reads = 1;
++          $display("%0.1f ns: CFG_VALID read high %0.1f ns after rf_rst_n rose in BPRF, STATUS 0x%02x", $realtime,
++                   $realtime - released, status[5:0]);
++        end else if ($realtime - released > CFG_VALID_NS) begin
++          fail($sformatf("STATUS.CFG_VALID: low %0.0f ns after rf_rst_n rose (STATUS 0x%02x)", CFG_VALID_NS, status[5:0]));
++          break;
++        end
++      end
++    end
++    check_after_reset();
++    check_counters();
++    run_packet(16, 0);
++  endtask
++
+   task automatic test_errors();
+     logic [31:0] data;
+     bit error;
+@@ -2649,6 +2692,505 @@
      run_packet(16, 0);
    endtask
  
@@ -534,7 +588,15 @@ diff -ruN a/tb/stikine_tb.sv b/tb/stikine_tb.sv
    // Model cases back to back. The first is a noisy one, so that its bytes also depend on the decoder's start state
    // after reset, and the later noisy ones follow packets of either rate. The equalizer cases at STEP 6 expect the
    // model's wrong bytes, and each is followed by a case at another DFE setting.
-@@ -2785,6 +3284,8 @@
+@@ -2778,6 +3320,7 @@
+       "bprf": test_bprf();
+       "short": test_short();
+       "switch": test_switch();
++      "reset_bprf": test_reset_bprf();
+       "errors": test_errors();
+       "stall": test_stall();
+       "reset_rf": test_reset_rf();
+@@ -2785,6 +3328,8 @@
        "reset_sweep": test_reset_sweep();
        "presetn_start_hprf": test_presetn_start(1'b0);
        "presetn_start_bprf": test_presetn_start(1'b1);
