@@ -5,6 +5,7 @@ MODE_SDCS ?= constraints/hprf.sdc constraints/bprf.sdc constraints/scan_shift.sd
 PLACE_SDCS ?= $(filter-out %scan_shift.sdc,$(MODE_SDCS))
 MACRO_DIR = build/macros
 MACRO_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_CHARACTERIZED = scripts/sram_spice/characterization.txt
 
 # rtl/, tb/, model/, constraints/ and flow/ hold the design of the release
 # 1.1 base layers. The metal revisions in eco/ patch a copy of it, and inside
@@ -40,7 +41,7 @@ define stamp
 endef
 
 # Macro views
-$(STAMPS)/macros: flow/macro_views.tcl $(if $(MACRO_CORNER_VIEWS),scripts/sram_corners.py scripts/sram_views.py scripts/liberty_arcs.py) FORCE
+$(STAMPS)/macros: flow/macro_views.tcl $(if $(MACRO_CORNER_VIEWS),scripts/sram_corners.py scripts/sram_views.py scripts/liberty_arcs.py $(SRAM_CHARACTERIZED)) FORCE
 	$(call stamp,$(strip $(MACRO_MASTERS) $(MACRO_CORNER_VIEWS)))
 
 $(MACRO_DIR)/views.done: $(STAMPS)/macros
@@ -57,9 +58,9 @@ mkdir -p $(MACRO_DIR)/signoff
 	python3 scripts/sram_corners.py --factors $(MACRO_DIR)/factors.txt > $(MACRO_DIR)/derivation.txt
 	for master in $(MACRO_MASTERS); do for corner in $(MACRO_CORNER_VIEWS); do \
 	    python3 scripts/sram_views.py $(SRAM_KIT_LIB)/$${master}_TT_1p8V_25C.lib $$corner $(MACRO_DIR)/factors.txt \
-	        $(MACRO_DIR)/signoff/$${master}_$$corner.lib || exit 1; \
+	        $(MACRO_DIR)/signoff/$${master}_$$corner.lib --characterized $(SRAM_CHARACTERIZED) || exit 1; \
 	    python3 scripts/sram_views.py $(SRAM_KIT_LIB)/$${master}_TT_1p8V_25C.lib $$corner $(MACRO_DIR)/factors.txt \
-	        $(MACRO_DIR)/$${master}_$$corner.lib --flow > /dev/null || exit 1; \
+	        $(MACRO_DIR)/$${master}_$$corner.lib --characterized $(SRAM_CHARACTERIZED) --flow > /dev/null || exit 1; \
 	done; done
 	sed -n '/^term/,$$p' $(MACRO_DIR)/derivation.txt
 endef
@@ -68,13 +69,11 @@ endef
 $(STAMPS)/synth: tools/synth.tcl tools/tools.mk flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(MACRO_DIR)/views.done FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SDC))
 
-ifneq ($(ECO_KIND),views)
 $(BUILD)/synth.v: $(STAMPS)/synth
 	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@awk '/ cells$$/ && !total {cells = $$1; total = $$2} /sky130_sram_/ {macros += $$1; macro_area += $$2} \
 	    END {printf "synth: %d cells, %.0f um2 of standard cells, %d macros\n", cells - macros, total - macro_area, macros}' \
 	    $(BUILD)/synth.cells.rpt | tee $(BUILD)/synth.record
-endif
 
 # Floorplan, scan swap and power grid
 LAYOUT_COMMON = tools/tools.mk tools/layout_hooks.tcl flow/settings.tcl flow/scan.tcl flow/timing.tcl
@@ -234,7 +233,6 @@ ci:
 # equivalence and every revision's mask check, the whole sign-off of the
 # base and of each revision, and the release's BPRF power from its own run
 RELEASE_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
-METAL_ECOS = $(foreach eco,$(ECOS),$(if $(KIND_$(eco)),,$(eco)))
 RELEASE_NETLIST = build/eco/$(RELEASE_ECO)/final.v
 
 .PHONY: signoff
@@ -248,9 +246,7 @@ signoff: gds $(ECOS)
 	$(RELEASE_MAKE) sram-slack sram-slack-fails sram-view-check-fails || status=1; \
 	$(MAKE) --no-print-directory sram-slack-table || status=1; \
 	previous=; for eco in $(ECOS); do \
-	    case " $(METAL_ECOS) " in *" $$eco "*) \
-	        $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails || status=1;; esac; \
-	    $(MAKE) --no-print-directory ECO=$$eco mask-diff mask-diff-fails || status=1; \
+	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
 	    if [ -f eco/$$eco/revert.txt ]; then \
 	        $(MAKE) --no-print-directory ECO=$$previous equivalence-outside-fails NEXT=$$eco || status=1; \
 	    fi; \

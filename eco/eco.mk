@@ -7,7 +7,7 @@
 # it and BUILD is its folder.
 
 # Revisions in order, each with its patches and the layout it starts from
-ECOS = metal1 metal2 sram_views
+ECOS = metal1 metal2 metal3
 RELEASE_ECO = $(lastword $(ECOS))
 
 PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
@@ -26,17 +26,19 @@ WRONG_WHAT_metal2 = the refused flag's hold mux with its inputs swapped
 WINDOW_FLOPS_metal2 = spare_26_7 spare_18_7
 FLOP_NAMES_metal2 = valid=u_capture.valid_q,start_valid=u_capture.start_valid_q,refused=u_capture.refused_q
 
-# Release 1.2.1 times the SRAMs at ss and ff with views derived from the kit's
-# corner data, on the layout of release 1.2 unchanged: a constraints patch,
-# SRAM views of its own and no metal stage
-PATCHES_sram_views = $(PATCHES_metal2) eco/sram_views/constraints.patch eco/sram_views/bench.patch
-KIND_sram_views = views
-START_sram_views = build/eco/metal2
-START_SPEF_sram_views = 12_metal_eco
-WINDOW_FLOPS_sram_views = $(WINDOW_FLOPS_metal2)
-FLOP_NAMES_sram_views = $(FLOP_NAMES_metal2)
-MACRO_DIR_sram_views = build/eco/sram_views/macros
-RECORDED_sram_views = rtl tb model constraints design.json
+# Release 1.3 times the SRAMs at every corner with views of their own, from
+# the kit's corner data and a transistor-level characterization, and delays
+# the CIR memory's write data to meet the hold time that those give
+PATCHES_metal3 = $(PATCHES_metal2) eco/metal3/rtl.patch eco/metal3/constraints.patch eco/metal3/bench.patch
+START_metal3 = build/eco/metal2
+START_SPEF_metal3 = 12_metal_eco
+WINDOW_FLOPS_metal3 = $(WINDOW_FLOPS_metal2)
+FLOP_NAMES_metal3 = $(FLOP_NAMES_metal2)
+WRONG_metal3 = /din0\[3\]=eco_din3/s/=eco_din3/=eco_din7/
+WRONG_POINT_metal3 = points that differ
+WRONG_WHAT_metal3 = din0[3] of the CIR memory taken from bit 7's buffer
+MACRO_DIR_metal3 = build/eco/metal3/macros
+RECORDED_metal3 = rtl tb model constraints design.json
 
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.
@@ -81,13 +83,12 @@ eco-files-%: build/eco/%/src.done
 # A revision: its sources, its synthesis, and its layout from the one before
 metal1: gds
 metal2: metal1
-sram_views: metal2
+metal3: metal2
 $(ECOS): %: build/eco/%/src.done
 	@$(MAKE) --no-print-directory eco-files-$*
 	@$(MAKE) --no-print-directory ECO=$* eco-layout
 
 ifneq ($(ECO),)
-ECO_KIND = $(or $(KIND_$(ECO)),metal)
 ECO_START = $(START_$(ECO))
 ECO_START_SPEF = $(START_SPEF_$(ECO))
 METAL_TABLE = eco/$(ECO)/metal_eco.txt
@@ -106,7 +107,7 @@ MODE_SDCS = $(addprefix $(BUILD)/src/constraints/,hprf.sdc bprf.sdc scan_shift.s
 endif
 ifneq ($(MACRO_DIR_$(ECO)),)
 MACRO_DIR = $(MACRO_DIR_$(ECO))
-MACRO_CORNER_VIEWS = ss_100C_1v60 ff_n40C_1v95
+MACRO_CORNER_VIEWS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 endif
 
 eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked $(if $(MACRO_CORNER_VIEWS),$(MACRO_DIR)/views.done)

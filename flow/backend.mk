@@ -71,29 +71,6 @@ $(BUILD)/final.checked: $(BUILD)/final.def $(BASE_DEF_SHA256)
 	@touch $@
 
 $(BUILD)/%.odb $(BUILD)/final.def: override THREADS = 4
-else ifeq ($(ECO_KIND),views)
-
-# A revision of the timing views alone keeps the layout that it starts from:
-# the files are copied and must match the checksums of its record, and its
-# GDS must equal the start's
-VIEWS_LAYOUT = final.def final.odb final.v final.gds synth.v $(ECO_START_SPEF).slow.spef $(ECO_START_SPEF).fast.spef
-
-$(STAMPS)/layout_copy: $(addprefix $(ECO_START)/,$(VIEWS_LAYOUT)) FORCE
-	$(call stamp)
-
-$(BUILD)/final.def: $(STAMPS)/layout_copy
-	@for file in $(VIEWS_LAYOUT); do cp -f $(ECO_START)/$$file $(BUILD)/$$file.part && mv $(BUILD)/$$file.part $(BUILD)/$$file; done
-	@touch $(BUILD)/final.def
-	@echo "eco: $(ECO) takes the layout of $(ECO_START) unchanged"
-
-$(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/synth.v $(BUILD)/$(ECO_START_SPEF).slow.spef $(BUILD)/$(ECO_START_SPEF).fast.spef: $(BUILD)/final.def
-
-$(BUILD)/final.checked: $(BUILD)/final.def $(ECO_DEF_SHA256)
-	@cd $(BUILD) && sha256sum --check --quiet $(CURDIR)/$(ECO_DEF_SHA256) \
-	    || { echo "eco: the layout files of $(ECO) are not those of its record"; exit 1; }
-	@cmp -s $(BUILD)/final.gds $(ECO_START)/final.gds || { echo "eco: the GDS of $(ECO) differs from that of $(ECO_START)"; exit 1; }
-	@echo "eco: layout of $(ECO) as recorded ($$(wc -l < $(ECO_DEF_SHA256)) files), GDS equal to that of $(ECO_START)"
-	@touch $@
 else
 
 # Metal revision on the layout it starts from: spares and wiring only, routed
@@ -113,7 +90,6 @@ $(BUILD)/final.checked: $(BUILD)/final.def $(ECO_DEF_SHA256)
 	@touch $@
 endif
 
-ifneq ($(ECO_KIND),views)
 $(STAMPS)/gds: scripts/gds_merge.py $(BUILD)/final.def $(GDS_LEFS) $(GDS_LAYOUTS) FORCE
 	$(call stamp)
 
@@ -123,7 +99,6 @@ $(BUILD)/final.gds: $(STAMPS)/gds
 	    --lef $(GDS_LEFS) --gds $(GDS_LAYOUTS) --out $(BUILD)/final.part.gds > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@mv $(BUILD)/final.part.gds $@
 	@tail -1 $(BUILD)/gds.log
-endif
 
 # Insertion and skew by mode on the routed layout
 CLOCK_REPORT = DB=$(BUILD)/final.odb $(BACKEND) scripts/clock_report.tcl

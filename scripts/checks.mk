@@ -154,24 +154,31 @@ check-presetn-window-fails: $(BUILD)/final.def
 
 # Worst slack into each SRAM's pins and out of its read data, in every mode
 # at ss and ff on the routed layout, with the revision's own SRAM views and
-# constraints. A negative slack fails the check. With views derived from the
-# kit's corner data, the read paths are timed again at ss with the sibling
-# macro's 100 C figures taken as true, as a risk figure that judges nothing.
-SRAM_SLACK = DB=$(BUILD)/final.odb MACRO_DIR=$(MACRO_DIR) $(LAYOUT) scripts/sram_slack.tcl
+# constraints. A negative slack fails the check. With derived views, the
+# read paths are timed again at ss with the sibling macro's 100 C figures
+# taken as true, as a risk figure that judges nothing. The fail test times
+# the layout that the revision starts from with the revision's views, which
+# must fail where the revision changes it.
+SRAM_SLACK = MACRO_DIR=$(MACRO_DIR) $(LAYOUT) scripts/sram_slack.tcl
 SRAM_CORNERS = ss_100C_1v60:slow ff_n40C_1v95:fast
 
-.PHONY: sram-slack sram-slack-fails sram-slack-table
-sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
-	@mkdir -p $(CHECKS)/sram_slack
-	@rm -f $(CHECKS)/sram_slack/*.log
+# sram_slack_runs: layout folder, its SPEF prefix, output folder
+define sram_slack_runs
+	@mkdir -p $(3)
+	@rm -f $(3)/*.log
 	@for sdc in $(MODE_SDCS); do \
 	    mode=$$(basename $$sdc .sdc); \
 	    for entry in $(SRAM_CORNERS); do \
 	        corner=$${entry%%:*}; \
-	        CORNER=$$corner MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).$${entry#*:}.spef $(SRAM_SLACK) \
-	            > $(CHECKS)/sram_slack/$$mode.$$corner.log 2>&1 || echo "sram_slack: FAIL $$mode at $$corner" >> $(CHECKS)/sram_slack/$$mode.$$corner.log; \
+	        DB=$(1)/final.odb CORNER=$$corner MODE_SDC=$$sdc SPEF=$(2).$${entry#*:}.spef $(SRAM_SLACK) \
+	            > $(3)/$$mode.$$corner.log 2>&1 || echo "sram_slack: FAIL $$mode at $$corner" >> $(3)/$$mode.$$corner.log; \
 	    done & \
 	done; wait
+endef
+
+.PHONY: sram-slack sram-slack-fails sram-slack-table
+sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
+	$(call sram_slack_runs,$(BUILD),$(ROUTED_SPEF),$(CHECKS)/sram_slack)
 	@status=0; for log in $(CHECKS)/sram_slack/*.log; do \
 	    grep -E '^sram_slack: (FAIL|[a-z_]+ +[a-z]+_)' $$log | cut -c1-150; \
 	    grep -q '^sram_slack: done' $$log && ! grep -q 'FAIL' $$log || status=1; \
@@ -181,22 +188,27 @@ sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
 	    [ -n "$$scale" ] || { echo "sram_slack: FAIL, no hot_view scale in $(MACRO_DIR)/factors.txt"; exit 1; }; \
 	    for sdc in $(MODE_SDCS); do \
 	        mode=$$(basename $$sdc .sdc); log=$(CHECKS)/sram_slack/hot.$$mode.log; \
-	        HOT_SCALE=$$scale CORNER=ss_100C_1v60 MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK) > $$log 2>&1; \
+	        DB=$(BUILD)/final.odb HOT_SCALE=$$scale CORNER=ss_100C_1v60 MODE_SDC=$$sdc SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK) > $$log 2>&1; \
 	        grep -q '^sram_slack: done' $$log || { echo "sram_slack: FAIL, the 100 C run of $$mode did not finish"; status=1; }; \
 	        echo "sram_slack: risk, $$mode at the 100 C figures: $$(grep -c 'failing_reads [1-9]' $$log) of 8 SRAMs with failing reads"; \
 	    done; \
 	fi; exit $$status
 
-# The check must fail where the SRAMs' clock-to-output is twenty times its view's
-sram-slack-fails: $(BUILD)/final.def $(MACRO_DIR)/views.done
-	@mkdir -p $(MUTANTS)
-	$(call expect_fail,sram_slack_x20,env HOT_SCALE=20 CORNER=ss_100C_1v60 MODE_SDC=$(firstword $(MODE_SDCS)) \
-	    SPEF=$(ROUTED_SPEF).slow.spef $(SRAM_SLACK))
+sram-slack-fails: $(MACRO_DIR)/views.done
+	$(call sram_slack_runs,$(ECO_START),$(ECO_START)/$(ECO_START_SPEF),$(CHECKS)/sram_slack_start)
+	@failed=0; for log in $(CHECKS)/sram_slack_start/*.log; do \
+	    grep -q '^sram_slack: done' $$log || { echo "sram_slack: FAIL, $$log did not finish"; exit 1; }; \
+	    grep -q 'FAIL' $$log && failed=$$((failed + 1)); \
+	    grep -E '^sram_slack: FAIL,' $$log; \
+	done; \
+	[ $$failed -gt 0 ] || { echo "check passed the bad input sram_slack_start"; exit 1; }; \
+	echo "fails as expected: sram_slack_start ($(ECO_START) with the views of $(ECO), $$failed of 6 runs)"
 
-# Old against new: release 1.2's SRAM slack (typical views, 10% derate)
-# beside this release's, with the read paths' room at ss
+# Release 1.2's SRAM slack with its own views (typical, 10% derate), the
+# same layout with the release's views, and the release's
 sram-slack-table:
-	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(RELEASE_ECO)))/sram_slack build/checks/$(RELEASE_ECO)/sram_slack
+	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(RELEASE_ECO)))/sram_slack \
+	    build/checks/$(RELEASE_ECO)/sram_slack_start build/checks/$(RELEASE_ECO)/sram_slack
 
 # The constraints of a revision with derived SRAM views must stop a session
 # that reads the typical SRAM view at ss

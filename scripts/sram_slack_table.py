@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Old against new SRAM slack, from two folders of sram_slack logs.
+"""Old against new SRAM slack, from three folders of sram_slack logs.
 
-    sram_slack_table.py OLD_DIR NEW_DIR
+    sram_slack_table.py OLD_DIR START_DIR NEW_DIR
 
-For each SRAM, the worst slack over the modes and corners of each kind of
-path, old and new, the clock-to-output that its worst read path could still
-take at ss (its slack over the cells' 1.05 late derate), and its worst read
-slack with the sibling macro's 100 C figures taken as true.
+OLD_DIR holds the start layout timed with its own SRAM views, START_DIR the
+same layout with the release's views, and NEW_DIR the release's layout with
+its views. For each SRAM, the worst slack over the modes and corners of each
+kind of path in all three, the clock-to-output that the release's worst read
+path could still take at ss (its slack over the cells' 1.05 late derate),
+and its worst read slack with the sibling macro's 100 C figures taken as
+true.
 """
 
 import glob
@@ -52,26 +55,26 @@ def place(mode, corner):
 
 
 def main():
-    old_dir, new_dir = sys.argv[1:3]
+    old_dir, start_dir, new_dir = sys.argv[1:4]
     old = read(old_dir, '[a-z]*.[a-z]*_*.log')
+    start = read(start_dir, '[a-z]*.[a-z]*_*.log')
     new = read(new_dir, '[a-z]*.[a-z]*_*.log')
     hot = read(new_dir, 'hot.*.log')
-    if set(old) != set(new):
-        raise SystemExit('sram_slack_table: the old and new logs cover different modes, corners or SRAMs')
+    if not set(old) == set(start) == set(new):
+        raise SystemExit('sram_slack_table: the logs cover different modes, corners or SRAMs')
     srams = sorted({sram for _, _, sram in new})
     modes = sorted({mode for mode, _, _ in new})
     corners = sorted({corner for _, corner, _ in new})
-    print(f'Worst slack in ns over {", ".join(modes)} at {", ".join(corners)}, old / new, each with its mode'
-          ' (H hprf, B bprf, S scan_shift) and corner')
+    print(f'Worst slack in ns over {", ".join(modes)} at {", ".join(corners)}: start layout with its views /'
+          ' start layout with the new views / new layout, each with its mode (H hprf, B bprf, S scan_shift) and corner')
     print()
     header = ['SRAM', 'setup into pins', 'hold into pins', 'read setup', 'read hold', 'read room at ss', '100 C figures']
     rows = []
     for sram in srams:
         row = [sram]
         for kind in KINDS:
-            slack_old, mode_old, corner_old = worst(old, sram, kind)
-            slack_new, mode, corner = worst(new, sram, kind)
-            row.append(f'{slack_old:.3f} {place(mode_old, corner_old)} / {slack_new:.3f} {place(mode, corner)}')
+            row.append(' / '.join(f'{slack:.3f} {place(mode, corner)}'
+                                  for slack, mode, corner in (worst(runs, sram, kind) for runs in (old, start, new))))
         room = worst(new, sram, 'read_setup', ['ss_100C_1v60'])[0] / LATE_DERATE
         row.append(f'{room:.2f}')
         slack_hot, mode, _ = worst(hot, sram, 'read_setup')

@@ -605,3 +605,45 @@ diff -ruN a/tb/stikine_tb.sv b/tb/stikine_tb.sv
        "cases": test_cases();
        "drain_cut": test_drain_cut();
        "test_mode": test_test_mode();
+diff -ruN a/tb/stikine_tb_pkg.sv b/tb/stikine_tb_pkg.sv
+--- a/tb/stikine_tb_pkg.sv
++++ b/tb/stikine_tb_pkg.sv
+@@ -16,7 +16,7 @@
+   localparam logic [11:0] REG_PACKETS = 12'h028;
+   localparam logic [11:0] REG_CIR_PEAK = 12'h02C;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5354_0102;
++  localparam logic [31:0] ID_VALUE = 32'h5354_0103;
+ 
+   // STATUS and ERRORS bits
+   localparam int ST_BUSY = 0;
+diff -ruN a/tb/unit/regs_tb.sv b/tb/unit/regs_tb.sv
+--- a/tb/unit/regs_tb.sv
++++ b/tb/unit/regs_tb.sv
+@@ -244,7 +244,7 @@
+   logic [31:0] model [12];
+ 
+   task automatic model_reset();
+-    model[0] = 32'h5354_0102;
++    model[0] = 32'h5354_0103;
+     model[1] = 32'h0;
+     model[2] = 32'h0;
+     model[3] = 32'd16;
+@@ -372,7 +372,7 @@
+     write_reg(A_STATUS, 32'hffff_ffff, 1'b0);
+     write_reg(A_PACKETS, 32'hffff_ffff, 1'b0);
+     write_reg(A_CIR_PEAK, 32'hffff_ffff, 1'b0);
+-    check_reg(A_ID, 32'h5354_0102, 1'b0);
++    check_reg(A_ID, 32'h5354_0103, 1'b0);
+ 
+     // STATUS.DRAINING follows the payload stream's level in the same cycle, with no synchronizer
+     draining = 1'b1;
+@@ -540,7 +540,7 @@
+       #1;
+       penable = 1'b1;
+       @(posedge clk);
+-      if (prdata !== 32'h5354_0102 || pslverr !== 1'b0 || pready !== 1'b1)
++      if (prdata !== 32'h5354_0103 || pslverr !== 1'b0 || pready !== 1'b1)
+         fail("access in the first cycle after presetn");
+       #1;
+       psel = 1'b0;
