@@ -13,6 +13,37 @@ def verilog_name(name):
     return "\\" + name + " "
 
 
+# Inputs of the spare masters. Those that a table row leaves out stay on the
+# island's tie-low, as the spare was placed.
+SPARE_INPUTS = {
+    "sky130_fd_sc_hd__nand2_2": ("A", "B"),
+    "sky130_fd_sc_hd__nor2_2": ("A", "B"),
+    "sky130_fd_sc_hd__inv_2": ("A",),
+    "sky130_fd_sc_hd__mux2_2": ("A0", "A1", "S"),
+    "sky130_fd_sc_hd__dfxtp_1": ("D", "CLK"),
+}
+
+
+TIES = {"@HI": "1'b1", "@LO": "1'b0"}
+
+
+def rewire_bus_bit(body, pin, net):
+    """One bit of a bus pin connected as a concatenation, most significant first"""
+    bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    if not bit:
+        return body, 0
+    found = re.search(r"\." + bit.group(1) + r"\(\{(.*?)\}\)", body, re.S)
+    if not found:
+        return body, 0
+    members = found.group(1).split(",")
+    index = len(members) - 1 - int(bit.group(2))
+    if index < 0:
+        return body, 0
+    members[index] = f" {net}" if not net.startswith("\\") else f"{net}"
+    joined = ",".join(members)
+    return body[:found.start(1)] + joined + body[found.end(1):], 1
+
+
 def read_table(path):
     rows = []
     for number, line in enumerate(open(path), 1):
@@ -60,8 +91,13 @@ def main():
                     and not re.search(r"\b(input|output)\b[^;]*\b" + re.escape(net) + r"\b", text):
                 sys.exit(f"apply_metal_eco: net {net} is not in {args.netlist}")
         if kind == "spare":
+            if master not in SPARE_INPUTS:
+                sys.exit(f"apply_metal_eco: no spare master {master}")
+            pins = dict(pins)
+            for pin in SPARE_INPUTS[master]:
+                pins.setdefault(pin, "@LO")
             connections = ",\n    ".join(
-                f".{pin}({'1' + chr(39) + 'b1' if net == '@HI' else verilog_name(net)})" for pin, net in pins.items())
+                f".{pin}({TIES[net] if net in TIES else verilog_name(net)})" for pin, net in pins.items())
             cell = verilog_name(flop_names[name] + "$_DFF_P_") if name in flop_names else f"spare_for_{name}"
             cells.append(f" {master} {cell} ({connections});\n")
         else:
@@ -71,7 +107,9 @@ def main():
                 sys.exit(f"apply_metal_eco: no cell {name} in {args.netlist}")
             body = found.group(2)
             for pin, net in pins.items():
-                body, count = re.subn(r"\." + pin + r"\(\s*[^()]*?\s*\)", f".{pin}({verilog_name(net)})", body)
+                body, count = re.subn(r"\." + re.escape(pin) + r"\(\s*[^()]*?\s*\)", f".{pin}({verilog_name(net)})", body)
+                if count == 0:
+                    body, count = rewire_bus_bit(body, pin, verilog_name(net))
                 if count != 1:
                     sys.exit(f"apply_metal_eco: cell {name} has no pin {pin}")
             text = text[:found.start(2)] + body + text[found.end(2):]
