@@ -33,7 +33,7 @@ PATCHES_metal3 = $(PATCHES_metal2) eco/metal3/rtl.patch eco/metal3/constraints.p
 START_metal3 = build/eco/metal2
 START_SPEF_metal3 = 12_metal_eco
 WINDOW_FLOPS_metal3 = $(WINDOW_FLOPS_metal2)
-FLOP_NAMES_metal3 = $(FLOP_NAMES_metal2)
+FLOP_NAMES_metal3 = spare_26_7=u_capture.valid_q,spare_26_8=u_capture.start_valid_q,spare_18_7=u_capture.refused_q
 WRONG_metal3 = /din0\[3\]=eco_din3/s/=eco_din3/=eco_din7/
 WRONG_POINT_metal3 = points that differ
 WRONG_WHAT_metal3 = din0[3] of the CIR memory taken from bit 7's buffer

@@ -72,7 +72,9 @@ def main():
     parser.add_argument("--flop-names", default="",
                         help="NAME=REGISTER,...: a spare flop of the table takes the name of the RTL register it stands for")
     parser.add_argument("--without-spare-flops", action="store_true",
-                        help="leave out the spare flops, whose inputs are tied and whose outputs are open")
+                        help="leave out every spare flop of the netlist")
+    parser.add_argument("--without-unused-spare-flops", action="store_true",
+                        help="leave out the spare flops that no revision uses, whose outputs are open")
     args = parser.parse_args()
     text = open(args.netlist).read()
     rows = read_table(args.table)
@@ -114,9 +116,31 @@ def main():
                     sys.exit(f"apply_metal_eco: cell {name} has no pin {pin}")
             text = text[:found.start(2)] + body + text[found.end(2):]
 
+    spare_flop = r"^\s*sky130_fd_sc_hd__dfxtp_\d+\s+spare_\d+_\d+\s*\((.*?)\);\n"
     if args.without_spare_flops:
-        text, dropped = re.subn(r"^\s*sky130_fd_sc_hd__dfxtp_\d+\s+spare_\d+_\d+\s*\(.*?\);\n", "", text, flags=re.M | re.S)
+        text, dropped = re.subn(spare_flop, "", text, flags=re.M | re.S)
         print(f"apply_metal_eco: {dropped} spare flops left out")
+    elif args.without_unused_spare_flops:
+        dropped = 0
+
+        def unused(found):
+            nonlocal dropped
+            if re.search(r"\.Q\(\s*\S", found.group(1)):
+                return found.group(0)
+            dropped += 1
+            return ""
+        text = re.sub(spare_flop, unused, text, flags=re.M | re.S)
+        print(f"apply_metal_eco: {dropped} unused spare flops left out")
+
+    # Spare flops that an earlier revision uses take the names of the RTL
+    # registers that they stand for
+    for name, register in flop_names.items():
+        if re.fullmatch(r"spare_\d+_\d+", name):
+            text, count = re.subn(r"(^\s*sky130_fd_sc_hd__dfxtp_\d+\s+)" + name + r"(\s*\()",
+                                  lambda found: found.group(1) + verilog_name(register + "$_DFF_P_") + found.group(2),
+                                  text, flags=re.M)
+            if count != 1:
+                sys.exit(f"apply_metal_eco: no spare flop {name} in {args.netlist}")
 
     # New wires ahead of the first cell, which may already use them
     first = re.search(r"^\s*sky130_\S+\s", text, re.M)
