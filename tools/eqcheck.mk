@@ -82,7 +82,7 @@ EQ_HINTS = build/$(DESIGN)/stages
 
 # eq_metal: name, table
 define eq_metal
-	@python3 scripts/apply_metal_eco.py --without-spare-flops --flop-names '$(ECO_FLOP_NAMES)' $(ECO_START)/final.v $(2) $(EQ_DIR)/$(1)_full.v
+	@python3 scripts/apply_metal_eco.py --without-unused-spare-flops --flop-names '$(ECO_FLOP_NAMES)' $(ECO_START)/final.v $(2) $(EQ_DIR)/$(1)_full.v
 	@python3 tools/drop_ports.py $(EQ_DIR)/$(1)_full.v $(EQ_DIR)/$(1).v $(EQ_TOP) $(EQ_SCAN_OUTPUTS)
 	@$(call eq_job,$(1),reference_placed.v,$(1).v)
 	@sed -i "s|^hints: .*|hints: ['base_stages']|" $(EQ_DIR)/$(1).job
