@@ -166,9 +166,11 @@ SRAM timing by corner
 
 The kit gives our three SRAM macros a typical view only (tt, 1.80 V,
 25 C). Up to release 1.2 the constraints time them at ss and ff with that
-view and a 10% late and early derate. From release 1.2.1 they are timed
-with slow and fast views derived from the typical ones
+view and a 10% late and early derate. From release 1.3 they are timed at
+every corner with views derived from the typical ones
 (``scripts/sram_views.py``), and take the cells' 5% derates like any cell.
+The delays of the slow and fast views are scaled by a factor, and every
+view takes its hold time from a transistor-level characterization.
 Two estimates give the factor, and the more pessimistic one is taken for
 each corner. The first comes from the kit's sibling macro of the same
 memory compiler, ``sram_1rw1r_32_256_8_sky130``, which has views at SS,
@@ -198,12 +200,32 @@ as a ratio per degree. The sibling's ratios are single factors, equal to
 three digits at every table entry, which marks its characterizer's model
 rather than a simulation at the corner. The late factor is therefore the
 cells' own, and the early one the sibling's. The sibling's setup
-(0.165 ns) and hold (-0.052 ns) figures are flat in every view, so they
-get margins of their own: setup and the clock pin's pulse-width and period
-limits take the late factor at ss and stay typical at ff, and the negative
-hold figure is taken as 0 at both corners. Internal power scales with the
-square of the supply, as in the sibling's voltage views, and leakage stays
-typical.
+(0.165 ns) and hold (-0.052 ns) figures are flat in every view. Setup and
+the clock pin's pulse-width and period limits take the late factor at ss
+and stay typical at ff. Internal power scales with the square of the
+supply, as in the sibling's voltage views, and leakage stays typical.
+
+The hold time is another matter, since the macro registers its inputs
+behind its own clock buffer. ``scripts/sram_spice`` simulates the 2 KB
+macro's clock buffer, control logic and input registers from the kit's
+netlist with the kit's device models, and finds the data must stay well
+after the clock edge at the pin:
+
+============== ========================= ========================= ===============
+corner         clock buffer, clk0 to     hold, data rising /       hold in the
+               the input registers       falling                   views (x1.2)
+============== ========================= ========================= ===============
+ss, 1.60 V     0.51 ns                   0.419 / 0.343 ns          0.503 ns
+tt, 1.80 V     0.30 ns                   0.239 / 0.181 ns          0.287 ns
+ff, 1.95 V     0.18 ns                   0.143 / 0.103 ns          0.172 ns
+============== ========================= ========================= ===============
+
+The kit's view gives -0.056 ns (-0.052 ns for the sibling) at every
+corner. The views take the later of the two edges with 20% added, because
+the netlist has no wiring, and apply the 2 KB macro's figure to the
+1 KB macros too, whose input registers hang on the same kind of buffer.
+Setup at the pin comes out negative in the simulation, so the views keep
+the kit's positive figure.
 
 Insertion budget
 ----------------

@@ -44,13 +44,16 @@ F-8, and the change was fixed before the layout. The fixed version was not
 read again before release 1.2; the bench's sweep and seed runs were made
 on it.
 
-Release 1.2.1 keeps the 1.2 layout and times the SRAMs at ss and ff with
-views derived from the kit's corner data. A reviewer with no part in it
-read the final capture change of 1.2 and this release's derivation and
-constraints change before the release (V-1 to V-10). The reading found no
-logic error in the capture change, traced every fall time of F-1 against
-the RTL and the metal table, and confirmed the fixes of F-1 to F-9 except
-for the wording of F-6 and F-8 (V-9, V-10).
+Release 1.3 times the SRAMs at every corner with views derived from the
+kit's corner data. A reviewer with no part in it read the final capture
+change of 1.2 and the first version of this release's derivation and
+constraints change, which then kept the 1.2 layout unchanged (V-1 to
+V-10). The reading found no logic error in the capture change, traced
+every fall time of F-1 against the RTL and the metal table, and confirmed
+the fixes of F-1 to F-9 except for the wording of F-6 and F-8 (V-9, V-10).
+Its two major findings led to a transistor-level characterization of the
+SRAM's input timing, which showed a hold time that the 1.2 layout misses,
+and so to metal revision 3.
 
 .. list-table::
    :header-rows: 1
@@ -536,6 +539,30 @@ for the wording of F-6 and F-8 (V-9, V-10).
        of the ID mux of revision 1 takes the island's tie-low, and bit 1
        gets a mux of its own at its output buffer on the same decode.
      - every ID read of the bench; the metal table's equivalence
+   * - V-1
+     - The SRAM views rested on scaled model data: the kit's typical view
+       and the sibling macro's views are single scale factors, and the
+       sign-off passed only because the sibling's 100 C view was judged not
+       credible.
+     - major
+     - The macro's clock buffer and input registers were simulated at ss,
+       tt and ff from the kit's netlist and device models
+       (``scripts/sram_spice``). The delay factors stay derived and bounded
+       by the cells (V-3); the 100 C view stays a risk figure with its
+       reason (Integration notes, SRAM timing by corner).
+     - Clocking and resets; SRAM slack table
+   * - V-2
+     - Hold into the SRAM pins at ff had 0.104 ns against a hold figure
+       that nothing modelled; the macro registers its inputs behind its
+       own clock buffer, so the real hold can be positive.
+     - major
+     - The simulation puts the hold at 0.143 ns at ff, 0.239 ns at tt and
+       0.419 ns at ss. The views take it with 20% added, under which the
+       1.2 layout misses hold at the 32 write data pins of
+       ``u_cir.u_mem0`` by up to 0.13 ns. Metal revision 3 drives them
+       through spare buffers; the least hold slack into an SRAM pin is then
+       0.008 ns.
+     - ``make release-sram-slack``, ``sram-slack-fails``; sign-off slack
    * - V-3
      - The late and early factors were the standard cells' median ratios
        (2.14, 0.67), central estimates rather than bounds, while the SRAMs
@@ -578,7 +605,7 @@ for the wording of F-6 and F-8 (V-9, V-10).
        folder holds derived views. The check fails as expected on the
        typical view read at ss (``make ECO=sram_views
        sram-view-check-fails``).
-     - constraints patch of release 1.2.1; ``flow/macro_libs.tcl``
+     - constraints patch of release 1.3; ``flow/macro_libs.tcl``
    * - V-7
      - The SRAM slack check failed when the read paths passed under the
        sibling's 100 C figures, so a better view would have broken it, and

@@ -41,11 +41,10 @@ folder               release   contents
 ``eco/metal2``       1.2       the same for revision 2, made on 1.1.1, with
                                ``model.patch`` (the generator of the STEP 6
                                cases in ``tests/cases/step6``)
-``eco/sram_views``   1.2.1     ``constraints.patch`` (SRAM timing by corner),
-                               ``bench.patch`` (the configuration-arrival
-                               sweep), ``final.sha256`` (release 1.2's
-                               layout files, unchanged) and ``files.sha256``;
-                               no change table
+``eco/metal3``       1.3       the same for revision 3, made on 1.2, with
+                               ``constraints.patch`` (SRAM timing by corner)
+                               and ``hold_table.py`` (the generator of the
+                               table's buffer rows)
 ==================== ========= ==================================================
 
 ``make metal1`` copies the sources to ``build/eco/metal1/src``, applies the
@@ -55,15 +54,15 @@ patches of every revision up to metal1 in order, checks the copy against
 revision starts from, here the base layers' routed database. The routed
 DEF is checked against ``final.sha256``, so the release is rebuilt bit for
 bit. ``make metal2`` does the same for release 1.2 on top of metal1's
-patches and layout. ``make sram_views`` patches the copy (constraints
-included) for release 1.2.1, takes release 1.2's layout files unchanged and
-checks them against ``final.sha256``, and builds the derived SRAM views into
-``build/eco/sram_views/macros`` (SRAM timing by corner, below). Each configuration in ``signoff/`` judges one of them:
+patches and layout, and ``make metal3`` for release 1.3 on top of
+metal2's, with the copy's constraints patched too and the SRAM views of the
+revision built into ``build/eco/metal3/macros`` (SRAM timing by corner,
+below). Each configuration in ``signoff/`` judges one of them:
 ``stikine_demod.toml`` the base layers as at release 1.1,
 ``stikine_demod_metal1.toml`` release 1.1.1 and
 ``stikine_demod_metal2.toml`` release 1.2 and
-``stikine_demod_sram_views.toml`` release 1.2.1, each with its patched copy
-as its design, a frozen table against the layout it starts from and its own
+``stikine_demod_metal3.toml`` release 1.3, each with its patched copy as
+its design, a frozen table against the layout it starts from and its own
 goals on the frozen figures. ``make release-TARGET`` runs a target of the flow
 or the checks on the latest revision's copy and build (``make ECO=NAME
 TARGET`` on any revision).
@@ -73,7 +72,7 @@ Hand-off views
 
 ``make handoff`` writes every view of a layout from its routed database
 into its build folder's ``handoff/``; ``make release-handoff`` writes
-those of the release (``build/eco/sram_views/handoff/`` for release 1.2.1).
+those of the release (``build/eco/metal3/handoff/`` for release 1.3).
 
 =================================== ==================================================
 view                                file
@@ -84,7 +83,7 @@ timing, slow / typical / fast       ``stikine_demod_ss_100C_1v60.lib``, ``_tt_02
 netlist                             ``stikine_demod.v``
 parasitics, per corner              ``stikine_demod_<corner>.spef``
 constraints, per mode               ``hprf.sdc``, ``bprf.sdc``, ``scan_shift.sdc``
-SRAM views at ss and ff (1.2.1)     ``sky130_sram_<macro>_ss_100C_1v60.lib``, ``_ff_n40C_1v95``
+SRAM views (1.3)                    ``sky130_sram_<macro>_ss_100C_1v60.lib``, ``_tt_025C_1v80``, ``_ff_n40C_1v95``
 =================================== ==================================================
 
 Each SDC is one self-contained file. The sign-off constraints take the
@@ -132,54 +131,61 @@ SRAM timing by corner
 ---------------------
 
 The kit has a typical Liberty view only for the three SRAM macros (tt,
-1.80 V, 25 C). Release 1.2.1 times them at ss_100C_1v60 and ff_n40C_1v95
-with views derived from that typical view, in sign-off, in the block's
-timing views and in the hand-off check, and at tt with the kit's view:
+1.80 V, 25 C). Release 1.3 times them at every corner with views derived
+from it, in sign-off, in the block's timing views and in the hand-off
+check:
 
 ========== =================================================================
 corner     SRAM view
 ========== =================================================================
-ss         delays and output transitions x2.14; setup, minimum pulse width
-           and minimum period x2.14; hold taken as 0 (the kit gives -0.056
-           or -0.052 ns)
-tt         the kit's view
-ff         delays and output transitions x0.67; setup, pulse width and
-           period as typical; hold taken as 0
+ss         delays and output transitions x2.48; setup, minimum pulse width
+           and minimum period x2.48; hold 0.503 ns
+tt         delays as the kit's view; hold 0.287 ns
+ff         delays and output transitions x0.41; setup, pulse width and
+           period as typical; hold 0.172 ns
 ========== =================================================================
 
-The factors are the larger (late) and smaller (early) of two estimates:
-the kit's sibling macro ``sram_1rw1r_32_256_8_sky130``, whose views give
-process and voltage ratios (with the temperature term from the standard
-cells, since its 0 C and 100 C views are not credible), and the standard
-cells' own median ratio from tt to the corner. The derivation is in
-Clocking and resets (SRAM timing by corner). Power and capacitance stay
-those of the typical view. The derived views are generated by make from
-the kit's files (``scripts/sram_views.py``) and handed over beside the
+The delay factors are the more pessimistic of two estimates, one from the
+kit's sibling macro ``sram_1rw1r_32_256_8_sky130`` and one from the
+standard cells' own ratio from tt to the corner. The hold times come from
+a transistor-level simulation of the 2 KB macro's clock buffer and input
+registers, with 20% added, where the kit's view gives -0.056 ns. Clocking
+and resets (SRAM timing by corner) derives both. Power and capacitance
+stay those of the typical view, internal power scaled with the square of
+the supply. The views are generated by make from the kit's files and the
+characterization (``scripts/sram_views.py``) and handed over beside the
 block's views, for timing the netlist flat; the block's own timing views
 already contain them. A view read at the wrong corner stops the session,
 since the constraints compare each SRAM view's library name with the
 standard cells' corner.
 
-The figures in the run record of release 1.2.1 show how much the SRAM
-paths can take. The worst read path at ss (``u_cir.u_mem1``) has 2.85 ns
-of room for more clock-to-output, 3.5 times that macro's derived figure
-(0.82 ns at the smallest load). If the sibling's 100 C view were true of
-these macros (clock-to-output x16.4 of typical at ss), the read paths of
-all eight SRAMs would fail in HPRF and those of the two CIR memories in
-BPRF, by up to 4.0 ns, while scan shift would pass. That is a risk to
-carry in the chip's notes, not a limit of the block: the kit gives no
-evidence that it holds, and its own cells contradict it.
+With these views the layout of release 1.2 misses hold at the 32 write
+data pins of the CIR memory ``u_cir.u_mem0`` at every corner, by up to
+0.13 ns at ss (run record of release 1.3). Release 1.3 delays those bits
+through spare buffers (Metal revision 1.3, below). The least hold slack
+into an SRAM pin is then 0.008 ns at ff, at ``u_viterbi.u_surv_a0``.
+
+The worst read path at ss (``u_cir.u_mem1``) has 2.72 ns of room for more
+clock-to-output, 2.9 times that macro's derived figure (0.95 ns at the
+smallest load). If the sibling's 100 C view were true of these macros
+(clock-to-output x16.4 of typical at ss), the read paths of all eight
+SRAMs would fail in HPRF and those of the two CIR memories in BPRF, by up
+to 4.1 ns, and the minimum period would reach about 32 ns, over the
+period of both core clocks. Scan shift would pass. That is a risk to carry
+in the chip's notes, not a limit of the block: nothing in the kit
+confirms it, and the kit's own cells move by at most 1.6 times over the
+same step.
 
 If characterized views of these macros at the chip's corners become
-available, the integrator must hand them to the block's sign-off: the
-block's timing views and hand-off constraints are made again from them
-(``make release-handoff`` with the views in the revision's macro folder),
-and the SRAM slack table (``make ECO=sram_views sram-slack``) shows what
-moved. Hold into the SRAM pins at ff has the least room, 0.10 ns at
-``u_cir.u_mem0`` with no credit for the views' negative hold. A
-characterized hold figure above 0.10 ns there would need a fix in the
-block. The read data leave the macros on the falling clock edge and are
-taken on a rising one, so their hold checks have half a period of room.
+available, they replace the derived ones in the revision's macro folder:
+the block's timing views and hand-off constraints are then made again
+(``make release-handoff``), and the SRAM slack table (``make
+release-sram-slack``) shows what moved. Hold into the SRAM pins at ff has
+the least room. A characterized hold more than 8 ps above the derived
+views' at ``u_viterbi.u_surv_a0``, or more than 31 ps above at
+``u_cir.u_mem0``, would need another fix in the block. The read data leave
+the macros on the falling clock edge and are taken on a rising one, so
+their hold checks have half a period of room.
 
 Outline and pins
 ----------------
@@ -519,5 +525,25 @@ are written again from the new layout.
   capture side's abort register, and the new mux on the read path of
   ``apb_prdata[1]``. Structural test patterns that observe that register
   or those outputs must be made again. After test mode, both resets clear
-  the flops within one ``clk_hi`` edge.
+  the flops within two ``clk_hi`` edges while ``clk_hi`` runs.
 - Slack and the clock figures of the release are in its run record.
+
+Metal revision 1.3
+------------------
+
+Release 1.3 (ID 0x53540103) times the SRAMs at every corner with views of
+their own (SRAM timing by corner, above), and meets the hold time that
+those give at the write data of the CIR memory ``u_cir.u_mem0``. Each of
+its 32 ``din0`` pins is driven from its data register, which stands 16 um
+below the macro, through a buffer of spare cells in one of the eight
+islands under the macro (51, 52 and 57 to 62): an inverter pair, a NAND2
+pair, a NOR2 pair or the island's mux. The register's scan path stays on
+the register's own net. Bit 0 of revision 1's ID mux takes its island's
+tie-high again. No cell is added, removed, moved or resized, and the masks
+to make again are those that ``make release-mask-diff`` lists against 1.2.
+
+- Software reads ID first: 0x53540103 is this revision.
+- The constraints of release 1.3 need the SRAM views of this release at
+  each corner; they stop a session that reads another.
+- Slack and the clock figures of the release are in its run record.
+

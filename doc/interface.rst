@@ -66,7 +66,7 @@ ignore writes. A write to a read-only register is ignored without error.
 ======= ================= ====== ============ =====================================================
 offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
-0x000   ID                RO     0x53540102   identification, see below
+0x000   ID                RO     0x53540103   identification, see below
 0x004   CTRL              RW     0            [0] ENABLE: accept packets
 0x008   RATE              RW     0            [0] BPRF: 1 selects BPRF for the next packets
 0x00C   PAYLOAD_LEN       RW     16           [9:0] payload length in bytes, 1 to 1023
@@ -81,10 +81,11 @@ offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
 
 ID reads 0x5354 in [31:16]. [15:8] is 0x01, the register map's version
-in releases 1.0 to 1.2, and [7:0] counts metal revisions made on the base
+in releases 1.0 to 1.3, and [7:0] counts metal revisions made on the base
 layers of the release: 0x00 in releases 1.0 to 1.1 (ID 0x53540100), 0x01
 in release 1.1.1, metal revision 1 of the release 1.1 base layers (ID
-0x53540101), and 0x02 in release 1.2, metal revision 2 (ID 0x53540102).
+0x53540101), 0x02 in release 1.2, metal revision 2 (ID 0x53540102), and
+0x03 in release 1.3, metal revision 3 (ID 0x53540103).
 STATUS.DRAINING exists where [7:0] is 0x01 or more; with 0x00, STATUS bit
 5 reads 0. The outcome of ``presetn`` at a packet's start (Resets) is
 exact where [7:0] is 0x02 or more.

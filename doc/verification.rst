@@ -48,7 +48,7 @@ taken, and during and after each reset as the specification's Resets
 section fixes it. Where the ports cannot place the FIFO's last byte to the
 cycle (within two pclk cycles of the first read that shows BUSY low) the
 read leaves DRAINING free, and each run prints how many reads it checked
-exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in releases 1.2 and 1.2.1).
+exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in release 1.2, 0x53540103 in release 1.3).
 
 ============================= ===============================================================
 run                           content
@@ -90,14 +90,14 @@ test=stall                    5 us stalls in both modes, one in the middle of a 
                               the drain is checked byte by byte, backpressure, OVERFLOW;
                               part 2 of the BPRF end-of-packet sweep. Then reset_bprf:
                               twelve ``rf_rst_n`` pulses with RATE = BPRF, STATUS read back
-                              to back from each release (release 1.2.1, below)
+                              to back from each release (release 1.3, below)
 test=reset_rf (two seeds)     ``rf_rst_n`` alone mid-packet, accesses in the first cycle after;
                               the HPRF end-of-packet sweep, half each: ``rf_rst_n`` falling at
                               each ``clk_hi`` cycle from the last chip to the latency limit
                               plus two core cycles (15 HPRF, 31 BPRF trials), the next packet
                               as soon as CFG_VALID reads high, every byte and ``pl_last``
                               compared. Then cfg_start_hprf (seed 17) or cfg_start_bprf (seed
-                              27), the configuration-arrival sweep (release 1.2.1, below)
+                              27), the configuration-arrival sweep (release 1.3, below)
 test=reset_apb                ``presetn`` alone mid-packet and during the picker, accesses in
                               the first cycle after, CIR_PEAK once the picker has finished,
                               a write held over ``presetn``; the release of ``presetn`` at
@@ -116,7 +116,7 @@ test=cases                    the model's cases (``tests/cases``, FINGERS = 6) t
                               the datapath changes bytes
 ============================= ===============================================================
 
-The configuration-arrival sweep (release 1.2.1) puts one ``fe_start`` in
+The configuration-arrival sweep (release 1.3) puts one ``fe_start`` in
 each trial, at the same phase of ``pclk`` against ``clk_hi`` and
 ``clk_lo`` in every trial of a sweep, and moves it in single ``clk_hi``
 cycles across the moment the configuration reaches the capture side:
@@ -139,7 +139,7 @@ sampled where CFG_VALID rises (42 of 42 runs, seeds 1 to 20 and the run
 list's own). Seeds 1 to 20 pass on both run lines. Each seed covers one
 phase of ``pclk`` against ``clk_hi``.
 
-reset_bprf (release 1.2.1) sets RATE to BPRF and pulses ``rf_rst_n``
+reset_bprf (release 1.3) sets RATE to BPRF and pulses ``rf_rst_n``
 alone twelve times at random phases. From each release it reads STATUS
 back to back until CFG_VALID reads 1 and five reads more: from the second
 read with CFG_VALID high on, CFG_VALID, RATE_BPRF and SWITCHING must show
@@ -366,8 +366,12 @@ revision 1.1.1 (STATUS.DRAINING, new ID), with the bench's test_mode and
 drain_cut tests, the draw catches 28 of 30 and 18 of 20, again with one
 more of each proved equivalent (run record of metal revision 1.1.1): the
 APB test mux's ``clk_scan`` stuck at 0 is now caught, and ``soft_last``
-without reset is now left a survivor rather than set aside. The
-survivors:
+without reset is now left a survivor rather than set aside. The capture
+change of release 1.2 moved the control draw: the scrambler arm (110)
+left it and CFG_VALID's rate condition read as HPRF (104) came in and
+survived, which the 1.2 record did not list. The bench of release 1.3
+catches it with reset_bprf, and the draw on 1.3's sources catches 28 of
+30 and 19 of 20, one more of each proved equivalent. The survivors:
 
 ======================================== ================================================================
 survivor                                 status
@@ -386,8 +390,14 @@ mux (28)                                 reads the registers on ``clk_scan`` in 
                                          chain)
 ``soft_last`` without reset (103,        a survivor since 1.1.1; argued below, unchanged
 control)
-scrambler held on a take of two lanes    the bench reaches the arm but never uses the scrambler after it.
-in HPRF (110, control)                   ``make prove-scrambler`` proves that the arm changes no output,
+CFG_VALID's rate condition read as       survived the draw on the 1.2 RTL. In the mutant, CFG_VALID rises
+HPRF (104, control)                      after a reset with RATE = BPRF while the core clock is still
+                                         switching, 60 to 72 ns early. Caught since 1.3 by reset_bprf,
+                                         which reads STATUS back to back after each of twelve
+                                         ``rf_rst_n`` pulses
+scrambler held on a take of two lanes    left the draw with release 1.2; the proof still runs in CI. The
+in HPRF (110, control)                   bench reaches the arm but never uses the scrambler after it.
+                                         ``make prove-scrambler`` proves that the arm changes no output,
                                          in two halves: the sequencer with and without the mutant's arm
                                          gives the same ports over every take sequence that the rake can
                                          ask for, and the rake asks for a take of two lanes only at a
@@ -455,7 +465,10 @@ tractable depth.
 Known gaps
 ----------
 
-- Four mutants of the sign-off draw survive (Mutants, above). The
+- Three mutants of the sign-off draw on release 1.3 survive (Mutants,
+  above); the draw on 1.2 left a fourth, which 1.3's reset_bprf
+  catches with a check that holds only from the second STATUS read after
+  CFG_VALID, so one reset sees it about half the time. The
   configuration request toggling with nothing to send is neither caught
   at the ports nor equivalent: it moves the cycle at which a
   configuration reaches the capture side, which the interface
@@ -496,17 +509,25 @@ Known gaps
   sampling edge of a start to be accepted, and at every fall tried from
   2 ns after that edge to the one before E2 outside the window for a
   refused start, and passes on that of 1.2.
-- Release 1.2: the fix's review found a start sampled at the edge where
-  CFG_VALID rises would have been missed by a history taken from
-  CFG_VALID's output; the history takes its next state instead, but no
-  bench case starts a packet at that edge. That the acceptance and the
-  refusal cannot both miss a start whose configuration the reset clears
-  at E1 rests on the refusal being judged one edge later from registered
-  values; the zero-delay simulations cannot show a split under gate
-  delays. ``make release-check-presetn-window`` reads only the latest
-  clear path, so it bounds the window's start and not how near the edge a
-  shorter path could bring the boundary. The three new flops stand outside
-  the scan chains, and the project makes no structural patterns.
+- Release 1.2: that the acceptance and the refusal cannot both miss a
+  start whose configuration the reset clears at E1 rests on the refusal
+  being judged one edge later from registered values, which the review of
+  release 1.3 traced again; the zero-delay simulations cannot show a
+  split under gate delays. The bench checks the picker run and
+  ``fe_gain`` exactly for falls between E0 and E1, which the interface
+  specification leaves free since release 1.3 (the zero-delay RTL gives
+  one outcome). The three new flops stand outside the scan chains, and
+  the project makes no structural patterns. The start sampled at the edge
+  where CFG_VALID rises has a bench case since release 1.3
+  (cfg_start); each seed covers one phase of ``pclk`` against ``clk_hi``.
+- Release 1.3: the SRAMs' delays at ss and ff are scaled from the kit's
+  typical view, not characterized (Clocking and resets, SRAM timing by
+  corner), and the kit's own views of the sibling macro disagree by a
+  factor of 13 at 100 C. The hold time comes from a transistor-level
+  simulation of one macro (the 2 KB one, applied to all three) on the
+  kit's schematic netlist, which has no wiring parasitics; the views take
+  it with 20% added. With that, the least hold slack into an SRAM pin is
+  0.008 ns at ff (``u_viterbi.u_surv_a0``, ``din0[13]``).
 - Release 1.2: eqcheck of the 1.1.1 netlist against the RTL of 1.2 as it
   stands gives no answer (exit 2), since the new registers have no
   partner and others are then paired by behaviour wrongly. The comparison

@@ -50,3 +50,20 @@ stikine_demod_metal2,setup_slack_ns,0.215435
 stikine_demod_metal2,synth_cells,40151
 stikine_demod_metal2,timed_endpoints,41989
 stikine_demod_metal2,wire_length_um,2.43558e+06
+stikine_demod_metal3,bench_bprf_mbps,6.81
+stikine_demod_metal3,bench_hprf_mbps,27.223
+stikine_demod_metal3,bench_power_from_ns,53443.8
+stikine_demod_metal3,bench_power_to_ns,86282.8
+stikine_demod_metal3,cell_area_um2,451064
+stikine_demod_metal3,core_area_um2,1.19084e+06
+stikine_demod_metal3,die_area_um2,2.68877e+06
+stikine_demod_metal3,excepted_endpoints,1176
+stikine_demod_metal3,exceptions,42
+stikine_demod_metal3,hold_slack_ns,0.009832
+stikine_demod_metal3,max_delays_ns,76.057
+stikine_demod_metal3,period_ns,12.019
+stikine_demod_metal3,power_mw,111.851
+stikine_demod_metal3,setup_slack_ns,0.215435
+stikine_demod_metal3,synth_cells,39992
+stikine_demod_metal3,timed_endpoints,41989
+stikine_demod_metal3,wire_length_um,2.45017e+06
