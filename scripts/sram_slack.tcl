@@ -20,7 +20,7 @@ proc worst {args} {
         return [list none -]
     }
     set path [lindex $paths 0]
-    return [list [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+    return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 
 set srams [lsort [lmap cell [get_cells -hierarchical *u_sram] {get_full_name $cell}]]
@@ -57,7 +57,7 @@ foreach sram $srams {
         }
     }
     set failing [llength [find_timing_paths -through $read -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "sram_slack: %-10s %-12s %-28s in_setup %7.3f in_hold %7.3f read_setup %7.3f read_hold %7.3f failing_reads %d worst_read %s" \
+    puts [format "sram_slack: %-10s %-12s %-28s in_setup %7.4f in_hold %7.4f read_setup %7.4f read_hold %7.4f failing_reads %d worst_read %s" \
         $mode $corner $sram $in_setup $in_hold $read_setup $read_hold $failing $read_setup_end]
 }
 puts "sram_slack: done"
