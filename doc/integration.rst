@@ -165,16 +165,16 @@ data pins of the CIR memory ``u_cir.u_mem0`` at every corner, by up to
 through spare buffers (Metal revision 1.3, below). The least hold slack
 into an SRAM pin is then 0.008 ns at ff, at ``u_viterbi.u_surv_a0``.
 
-The worst read path at ss (``u_cir.u_mem1``) has 2.72 ns of room for more
-clock-to-output, 2.9 times that macro's derived figure (0.95 ns at the
-smallest load). If the sibling's 100 C view were true of these macros
-(clock-to-output x16.4 of typical at ss), the read paths of all eight
-SRAMs would fail in HPRF and those of the two CIR memories in BPRF, by up
-to 4.1 ns, and the minimum period would reach about 32 ns, over the
-period of both core clocks. Scan shift would pass. That is a risk to carry
-in the chip's notes, not a limit of the block: nothing in the kit
-confirms it, and the kit's own cells move by at most 1.6 times over the
-same step.
+The worst read path at ss (``u_cir.u_mem1``) has 2.41 ns of room for
+more read delay above the views' figure (1.30 ns at the middle load). If
+the sibling's 100 C view were true of these macros (its x13.2 on top of
+the slow corner's process and voltage, 6.6 times the slow views' factor),
+the read paths of all eight SRAMs would fail in HPRF and those of the two
+CIR memories in BPRF, by up to 6.3 ns, and the minimum period would reach
+about 32 ns, over the period of both core clocks. Scan shift would pass.
+That is a risk to carry in the chip's notes, not a limit of the block:
+nothing in the kit confirms it, and the kit's own cells move by at most
+1.6 times over the same step.
 
 If characterized views of these macros at the chip's corners become
 available, they replace the derived ones in the revision's macro folder:
@@ -182,10 +182,21 @@ the block's timing views and hand-off constraints are then made again
 (``make release-handoff``), and the SRAM slack table (``make
 release-sram-slack``) shows what moved. Hold into the SRAM pins at ff has
 the least room. A characterized hold more than 8 ps above the derived
-views' at ``u_viterbi.u_surv_a0``, or more than 31 ps above at
-``u_cir.u_mem0``, would need another fix in the block. The read data leave
-the macros on the falling clock edge and are taken on a rising one, so
-their hold checks have half a period of room.
+views' at ``u_viterbi.u_surv_a0``, or more than 77 ps above at
+``u_cir.u_mem0``, would need another fix in the block.
+
+The simulation also shows two things that the kit's view does not model
+and that the views do not check. The read takes longer than the view
+says: the wordline enable alone rises 0.73 ns after clk0 falls at tt,
+where the view gives 0.41 ns for the whole read, so the views raise every
+read delay to at least that bound (1.30 ns at ss); the full read was not
+simulated, and the worst read path at ss has 2.41 ns of room above the
+views' figure. And the read data are not held: they come straight from the
+sense amplifiers, which the next rising edge returns to precharge after
+the macro's clock buffer (0.185 ns at ff). Taking that buffer alone as the
+release time, the read-data registers of ``u_viterbi.u_surv_b1`` have no
+hold margin left at ff. ``tb/pending`` lists both (``sram_read_delay``,
+``sram_read_release``); characterized views must settle them.
 
 Outline and pins
 ----------------

@@ -527,7 +527,10 @@ Known gaps
   simulation of one macro (the 2 KB one, applied to all three) on the
   kit's schematic netlist, which has no wiring parasitics; the views take
   it with 20% added. With that, the least hold slack into an SRAM pin is
-  0.008 ns at ff (``u_viterbi.u_surv_a0``, ``din0[13]``).
+  0.008 ns at ff (``u_viterbi.u_surv_a0``, ``din0[13]``). The read delay is
+  known only from below, and the read data's release after the next
+  rising edge is not checked by any timer (``tb/pending``,
+  ``sram_read_delay`` and ``sram_read_release``).
 - Release 1.2: eqcheck of the 1.1.1 netlist against the RTL of 1.2 as it
   stands gives no answer (exit 2), since the new registers have no
   partner and others are then paired by behaviour wrongly. The comparison
