@@ -101,11 +101,14 @@ check-bench-seeds-fails:
 	    --bench $(MUTANTS)/step6_tb.sv --out $(MUTANTS)/bench_seeds_step6)
 
 # The presetn start sweep on the capture side of release 1.1.1: the release's
-# copy with metal revision 2's RTL patch taken back out (make release-...)
+# copy with metal revision 2's change to the capture unit taken back out
+# (make release-...)
 check-presetn-sweep-fails:
 	@mkdir -p $(MUTANTS)
 	@rm -rf $(MUTANTS)/capture_111 && cp -r $(BUILD)/src $(MUTANTS)/capture_111
-	@patch -R -d $(MUTANTS)/capture_111 -p1 -s < eco/metal2/rtl.patch
+	@awk '/^--- / {keep = ($$2 == "a/rtl/stikine_capture.sv")} keep' eco/metal2/rtl.patch > $(MUTANTS)/capture_111.patch
+	@grep -q '^+++ b/rtl/stikine_capture.sv' $(MUTANTS)/capture_111.patch || { echo "presetn_sweep: no capture change in eco/metal2/rtl.patch"; exit 1; }
+	@patch -R -d $(MUTANTS)/capture_111 -p1 -s < $(MUTANTS)/capture_111.patch
 	@sed 's#$(BUILD)/src/rtl/#$(MUTANTS)/capture_111/rtl/#' $(DESIGN_JSON) > $(MUTANTS)/capture_111.json
 	@grep 'presetn_start' $(BENCH_DIR)/runs.txt > $(MUTANTS)/presetn_runs.txt || { echo "presetn_sweep: no run carries the sweep"; exit 1; }
 	$(call expect_fail,presetn_sweep_111,$(BENCH_SEEDS) --design $(MUTANTS)/capture_111.json --seeds 1-1 \
