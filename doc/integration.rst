@@ -192,10 +192,12 @@ where the view gives 0.41 ns for the whole read, so the views raise every
 read delay to at least that bound (1.30 ns at ss); the full read was not
 simulated, and the worst read path at ss has 2.41 ns of room above the
 views' figure. And the read data are not held: they come straight from the
-sense amplifiers, which the next rising edge returns to precharge after
-the macro's clock buffer (0.185 ns at ff). Taking that buffer alone as the
-release time, the read-data registers of ``u_viterbi.u_surv_b1`` have no
-hold margin left at ff. ``tb/pending`` lists both (``sram_read_delay``,
+sense amplifiers, which the next rising edge switches off through the
+macro's clock buffer (0.185 ns at ff) and control logic (the read phase's
+wordline enable falls 0.455 ns after the edge). Taking the clock buffer
+alone as the release time, the read-data registers of
+``u_viterbi.u_surv_b1`` have no hold margin left at ff; taking the
+wordline enable's fall, about 0.27 ns. ``tb/pending`` lists both (``sram_read_delay``,
 ``sram_read_release``); characterized views must settle them.
 
 Outline and pins
