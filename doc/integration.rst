@@ -435,7 +435,9 @@ block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
 the hand-off views of release 1.2 (the clean-clone build, run record of
 release 1.2), and it is regenerated, not typed, for every layout. Against
-release 1.1.1 its figures move by 2 ps at most. The view figures are at 0 ns
+release 1.1.1 its figures move by 2 ps at most, and printed again from the
+hand-off views of release 1.3 (clean-clone build, run record of release
+1.3) it is the same to the last digit. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
 Clock-to-output is from the rising clock edge to any bit of the bus, and
