@@ -164,7 +164,14 @@ committed sources, each against its recorded checksum::
 So releases 1.1, 1.1.1 and 1.2 were rebuilt bit for bit
 (``flow/base-1.1.sha256``, ``eco/metal1/final.sha256``,
 ``eco/metal2/final.sha256``), and 1.3's routed DEF matches
-``eco/metal3/final.sha256`` (sha256 9d7e7604...). The project's own
+``eco/metal3/final.sha256``. The routed DEFs' sha256::
+
+    1.1    65688cfd855f1b9e1bba29c0ca8c1b68813f687075954328dbc301f7d3d6c9ac
+    1.1.1  3997d6795bdffc1d6929cc2e0402da23bf0486ba2791787aefd383b04d039032
+    1.2    3617f7560553f1ff27602d90844105a553de4aa288b2239c115915c58828f88f
+    1.3    8d64c09c880fdbdebfca7eccbbec7dc066d6044b6f6cddcd33fd95ccc8898a6e
+
+The project's own
 checks on 1.3's routed netlist, from the same run::
 
     LATENCY PASS: max latency HPRF 11 (limit 12), BPRF 13 (limit 13) core cycles
@@ -260,7 +267,10 @@ CI
 beside the sign-off runs on three shared cores at low priority: 18 steps
 passed, 0 failed, in 52 minutes. The first run, on 22463ab, failed one
 step (the ``presetn`` sweep's fail test could no longer take out revision
-2's RTL patch); f965845 fixes it. @@CI@@
+2's RTL patch); f965845 fixes it. On commit e3736c2, alone on the
+machine, ``.ci/run`` passed 18 steps, 0 failed, in 23 minutes 7 seconds,
+about 2 minutes more than release 1.2's CI, for the bench's new tests in
+the seed sweep.
 
 Review
 ------
