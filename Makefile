@@ -5,7 +5,8 @@ MODE_SDCS ?= constraints/hprf.sdc constraints/bprf.sdc constraints/scan_shift.sd
 PLACE_SDCS ?= $(filter-out %scan_shift.sdc,$(MODE_SDCS))
 MACRO_DIR = build/macros
 MACRO_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
-SRAM_CHARACTERIZED = scripts/sram_spice/characterization.txt
+# Transistor-level SRAM figures of the revision with derived views (eco/eco.mk)
+SRAM_CHARACTERIZED =
 
 # rtl/, tb/, model/, constraints/ and flow/ hold the design of the release
 # 1.1 base layers. The metal revisions in eco/ patch a copy of it, and inside

@@ -38,6 +38,7 @@ WRONG_metal3 = /din0\[3\]=eco_din3/s/=eco_din3/=eco_din7/
 WRONG_POINT_metal3 = points that differ
 WRONG_WHAT_metal3 = din0[3] of the CIR memory taken from bit 7's buffer
 MACRO_DIR_metal3 = build/eco/metal3/macros
+CHARACTERIZED_metal3 = scripts/sram_spice/characterization-1.3.txt
 RECORDED_metal3 = rtl tb model constraints design.json
 
 # tb/pending is the list of open items, not a source. The test cases go
@@ -108,6 +109,7 @@ endif
 ifneq ($(MACRO_DIR_$(ECO)),)
 MACRO_DIR = $(MACRO_DIR_$(ECO))
 MACRO_CORNER_VIEWS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_CHARACTERIZED = $(CHARACTERIZED_$(ECO))
 endif
 
 eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked $(if $(MACRO_CORNER_VIEWS),$(MACRO_DIR)/views.done)

@@ -9,9 +9,9 @@ import os
 import re
 import subprocess
 import sys
-import time as clock
+import time
 
-from gen import CORNERS, HERE, PDK, read_macro
+from common import CORNERS, HERE, PDK, read_macro
 
 WORK = os.path.join(HERE, "front")
 FLOP = "sky130_fd_bd_sram__openram_dff"
@@ -45,7 +45,38 @@ def children(block):
     return found
 
 
-def front_netlist(macro):
+def read_wires(path):
+    """Added capacitance (F) and length (um) by net kind, from wires.py's output"""
+    wires = {}
+    for line in open(path):
+        words = line.split("#")[0].split()
+        if len(words) == 5:
+            wires[words[0]] = (float(words[4]) * 1e-15, float(words[1]))
+    return wires
+
+
+# met2 sheet resistance of the kit's technology LEF over the minimum width
+ROUTE_OHM_PER_UM = 0.125 / 0.14
+TOP_NETS = ("clk_buf0", "clk_buf1", "s_en0", "s_en1", "p_en_bar0", "p_en_bar1", "wl_en0", "wl_en1", "w_en0")
+
+
+def wire_lines(wires):
+    """The estimate's capacitance on the control nets of the top cell, and on the clock
+    buffer's output a resistor to a far node with half the capacitance again, which the
+    register copies take their clock from"""
+    lines = []
+    for net in TOP_NETS:
+        if net not in wires:
+            raise SystemExit(f"front: no {net} in the wiring estimate")
+        farads, length = wires[net]
+        lines.append(f"Cwire_{net} {net} vssd1 {farads:.4e}")
+        if net == "clk_buf0":
+            lines.append(f"Rwire_{net} {net} {net}_far {length * ROUTE_OHM_PER_UM:.1f}")
+            lines.append(f"Cwire_{net}_far {net}_far vssd1 {farads / 2:.4e}")
+    return lines
+
+
+def front_netlist(macro, wires=None):
     """Top cell without the bank, bus brackets renamed, only the cells still in use."""
     text, pins = read_macro(macro)
     blocks, order = subckt_blocks(text)
@@ -57,6 +88,8 @@ def front_netlist(macro):
             continue
         if not line.startswith("*"):
             line = re.sub(r"(\w+)\[(\d+)\]", r"\1_\2", line)
+        if wires and line.split()[:1] == [".ENDS"]:
+            top += wire_lines(wires)
         top.append(line)
     blocks[macro] = top
 
@@ -68,7 +101,7 @@ def front_netlist(macro):
             continue
         keep.add(name)
         pending += children(blocks[name])
-    path = os.path.join(WORK, f"{macro}_front.spice")
+    path = os.path.join(WORK, f"{macro}_front{'_wired' if wires else ''}.spice")
     with open(path, "w") as handle:
         for name in order:
             if name in keep:
@@ -149,10 +182,10 @@ def write_deck(path, title, corner, netlist, body, probes):
 
 
 def run(path):
-    start = clock.time()
+    start = time.time()
     with open(path + ".log", "w") as log:
         subprocess.run(["ngspice", "-b", path + ".sp"], stdout=log, stderr=subprocess.STDOUT, check=False, cwd=HERE)
-    return load(path + ".dat"), clock.time() - start
+    return load(path + ".dat"), time.time() - start
 
 
 def load(path):
@@ -182,12 +215,13 @@ def value_at(times, values, when):
 CASES = [("setup", 1), ("setup", 0), ("hold", 1), ("hold", 0)]
 
 
-def sweep_body(vdd, ramp, offsets, master):
-    """Copies of the input register clocked by a buffered copy of the master macro's clk_buf0.
+def sweep_body(vdd, ramp, offsets, master, clock="clk_buf0"):
+    """Copies of the input register clocked by a buffered copy of the master macro's clk_buf0
+    (with wires, of its far node).
 
     The copy is an ideal voltage source, so the extra registers add no load to the real clock net.
     """
-    body = [f"Eclk clk_copy 0 {master}.clk_buf0 0 1"]
+    body = [f"Eclk clk_copy 0 {master}.{clock} 0 1"]
     names = []
     for check, value in CASES:
         for k, offset in enumerate(offsets[(check, value)]):
@@ -215,20 +249,20 @@ def judge(data, names, vdd):
             captured_new = after == bool(value)
             rows.append((offset, captured_new))
         rows.sort()
-        if check == "setup":
-            passing = [o for o, good in rows if good]
-            failing = [o for o, good in rows if not good]
-            if not passing or not failing or max(passing) > min(failing):
-                results[(check, value)] = None
-            else:
-                results[(check, value)] = (max(passing), min(failing))
+        passing = [o for o, good in rows if good]
+        failing = [o for o, good in rows if not good]
+        if not passing or not failing:
+            results[(check, value)] = None
+        elif check == "setup":
+            # data changes offset after the edge: the last pass below the first failure
+            first_fail = min(failing)
+            below = [o for o in passing if o < first_fail]
+            results[(check, value)] = (max(below), first_fail, sum(1 for o in passing if o > first_fail)) if below else None
         else:
-            passing = [o for o, good in rows if good]
-            failing = [o for o, good in rows if not good]
-            if not passing or not failing or max(failing) > min(passing):
-                results[(check, value)] = None
-            else:
-                results[(check, value)] = (max(failing), min(passing))
+            # data changes back offset after the edge: the first pass above the last failure
+            last_fail = max(failing)
+            above = [o for o in passing if o > last_fail]
+            results[(check, value)] = (last_fail, min(above), sum(1 for o in passing if o < last_fail)) if above else None
     return results
 
 
@@ -237,11 +271,15 @@ def main():
     parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
     parser.add_argument("--corner", choices=CORNERS, required=True)
     parser.add_argument("--reuse-pass1", action="store_true", help="take pass 1 from its earlier output")
+    parser.add_argument("--wires", help="wires.py's estimate, added to the control nets and the clock")
     args = parser.parse_args()
     os.makedirs(WORK, exist_ok=True)
-    netlist, pins = front_netlist(args.macro)
+    os.makedirs(os.path.join(HERE, "results"), exist_ok=True)
+    wires = read_wires(args.wires) if args.wires else None
+    netlist, pins = front_netlist(args.macro, wires)
+    clock_net = "clk_buf0_far" if wires else "clk_buf0"
     vdd, _ = CORNERS[args.corner]
-    tag = f"{args.macro}_{args.corner}"
+    tag = f"{args.macro}_{args.corner}{'_wired' if wires else ''}"
     report = []
 
     # pass 1: clock delay at three clk0 slews, coarse register sweep
@@ -253,10 +291,10 @@ def main():
     ramp = 0.15e-9 / 0.8
     coarse = [round(-0.8e-9 + k * 50e-12, 15) for k in range(33)]
     offsets = {case: coarse for case in CASES}
-    sweep, names = sweep_body(vdd, ramp, offsets, "xm1")
+    sweep, names = sweep_body(vdd, ramp, offsets, "xm1", clock_net)
     probes = []
     for k in range(len(slews)):
-        probes += [f"m{k}_clk0", f"xm{k}.clk_buf0", f"xm{k}.wl_en0", f"xm{k}.p_en_bar0"]
+        probes += [f"m{k}_clk0", f"xm{k}.{clock_net}", f"xm{k}.wl_en0", f"xm{k}.p_en_bar0"]
     probes += [f"q_{n}" for _, _, _, n in names]
     path = os.path.join(WORK, f"pass1_{tag}")
     write_deck(path, f"{args.macro} clock tree and register sweep", args.corner, netlist, body + sweep, probes)
@@ -264,11 +302,11 @@ def main():
         data, seconds = load(path + ".dat"), 0.0
     else:
         data, seconds = run(path)
-    report.append(f"pass 1 run time {seconds:.0f} s")
+    report.append("pass 1 taken from its earlier run" if args.reuse_pass1 else f"pass 1 run time {seconds:.0f} s")
     times = data["time"]
     for k, slew in enumerate(slews):
         clk = data[f"v(m{k}_clk0)"]
-        buf = data[f"v(xm{k}.clk_buf0)"]
+        buf = data[f"v(xm{k}.{clock_net})"]
         text = [f"clk0 slew {slew * 1e9:.2f} ns:"]
         for label, rising, edge in (("rise", True, EDGES[1]), ("fall", False, EDGES[1] + PERIOD / 2)):
             start = crossing(times, clk, vdd / 2, edge - 0.3e-9, rising)
@@ -278,18 +316,24 @@ def main():
             slew_text = "n/a" if high is None or low is None else f"{(high - low) * 1e12:.1f} ps"
             delay_text = "n/a (after the end of the run)" if end is None else f"{(end - start) * 1e12:.1f} ps"
             text.append(f"clk0->clk_buf0 {label} {delay_text} (clk_buf0 slew {slew_text})")
+        enable = data[f"v(xm{k}.wl_en0)"]
+        fall = EDGES[1] + PERIOD / 2
+        start = crossing(times, clk, vdd / 2, fall - 0.3e-9, False)
+        on = crossing(times, enable, vdd / 2, start, True)
+        text.append("clk0 fall->wl_en0 rise " + ("n/a" if on is None else f"{(on - start) * 1e12:.1f} ps"))
         report.append(" ".join(text))
     coarse_result = judge(data, names, vdd)
 
-    # pass 2: 4 ps sweep around each boundary, and the real registers just either side of it
+    # pass 2: 4 ps sweep over each coarse boundary, and the real registers just either side of it
     offsets = {}
     for case, bounds in coarse_result.items():
         if bounds is None:
             raise RuntimeError(f"coarse sweep found no boundary for {case}")
-        middle = (bounds[0] + bounds[1]) / 2
-        offsets[case] = [round(middle - 24e-12 + k * 4e-12, 15) for k in range(13)]
-    setup_mid = sum(coarse_result[("setup", 1)]) / 2
-    hold_mid = sum(coarse_result[("hold", 1)]) / 2
+        # 4 ps steps over the coarse interval and one step beyond each end
+        low, high = min(bounds[:2]), max(bounds[:2])
+        offsets[case] = [round(low - 4e-12 + k * 4e-12, 15) for k in range(int(round((high - low) / 4e-12)) + 3)]
+    setup_mid = sum(coarse_result[("setup", 1)][:2]) / 2
+    hold_mid = sum(coarse_result[("hold", 1)][:2]) / 2
     real = {
         "clk0": clock_points(vdd, ramp),
         "addr0_0": step_points(vdd, ramp, 0, data_changes("setup", 1, setup_mid - 40e-12)),
@@ -298,8 +342,8 @@ def main():
         "din0_1": step_points(vdd, ramp, 0, data_changes("hold", 1, hold_mid - 40e-12)),
     }
     body = macro_instance("m0", pins, args.macro, vdd, real)
-    sweep, names = sweep_body(vdd, ramp, offsets, "xm0")
-    probes = ["m0_clk0", "xm0.clk_buf0", "xm0.a0_0", "xm0.a0_1", "xm0.bank_din0_0", "xm0.bank_din0_1"]
+    sweep, names = sweep_body(vdd, ramp, offsets, "xm0", clock_net)
+    probes = ["m0_clk0", f"xm0.{clock_net}", "xm0.a0_0", "xm0.a0_1", "xm0.bank_din0_0", "xm0.bank_din0_1"]
     probes += [f"q_{n}" for _, _, _, n in names]
     path = os.path.join(WORK, f"pass2_{tag}")
     write_deck(path, f"{args.macro} register sweep near the boundaries", args.corner, netlist, body + sweep, probes)
@@ -307,14 +351,21 @@ def main():
     report.append(f"pass 2 run time {seconds:.0f} s")
     fine = judge(data, names, vdd)
     for (check, value), bounds in fine.items():
-        if bounds is None:
-            report.append(f"{check} data {'rise' if value else 'fall'}: no clean boundary in the fine sweep")
-            continue
-        boundary = (bounds[0] + bounds[1]) / 2
         edge = value if check == "setup" else 1 - value
-        number = -boundary if check == "setup" else boundary
-        report.append(f"{check} data {'rise' if edge else 'fall'} at clk0: {number * 1e12:.1f} ps "
-                      f"(last pass / first fail offsets {bounds[0] * 1e12:.1f} / {bounds[1] * 1e12:.1f} ps)")
+        label = f"{check} data {'rise' if edge else 'fall'}"
+        if bounds is None:
+            report.append(f"{label}: no boundary in the fine sweep")
+            continue
+        # the figure is the conservative side of the boundary: the edge of the
+        # passing range that holds every offset beyond it
+        limit = bounds[0] if check == "setup" else bounds[1]
+        number = -limit if check == "setup" else limit
+        stray = f", {bounds[2]} stray passes beyond the boundary" if bounds[2] else ""
+        report.append(f"{label} at clk0: {number * 1e12:.1f} ps "
+                      f"(last fail / first pass offsets {bounds[0] * 1e12:.1f} / {bounds[1] * 1e12:.1f} ps{stray})"
+                      if check == "hold" else
+                      f"{label} at clk0: {number * 1e12:.1f} ps "
+                      f"(last pass / first fail offsets {bounds[0] * 1e12:.1f} / {bounds[1] * 1e12:.1f} ps{stray})")
 
     times = data["time"]
     checks = [("addr0_0 setup, data 40 ps earlier than boundary", "xm0.a0_0", 1),
