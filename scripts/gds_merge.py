@@ -64,7 +64,10 @@ def main():
         pins += shapes.size()
         top.shapes(drawing).insert(shapes)
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print("gds_merge: %s, top %s, %d cells from their layouts, %d pin shapes copied to datatype 20"
           % (args.out, top.name, replaced, pins))
 

@@ -1,5 +1,7 @@
 # Worst slack of the paths into each SRAM's pins and out of its read data, in
-# one mode at one corner of the routed layout. HOT_SCALE, if set, multiplies
+# one mode at one corner of the routed layout. release_hold is the hold slack
+# of the read data launched by the rising clock edge, which only a view with
+# a release arc has ("none" without one). HOT_SCALE, if set, multiplies
 # the SRAMs' clock-to-output on top of their view, for the read paths alone.
 source flow/settings.tcl
 source flow/macro_libs.tcl
@@ -47,18 +49,20 @@ foreach sram $srams {
     lassign [worst -to $inputs -path_delay min] in_hold in_hold_end
     lassign [worst -through $read -path_delay max] read_setup read_setup_end
     lassign [worst -through $read -path_delay min] read_hold read_hold_end
+    lassign [worst -rise_from [get_pins $sram/clk0] -through $read -path_delay min] release_hold release_hold_end
     if {"none" in [list $in_setup $in_hold $read_setup $read_hold]} {
         puts "sram_slack: FAIL, $sram has no timed path in $mode at $corner"
         exit 1
     }
-    foreach slack [list $in_setup $in_hold $read_setup $read_hold] {
-        if {$slack < 0} {
+    foreach slack [list $in_setup $in_hold $read_setup $read_hold $release_hold] {
+        if {$slack ne "none" && $slack < 0} {
             incr negative
         }
     }
     set failing [llength [find_timing_paths -through $read -path_delay max -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
-    puts [format "sram_slack: %-10s %-12s %-28s in_setup %7.4f in_hold %7.4f read_setup %7.4f read_hold %7.4f failing_reads %d worst_read %s" \
-        $mode $corner $sram $in_setup $in_hold $read_setup $read_hold $failing $read_setup_end]
+    set release_text [expr {$release_hold eq "none" ? "none" : [format %.4f $release_hold]}]
+    puts [format "sram_slack: %-10s %-12s %-28s in_setup %7.4f in_hold %7.4f read_setup %7.4f read_hold %7.4f failing_reads %d worst_read %s release_hold %s release_end %s" \
+        $mode $corner $sram $in_setup $in_hold $read_setup $read_hold $failing $read_setup_end $release_text $release_hold_end]
 }
 puts "sram_slack: done"
 if {$negative} {

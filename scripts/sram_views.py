@@ -12,6 +12,14 @@ script. Internal power scales with the square of the supply, as in the
 sibling macro's voltage views; leakage stays typical. --flow writes the
 flow's copy, whose address and mask pins take the view's 0.5 ns default
 transition limit in place of 0.04 ns.
+
+With --characterized, a file of one figure set for all macros (release 1.3)
+sets the hold time and raises the read delay to its lower bound. A file of
+figures per macro (its lines start with the macro's name, as collect.py
+writes them) gives each macro its own: the hold time, the read delay from
+the falling clock edge and the release of the read data after the rising
+edge, the last as a second arc on each read-data pin, both in tables over
+the simulated clock transitions and the view's loads.
 """
 
 import argparse
@@ -144,30 +152,112 @@ def derive(text, corner, factor, hold_time, read_scale=1.0):
     return ''.join(output), counts
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument('typical')
-    parser.add_argument('corner', choices=sorted(CORNERS))
-    parser.add_argument('factors')
-    parser.add_argument('out')
-    parser.add_argument('--flow', action='store_true')
-    parser.add_argument('--characterized', help='hold times by corner from the transistor-level characterization')
-    args = parser.parse_args()
+# Per-macro figures (collect.py): clock transitions of the simulated points
+SIM_SLEWS = (0.04, 0.15, 0.30)
+SIM_MIDDLE = 1
+TEMPLATE = 'SRAM_CLOCK_LOAD'
 
-    text = open(args.typical).read()
-    factor = read_factors(args.factors, args.corner)
-    hold_time = read_hold(args.characterized, args.corner) if args.characterized else None
-    # The read delay at the middle load is at least the characterized lower bound
-    read_scale = 1.0
-    if args.characterized:
-        read_scale = max(1.0, read_lower_bound(args.characterized, args.corner) / (middle_read_delay(text) * factor))
-    text, counts = derive(text, args.corner, factor, hold_time, read_scale)
 
-    supply = (CORNERS[args.corner]['voltage'] / TYPICAL_VOLTS) ** 2
-    if counts['read'] != 4 or counts['delay'] != 4 or counts['hold'] == 0 or not counts['setup'] and CORNERS[args.corner]['role'] == 'slow':
-        raise SystemExit(f'sram_views: nothing scaled in {args.typical}: {counts}')
+def read_macro_figures(path, macro, corner):
+    """{(quantity, edge): [values]} of one macro at one corner, or None if the
+    file holds no per-macro figures"""
+    figures = {}
+    per_macro = False
+    for line in open(path):
+        fields = line.split('#')[0].split()
+        if not fields or line.startswith('#'):
+            continue
+        if fields[0].startswith('sky130_sram_'):
+            per_macro = True
+            if fields[0] == macro and fields[1] == corner:
+                figures[(fields[2], fields[3])] = [float(value) for value in fields[4:]]
+    if not per_macro:
+        return None
+    needed = [('hold_bare', 'rise'), ('hold_bare', 'fall'), ('hold_wired', 'rise'), ('hold_wired', 'fall'),
+              ('clk_buf', 'rise'), ('clk_buf', 'fall'), ('wordline_enable', 'rise'), ('read_margin', 'any')]
+    for port in (0, 1):
+        needed += [(f'read{port}', 'rise'), (f'read{port}', 'fall'), (f'release{port}', 'any'),
+                   (f'transition{port}', 'rise'), (f'transition{port}', 'fall')]
+    missing = [key for key in needed if key not in figures]
+    if missing:
+        raise SystemExit(f'sram_views: no {" ".join("/".join(key) for key in missing)} for {macro} at {corner} in {path}')
+    return figures
 
-    # Library name, operating point and supply of the corner
+
+def characterized_hold(figures):
+    """The later of the wired simulation and the bare one with HOLD_MARGIN, over both data edges"""
+    bare = max(figures[('hold_bare', edge)][0] for edge in ('rise', 'fall'))
+    wired = max(figures[('hold_wired', edge)][0] for edge in ('rise', 'fall'))
+    return max(bare * HOLD_MARGIN, wired), bare, wired
+
+
+def clock_table(middle_by_load, shift_by_slew):
+    """Rows over SIM_SLEWS, columns over the view's loads"""
+    rows = []
+    for shift in shift_by_slew:
+        rows.append(', '.join(f'{value + shift:.4f}' for value in middle_by_load))
+    return ',\\\n                   '.join(f'"{row}"' for row in rows)
+
+
+def read_arcs(figures, port, lower_bound):
+    """The read arc from the falling edge and the release arc from the rising edge"""
+    rise_shift = [value - figures[('clk_buf', 'rise')][SIM_MIDDLE] for value in figures[('clk_buf', 'rise')]]
+    fall_shift = [value - figures[('clk_buf', 'fall')][SIM_MIDDLE] for value in figures[('clk_buf', 'fall')]]
+    margin = figures[('read_margin', 'any')][0]
+    def read(edge):
+        return [max(value * margin, lower_bound) for value in figures[(f'read{port}', edge)]]
+    release = figures[(f'release{port}', 'any')]
+    groups = []
+    for timing_type, shift, rise, fall in (('falling_edge', fall_shift, read('rise'), read('fall')),
+                                          ('rising_edge', rise_shift, release, release)):
+        tables = [('cell_rise', rise), ('cell_fall', fall),
+                  ('rise_transition', figures[(f'transition{port}', 'rise')]),
+                  ('fall_transition', figures[(f'transition{port}', 'fall')])]
+        body = ''.join(f"""
+            {name}({TEMPLATE}) {{
+            values({clock_table(values, shift if name.startswith('cell') else [0.0] * len(SIM_SLEWS))});
+            }}""" for name, values in tables)
+        groups.append(f"""timing(){{
+            timing_sense : non_unate;
+            related_pin : "clk{port}";
+            timing_type : {timing_type};{body}
+        }}""")
+    return '\n        '.join(groups)
+
+
+def replace_read_arcs(text, figures, lower_bound):
+    """Every read-data pin's timing group swapped for the characterized arcs, and their template"""
+    for port in (0, 1):
+        start = text.find(f'pin(dout{port}[')
+        if start < 0:
+            raise SystemExit(f'sram_views: no pin dout{port}')
+        begin = text.index('timing()', start)
+        depth, position = 0, text.index('{', begin)
+        while True:
+            character = text[position]
+            depth += character == '{'
+            depth -= character == '}'
+            position += 1
+            if depth == 0:
+                break
+        if text.count('timing()', start, text.index('}', position) + 1) > 1:
+            raise SystemExit(f'sram_views: more than one timing group on dout{port}')
+        text = text[:begin] + read_arcs(figures, port, lower_bound) + text[position:]
+    loads = re.search(r'lu_table_template\(CELL_TABLE\)\{.*?index_2\(("[^"]*")\);', text, re.S)
+    if not loads:
+        raise SystemExit('sram_views: no CELL_TABLE template with loads')
+    template = (f'lu_table_template({TEMPLATE}){{\n'
+                f'        variable_1 : input_net_transition;\n'
+                f'        variable_2 : total_output_net_capacitance;\n'
+                f'        index_1("{", ".join(f"{slew:g}" for slew in SIM_SLEWS)}");\n'
+                f'        index_2({loads.group(1)});\n'
+                f'    }}\n\n    ')
+    at = text.index('lu_table_template(CELL_TABLE)')
+    return text[:at] + template + text[at:]
+
+
+def corner_text(args, text):
+    """Library name, operating point and supply of the corner, and the flow's transition limit"""
     corner = CORNERS[args.corner]
     text, renamed = re.subn(r'^library\s*\(\s*(\S+?)_TT_1p8V_25C_lib\s*\)',
                             lambda match: f'library ({match.group(1)}_{args.corner}_lib)', text, count=1, flags=re.M)
@@ -190,6 +280,67 @@ def main():
         raise SystemExit(f'sram_views: no typical library name in {args.typical}')
     if args.flow:
         text = re.sub(r'^(\s*max_transition\s*:\s*)0\.04(\s*;)', r'\g<1>0.5\g<2>', text, flags=re.M)
+
+    return text
+
+
+def main_characterized(args, text, factor, macro, figures):
+    corner = CORNERS[args.corner]
+    hold_time, bare, wired = characterized_hold(figures)
+    lower_bound = figures[('wordline_enable', 'rise')][0]
+    text, counts = derive(text, args.corner, factor, hold_time)
+    if counts['read'] != 4 or counts['delay'] != 4 or counts['hold'] == 0 or not counts['setup'] and corner['role'] == 'slow':
+        raise SystemExit(f'sram_views: nothing scaled in {args.typical}: {counts}')
+    text = replace_read_arcs(text, figures, lower_bound)
+    text = corner_text(args, text)
+    supply = (corner['voltage'] / TYPICAL_VOLTS) ** 2
+    hold_rule = ('the simulation with the wiring estimate' if wired >= bare * HOLD_MARGIN
+                 else f'the bare simulation x{HOLD_MARGIN:g}, which covers the wiring estimate ({wired:.3f} ns)')
+    header = (f'/* Derived view of {macro} at {args.corner}, generated by scripts/sram_views.py from the kit\'s typical\n'
+              f'   view {os.path.basename(args.typical)} and the macro\'s own transistor-level figures in\n'
+              f'   {os.path.relpath(args.characterized)}: hold {hold_time:.3f} ns at every input ({hold_rule});\n'
+              f'   read data from the falling clock edge at the bare simulation x{figures[("read_margin", "any")][0]:.2f} (the largest\n'
+              f'   wired/bare ratio), at least the wordline-enable time {lower_bound:.3f} ns; the read data\'s release after\n'
+              f'   the rising edge as a rising_edge arc at the bare simulation, the earliest change of any output; both in tables over\n'
+              f'   clock transitions {", ".join(f"{slew:g}" for slew in SIM_SLEWS)} ns (the simulated points) and the view\'s loads;\n'
+              f'   setup and pulse width {"x%.2f (an estimate: the kit gives them flat)" % factor if corner["role"] == "slow" else "as typical"};\n'
+              f'   internal power x{supply:.3f}, leakage as typical. */\n')
+    with open(args.out, 'w') as out:
+        out.write(header + text)
+    print(f'sram_views: {os.path.basename(args.out)} at {args.corner}, hold {hold_time:.3f} ns, '
+          f'release {min(figures[("release0", "any")]):.3f} ns, tables '
+          + ', '.join(f'{name} {count}' for name, count in counts.items()))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('typical')
+    parser.add_argument('corner', choices=sorted(CORNERS))
+    parser.add_argument('factors')
+    parser.add_argument('out')
+    parser.add_argument('--flow', action='store_true')
+    parser.add_argument('--characterized', help='hold times by corner from the transistor-level characterization')
+    args = parser.parse_args()
+
+    text = open(args.typical).read()
+    factor = read_factors(args.factors, args.corner)
+    macro = re.sub(r'_TT_1p8V_25C\.lib$', '', os.path.basename(args.typical))
+    figures = read_macro_figures(args.characterized, macro, args.corner) if args.characterized else None
+    if figures is not None:
+        return main_characterized(args, text, factor, macro, figures)
+    hold_time = read_hold(args.characterized, args.corner) if args.characterized else None
+    # The read delay at the middle load is at least the characterized lower bound
+    read_scale = 1.0
+    if args.characterized:
+        read_scale = max(1.0, read_lower_bound(args.characterized, args.corner) / (middle_read_delay(text) * factor))
+    text, counts = derive(text, args.corner, factor, hold_time, read_scale)
+
+    supply = (CORNERS[args.corner]['voltage'] / TYPICAL_VOLTS) ** 2
+    if counts['read'] != 4 or counts['delay'] != 4 or counts['hold'] == 0 or not counts['setup'] and CORNERS[args.corner]['role'] == 'slow':
+        raise SystemExit(f'sram_views: nothing scaled in {args.typical}: {counts}')
+
+    text = corner_text(args, text)
+    corner = CORNERS[args.corner]
 
     hold_rule = (f'hold {hold_time:.3f} ns (characterized, x{HOLD_MARGIN:g})' if hold_time is not None
                  else f'negative hold taken as {HOLD_FLOOR:g}')
