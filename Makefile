@@ -70,11 +70,15 @@ endef
 $(STAMPS)/synth: tools/synth.tcl tools/tools.mk flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) $(MACRO_DIR)/views.done FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_SDC))
 
+ifneq ($(ECO_LAYOUT_FROM),)
+$(BUILD)/synth.v: $(BUILD)/final.def
+else
 $(BUILD)/synth.v: $(STAMPS)/synth
 	$(SYNTHESIS) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@awk '/ cells$$/ && !total {cells = $$1; total = $$2} /sky130_sram_/ {macros += $$1; macro_area += $$2} \
 	    END {printf "synth: %d cells, %.0f um2 of standard cells, %d macros\n", cells - macros, total - macro_area, macros}' \
 	    $(BUILD)/synth.cells.rpt | tee $(BUILD)/synth.record
+endif
 
 # Floorplan, scan swap and power grid
 LAYOUT_COMMON = tools/tools.mk tools/layout_hooks.tcl flow/settings.tcl flow/scan.tcl flow/timing.tcl

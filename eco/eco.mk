@@ -10,6 +10,11 @@
 ECOS = metal1 metal2 metal3
 RELEASE_ECO = $(lastword $(ECOS))
 
+# Revisions that are built and timed but not released (make NAME), each
+# with a configuration of its own
+CANDIDATES = metal3v
+REVISIONS = $(ECOS) $(CANDIDATES)
+
 PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
 START_metal1 = build/$(DESIGN)
 START_SPEF_metal1 = 11_eco
@@ -41,11 +46,27 @@ MACRO_DIR_metal3 = build/eco/metal3/macros
 CHARACTERIZED_metal3 = scripts/sram_spice/characterization-1.3.txt
 RECORDED_metal3 = rtl tb model constraints design.json
 
+# metal3v is the 1.3 layout unchanged, timed with SRAM views of each macro's
+# own characterization, which also give the read data's release after the
+# rising edge. Its layout, netlists and parasitics are copies of 1.3's
+# (LAYOUT_FROM), and its SRAM fail test times release 1.2's layout. Its read
+# paths miss at ss, so it is a candidate, not a release.
+PATCHES_metal3v = $(PATCHES_metal3)
+START_metal3v = build/eco/metal3
+START_SPEF_metal3v = 12_metal_eco
+LAYOUT_FROM_metal3v = build/eco/metal3
+WINDOW_FLOPS_metal3v = $(WINDOW_FLOPS_metal3)
+FLOP_NAMES_metal3v = $(FLOP_NAMES_metal3)
+MACRO_DIR_metal3v = build/eco/metal3v/macros
+CHARACTERIZED_metal3v = scripts/sram_spice/characterization.txt
+RECORDED_metal3v = rtl tb model constraints design.json
+SRAM_FAILS_FROM_metal3v = build/eco/metal2
+
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.
 ECO_SOURCES = $(sort $(shell find rtl tb model tests/cases constraints -type f -not -name '*.pyc' -not -path tb/pending)) design.json
 
-.PHONY: $(ECOS) eco-src eco-files eco-layout
+.PHONY: $(REVISIONS) eco-src eco-files eco-layout
 
 # Patched copy of the sources, and a design file that points into it. The
 # bench still reads its cases from tests/cases of the tree.
@@ -85,7 +106,8 @@ eco-files-%: build/eco/%/src.done
 metal1: gds
 metal2: metal1
 metal3: metal2
-$(ECOS): %: build/eco/%/src.done
+metal3v: metal3
+$(REVISIONS): %: build/eco/%/src.done
 	@$(MAKE) --no-print-directory eco-files-$*
 	@$(MAKE) --no-print-directory ECO=$* eco-layout
 
@@ -99,6 +121,7 @@ ECO_WRONG_POINT = $(WRONG_POINT_$(ECO))
 ECO_WRONG_WHAT = $(WRONG_WHAT_$(ECO))
 ECO_FLOP_NAMES = $(FLOP_NAMES_$(ECO))
 ECO_WINDOW_FLOPS = $(WINDOW_FLOPS_$(ECO))
+ECO_LAYOUT_FROM = $(LAYOUT_FROM_$(ECO))
 export ECO_START ECO_START_SPEF METAL_TABLE
 
 # A revision with constraints of its own times every mode with its copy,

@@ -71,6 +71,41 @@ $(BUILD)/final.checked: $(BUILD)/final.def $(BASE_DEF_SHA256)
 	@touch $@
 
 $(BUILD)/%.odb $(BUILD)/final.def: override THREADS = 4
+else ifneq ($(ECO_LAYOUT_FROM),)
+
+# A revision of views alone takes the layout, its netlists and its
+# parasitics as they are
+LAYOUT_COPIED = final.def final.odb final.v synth.v $(ECO_START_SPEF).slow.spef $(ECO_START_SPEF).fast.spef
+
+$(STAMPS)/layout_copy: $(addprefix $(ECO_LAYOUT_FROM)/,$(LAYOUT_COPIED)) FORCE
+	$(call stamp)
+
+$(BUILD)/final.def: $(STAMPS)/layout_copy $(MACRO_DIR)/views.done
+	cp $(addprefix $(ECO_LAYOUT_FROM)/,$(LAYOUT_COPIED)) $(BUILD)/
+	@echo "eco: layout of $(ECO) copied from $(ECO_LAYOUT_FROM)"
+
+$(BUILD)/final.checked: $(BUILD)/final.def $(ECO_DEF_SHA256)
+	@cd $(BUILD) && sha256sum --check --quiet $(CURDIR)/$(ECO_DEF_SHA256) \
+	    || { echo "eco: the routed DEF of $(ECO) is not that of its record"; exit 1; }
+	@echo "eco: routed DEF of $(ECO), checksum as recorded"
+	@touch $@
+
+# Each copied file and the GDS are those of the layout copied, and the
+# check must see a file that differs: those of the layout before it
+LAYOUT_SAME = $(LAYOUT_COPIED) final.gds
+.PHONY: layout-same layout-same-fails
+layout-same: $(BUILD)/final.gds
+	@cd $(ECO_LAYOUT_FROM) && sha256sum $(LAYOUT_SAME) > $(CURDIR)/$(BUILD)/layout_same.sha256
+	@cd $(BUILD) && sha256sum --check --quiet layout_same.sha256 \
+	    || { echo "layout_same: FAIL, $(ECO) differs from $(ECO_LAYOUT_FROM)"; exit 1; }
+	@echo "layout_same: $(words $(LAYOUT_SAME)) files of $(ECO) equal to those of $(ECO_LAYOUT_FROM)"
+
+layout-same-fails: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/tests
+	@cd $(START_$(notdir $(ECO_LAYOUT_FROM))) && sha256sum $(filter-out synth.v,$(LAYOUT_SAME)) > $(CURDIR)/$(BUILD)/tests/layout_before.sha256
+	@if (cd $(BUILD) && sha256sum --check --quiet tests/layout_before.sha256) > /dev/null 2>&1; then \
+	    echo "layout_same passed the layout before $(notdir $(ECO_LAYOUT_FROM))"; exit 1; fi
+	@echo "fails as expected: the files of $(notdir $(START_$(notdir $(ECO_LAYOUT_FROM)))) differ"
 else
 
 # Metal revision on the layout it starts from: spares and wiring only, routed

@@ -197,21 +197,24 @@ sram-slack: $(BUILD)/final.def $(MACRO_DIR)/views.done
 	    done; \
 	fi; exit $$status
 
+SRAM_FAILS_FROM = $(or $(SRAM_FAILS_FROM_$(ECO)),$(ECO_START))
 sram-slack-fails: $(MACRO_DIR)/views.done
-	$(call sram_slack_runs,$(ECO_START),$(ECO_START)/$(ECO_START_SPEF),$(CHECKS)/sram_slack_start)
+	$(call sram_slack_runs,$(SRAM_FAILS_FROM),$(SRAM_FAILS_FROM)/$(ECO_START_SPEF),$(CHECKS)/sram_slack_start)
 	@failed=0; for log in $(CHECKS)/sram_slack_start/*.log; do \
 	    grep -q '^sram_slack: done' $$log || { echo "sram_slack: FAIL, $$log did not finish"; exit 1; }; \
 	    grep -q 'FAIL' $$log && failed=$$((failed + 1)); \
 	    grep -E '^sram_slack: FAIL,' $$log; \
 	done; \
 	[ $$failed -gt 0 ] || { echo "check passed the bad input sram_slack_start"; exit 1; }; \
-	echo "fails as expected: sram_slack_start ($(ECO_START) with the views of $(ECO), $$failed of 6 runs)"
+	echo "fails as expected: sram_slack_start ($(SRAM_FAILS_FROM) with the views of $(ECO), $$failed of 6 runs)"
 
-# Release 1.2's SRAM slack with its own views (typical, 10% derate), the
-# same layout with the release's views, and the release's
+# The SRAM slack of the layout that the release starts from with its own
+# views, the same layout with the release's views (where the release has a
+# layout of its own), and the release's
+TABLE_ECO ?= $(RELEASE_ECO)
 sram-slack-table:
-	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(RELEASE_ECO)))/sram_slack \
-	    build/checks/$(RELEASE_ECO)/sram_slack_start build/checks/$(RELEASE_ECO)/sram_slack
+	@python3 scripts/sram_slack_table.py build/checks/$(notdir $(START_$(TABLE_ECO)))/sram_slack \
+	    $(if $(LAYOUT_FROM_$(TABLE_ECO)),-,build/checks/$(TABLE_ECO)/sram_slack_start) build/checks/$(TABLE_ECO)/sram_slack
 
 # The constraints of a revision with derived SRAM views must stop a session
 # that reads the typical SRAM view at ss
@@ -225,3 +228,16 @@ sram-view-check-fails: $(BUILD)/final.def
 	@grep -q "memories: SRAM view .*_TT_1p8V_25C_lib read with the cells at 'ss_100C_1v60'" $(MUTANTS)/sram_typical_at_ss.log \
 	    || { echo "sram_typical_at_ss failed for another reason"; tail -3 $(MUTANTS)/sram_typical_at_ss.log; exit 1; }
 	@echo "fails as expected: sram_typical_at_ss (typical SRAM view read at ss)"
+
+# The candidate metal3v: release 1.3's layout, shown to be 1.3's file for
+# file, timed with the characterized SRAM views beside 1.3's own, and the
+# table of both. Its SRAM slack check
+# fails where a read path misses, which the table shows; the target fails
+# only if a run does not finish or the table cannot be made.
+.PHONY: candidate-sram
+candidate-sram: metal3v
+	@$(MAKE) --no-print-directory ECO=metal3v layout-same layout-same-fails mask-diff mask-diff-fails
+	@$(MAKE) --no-print-directory ECO=metal3 sram-slack > /dev/null 2>&1 || true
+	@$(MAKE) --no-print-directory ECO=metal3v sram-slack > build/checks/metal3v_sram_slack.log 2>&1 || true
+	@grep -E '^sram_slack: (FAIL|risk)' build/checks/metal3v_sram_slack.log || true
+	@$(MAKE) --no-print-directory sram-slack-table TABLE_ECO=metal3v
