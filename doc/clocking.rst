@@ -227,6 +227,55 @@ the netlist has no wiring, and apply the 2 KB macro's figure to the
 Setup at the pin comes out negative in the simulation, so the views keep
 the kit's positive figure.
 
+Each macro on its own
+^^^^^^^^^^^^^^^^^^^^^
+
+A second characterization simulates each of the three macros on its own,
+with the read path too (``scripts/sram_spice``; every figure below is in
+``scripts/sram_spice/characterization.txt`` with the run that gave it).
+The read deck keeps the whole macro but the unselected rows of the bitcell
+array, which one cell multiplied by their number stands for in each column,
+so the bitlines keep the load and leakage of all their cells; rows A and B
+keep every cell, and the unselected cells hold the data that works against
+the read. A wiring estimate from each macro's layout (``wires.py``: lengths
+from its GDS and LEF, the kit's extraction figures per micron, the access
+transistors' junctions) goes into a second run of each deck. In ns, clock
+and inputs at 0.15 ns, reads at the view's largest load, releases the earliest:
+
+=========== ====== =============== =========== ========== =============
+macro       corner hold, bare x1.2 hold, wired read, bare release, bare
+=========== ====== =============== =========== ========== =============
+1 KB 32x256 ss     0.490           0.440       5.019      4.261
+            tt     0.278           0.258       2.651      1.669
+            ff     0.168           0.162       1.622      0.818
+1 KB 8x1024 ss     0.624           0.554       4.086      3.932
+            tt     0.319           0.290       2.166      1.408
+            ff     0.190           0.178       1.354      0.698
+2 KB 32x512 ss     0.504           0.458       5.110      4.673
+            tt     0.288           0.274       2.691      2.027
+            ff     0.173           0.174       1.651      0.771
+=========== ====== =============== =========== ========== =============
+
+The 20% on the bare hold covers the wiring estimate everywhere but the
+2 KB macro at ff, where the wired figure (0.174 ns) is taken. The read is
+2.8 to 3.6 times (at the middle load) what the derived views above give. The read data return
+to 0 after each rising edge that starts another read (the sense amplifiers
+reset); that return is the release, given to the timer as a second arc of
+each read output, from the rising edge. With the wiring estimate the reads
+grow by up to 35% (a ratio of 1.354, the 2 KB macro at tt) where the macro still
+reads its data back; five of the nine wired runs do not, all three at ss,
+where the sense enable comes 5.5 to 6.6 ns after the falling edge. The
+candidate views (``eco/metal3v``) take the bare read times 1.35.
+
+With them, release 1.3's layout misses setup at ss on every SRAM's read
+path, by up to 2.945 ns at the CIR memory (run record of the SRAM
+characterization). The read takes longer than the half period from the
+falling edge to the next rising one, less the clock's and the read-data
+wire's share, and the read data leave 0.70 ns after that rising edge at
+ff, so the capture cannot simply move later. The fix is a change of the
+SRAM clock (a shorter high phase, so that the read starts earlier), not
+made yet.
+
 Insertion budget
 ----------------
 

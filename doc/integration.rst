@@ -176,29 +176,38 @@ That is a risk to carry in the chip's notes, not a limit of the block:
 nothing in the kit confirms it, and the kit's own cells move by at most
 1.6 times over the same step.
 
-If characterized views of these macros at the chip's corners become
-available, they replace the derived ones in the revision's macro folder:
-the block's timing views and hand-off constraints are then made again
-(``make release-handoff``), and the SRAM slack table (``make
-release-sram-slack``) shows what moved. Hold into the SRAM pins at ff has
-the least room. A characterized hold more than 8 ps above the derived
-views' at ``u_viterbi.u_surv_a0``, or more than 77 ps above at
-``u_cir.u_mem0``, would need another fix in the block.
+Characterized views, and why release 1.3 is not fit for slow silicon
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The simulation also shows two things that the kit's view does not model
-and that the views do not check. The read takes longer than the view
-says: the wordline enable alone rises 0.73 ns after clk0 falls at tt,
-where the view gives 0.41 ns for the whole read, so the views raise every
-read delay to at least that bound (1.30 ns at ss); the full read was not
-simulated, and the worst read path at ss has 2.41 ns of room above the
-views' figure. And the read data are not held: they come straight from the
-sense amplifiers, which the next rising edge switches off through the
-macro's clock buffer (0.185 ns at ff) and control logic (the read phase's
-wordline enable falls 0.455 ns after the edge). Taking the clock buffer
-alone as the release time, the read-data registers of
-``u_viterbi.u_surv_b1`` have no hold margin left at ff; taking the
-wordline enable's fall, about 0.27 ns. ``tb/pending`` lists both (``sram_read_delay``,
-``sram_read_release``); characterized views must settle them.
+A later characterization simulates each of the three macros on its own
+(``scripts/sram_spice``; Clocking and resets, SRAM timing by corner). Its
+figures differ from release 1.3's views where it matters for the chip:
+
+- The read takes 4.1 to 5.1 ns from clk0 falling at ss, 2.2 to 2.7 ns at
+  tt and 1.4 to 1.7 ns at ff, in the kit's netlist without wiring; release
+  1.3's views give 1.2 to 1.7 ns at ss. With the wiring that the netlist
+  lacks, estimated from the macros' layout, the reads grow by up to 35%
+  where the macro still reads, and at ss the sense enable comes 5.5 to
+  6.6 ns after the falling edge, so the macro does not read back its data
+  within the 6 ns low phase.
+- The read data return to 0 after each rising edge that starts another
+  read, at the earliest 0.70 ns after it at ff, and their transition is
+  slow (up to 2 ns at ss at the view's largest load).
+- The input registers' hold time is each macro's own (0.168 to 0.190 ns at
+  ff, 0.490 to 0.624 ns at ss), where the 2 KB macro's was used for all.
+
+Timed with views of these figures (the candidate ``eco/metal3v``, release
+1.3's layout unchanged), release 1.3 misses setup at ss on the read paths
+of all eight SRAMs, by up to 2.945 ns at the CIR memory, and by 1.164 ns
+there even with the bare read delay; the read outputs break the 0.5 ns
+transition limit; input hold (least +0.012 ns at ff) and the read data's
+hold against their release (least +0.591 ns) pass. The tables are in the
+run record of the SRAM characterization and in ``runs/candidate-metal3v``.
+A chip that uses release 1.3 at 83.2 MHz must not count on its SRAM reads
+at the slow corner. A release 1.4 that changes the SRAM read timing (a
+read that starts earlier than the falling edge of a 50% clock) is needed
+and is not made yet (``tb/pending``: ``sram_read_delay``,
+``sram_read_slew``, ``sram_read_release``).
 
 Outline and pins
 ----------------

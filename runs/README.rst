@@ -33,4 +33,7 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-24  release 1.1.1, clean clone   ECO, sign-off     +0.216   0.0      +0.101  0          0     0.451       2026-12-24-release-1.1.1.rst
 2026-12-24  metal revision 1.2           ECO, sign-off     +0.215   0.0      +0.101  0          0     0.451       2026-12-24-metal-1.2.rst
 2026-12-24  release 1.2, clean clone     ECO, sign-off     +0.215   0.0      +0.101  0          0     0.451       2026-12-24-release-1.2.rst
+2026-12-25  release 1.3, clean clone     ECO, sign-off     +0.215   0.0      +0.010  0          0     0.451       2026-12-25-release-1.3.rst
+2026-12-25  1.3 under SRAM views per     timing only       -2.945   -143.2   +0.013  n/a        n/a   0.451       2026-12-25-sram-characterization.rst
+            macro (candidate metal3v)
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
