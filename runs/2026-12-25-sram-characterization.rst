@@ -87,7 +87,7 @@ Release 1.3's layout, with its own views and with the candidate ones
 
 The release arc's view form was tried first on one path
 (``u_viterbi.u_surv_b1``'s ``rdata[9]`` at ff in hprf): with a second,
-``rising_edge`` arc of 0.2 ns on dout0, the timer's hold check of the read
+``rising_edge`` arc of 0.2 ns on dout0 (``runs/candidate-metal3v/release-arc-check.txt``), the timer's hold check of the read
 data register took it (slack +0.014 ns, the arc derated to 0.190 ns),
 where without it the worst hold through dout0 was +6.244 ns from the
 falling edge; the setup path kept the falling-edge arc (+5.108 against
