@@ -39,10 +39,18 @@ What was run
 - ``signoff run signoff/stikine_demod_metal3.toml --only mutants -j 8``:
   PASS, 2 of 2 items, survivors 7, 13 and 103 as before.
 
-Not run: a full sign-off of the candidate, a clean-clone ``make signoff``
-(release 1.3's results stand as recorded; this commit changes its SRAM
-views' inputs only by a file name, and regenerating them gave the same
-bytes), any layout change.
+- A clean clone of commit 5f7bb0a, ``make signoff CPUS=0-9 THREADS=10``
+  (131 minutes, exit 0): releases 1.1, 1.1.1, 1.2 and 1.3 built to their
+  recorded routed DEFs (release 1.3's SRAM views regenerated from
+  ``characterization-1.3.txt``), SIGNOFF PASS of the four configurations
+  (30, 31, 31, 31 checks; release 1.3 setup +0.215 ns, power 111.85 mW,
+  BPRF 77.81 mW), the project's checks and fail tests passing, and the SRAM
+  slack table of 1.2 against 1.3 as in release 1.3's record.
+- ``.ci/run`` in a fresh clone of 5f7bb0a with an empty home: 18 of 18
+  steps, 21 minutes.
+
+Not run: a full sign-off of the candidate (timing only), any layout
+change.
 
 Figures
 -------
