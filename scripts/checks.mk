@@ -1,9 +1,9 @@
-# Project checks outside sign-off: latency, four-state reset, rate switch, scan shift, test-mode timing
+# Project checks outside sign-off: latency, four-state reset, rate switch, scan shift, test-mode timing, rf_rst_n sweep
 CHECKS = build/checks$(if $(ECO),/$(ECO))
 CHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_NETLIST ?= $(BUILD)/5_stitch.v
 TESTMODE_NETLIST ?= $(BUILD)/final.v
-ROUTED_SPEF = $(BUILD)/$(if $(ECO),12_metal_eco,11_eco)
+ROUTED_SPEF = $(BUILD)/$(if $(ECO),$(or $(ROUTED_STAGE_$(ECO)),12_metal_eco),11_eco)
 TESTMODE_SPEF_SLOW ?= $(ROUTED_SPEF).slow.spef
 TESTMODE_SPEF_FAST ?= $(ROUTED_SPEF).fast.spef
 TESTMODE_DELAY = LAYOUT='$(LAYOUT)' $(PIN) scripts/testmode_delay.sh \
@@ -123,6 +123,28 @@ checks-fail-routed: $(MACRO_DIR)/views.done
 	@! cmp -s $(TESTMODE_NETLIST) $(MUTANTS)/testmode_latch_open.v || { echo "testmode_latch_open: the netlist has no rate mux latch"; exit 1; }
 	$(call expect_fail,testmode_latch,$(TESTMODE_DELAY) --netlist $(MUTANTS)/testmode_latch_open.v --out $(MUTANTS)/testmode_latch)
 	@grep -q 'misses: .*u_rate_mux\.u_gate' $(MUTANTS)/testmode_latch.log || { echo "testmode_latch failed for another reason"; exit 1; }
+
+# rf_rst_n alone falling across a pclk edge while the payload stream drains,
+# on the routed netlist with SDF at both corners
+RESET_SWEEP_NETLIST ?= $(BUILD)/final.v
+RESET_SWEEP_SPEF_SLOW ?= $(ROUTED_SPEF).slow.spef
+RESET_SWEEP_SPEF_FAST ?= $(ROUTED_SPEF).fast.spef
+RESET_SWEEP = LAYOUT='$(LAYOUT)' $(PIN) scripts/reset_sweep.sh \
+    --spef-slow $(RESET_SWEEP_SPEF_SLOW) --spef-fast $(RESET_SWEEP_SPEF_FAST)
+
+.PHONY: check-reset-sweep check-reset-sweep-fails
+check-reset-sweep: $(MACRO_DIR)/views.done
+	$(RESET_SWEEP) --netlist $(RESET_SWEEP_NETLIST) --out $(CHECKS)/reset_sweep
+
+# The bad input: pl_data[3] loads bit 3 of FIFO entry 5 in place of the read mux,
+# which no trial can pass
+check-reset-sweep-fails: $(MACRO_DIR)/views.done
+	@mkdir -p $(MUTANTS)
+	@perl -pe 's/(\\u_payload\.pl_data\[3\]\S*\s+\(\.D\()[^)]*\)/$$1\\u_payload.u_fifo.entry[5][3] )/' \
+	    $(RESET_SWEEP_NETLIST) > $(MUTANTS)/reset_sweep_entry.v
+	@! cmp -s $(RESET_SWEEP_NETLIST) $(MUTANTS)/reset_sweep_entry.v || { echo "reset_sweep_entry: the netlist has no pl_data[3] register"; exit 1; }
+	$(call expect_fail,reset_sweep_entry,$(RESET_SWEEP) --netlist $(MUTANTS)/reset_sweep_entry.v --out $(MUTANTS)/reset_sweep_entry)
+	@grep -Eq '^ss_stream misses: .*stream [0-9]{3}' $(MUTANTS)/reset_sweep_entry.log || { echo "reset_sweep_entry failed for another reason"; exit 1; }
 
 # Where presetn at the pins meets the capture side's registers, at ss, tt
 # and ff on the routed netlist, against the 7 ns window of the interface
