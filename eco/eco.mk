@@ -13,7 +13,7 @@ RELEASE_ECO = $(lastword $(ECOS))
 # Revisions that are built and timed but not released (make NAME), each
 # with a configuration of its own
 CANDIDATES = metal3v
-REVISIONS = $(ECOS) $(CANDIDATES)
+REVISIONS = $(ECOS) $(CANDIDATES) $(BASES)
 
 PATCHES_metal1 = eco/metal1/rtl.patch eco/metal1/bench.patch
 START_metal1 = build/$(DESIGN)
@@ -61,6 +61,17 @@ MACRO_DIR_metal3v = build/eco/metal3v/macros
 CHARACTERIZED_metal3v = scripts/sram_spice/characterization.txt
 RECORDED_metal3v = rtl tb model constraints design.json
 SRAM_FAILS_FROM_metal3v = build/eco/metal2
+
+# Release 2.0 is new base layers: release 1.3's sources with the repairs of
+# eco/base2, laid out by the whole flow from synthesis on (FULL_FLOW), with
+# release 1.3's SRAM views. It needs no layout of the releases before it.
+BASES = base2
+PATCHES_base2 = $(PATCHES_metal3) $(wildcard eco/base2/rtl.patch eco/base2/bench.patch eco/base2/model.patch)
+FULL_FLOW_base2 = yes
+MACRO_DIR_base2 = build/eco/base2/macros
+CHARACTERIZED_base2 = scripts/sram_spice/characterization-1.3.txt
+RECORDED_base2 = rtl tb model constraints design.json
+ROUTED_STAGE_base2 = 11_eco
 
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.
@@ -126,7 +137,7 @@ export ECO_START ECO_START_SPEF METAL_TABLE
 
 # A revision with constraints of its own times every mode with its copy,
 # and one with SRAM views of its own reads them from its own folder
-ifneq ($(wildcard eco/$(ECO)/constraints.patch),)
+ifneq ($(filter %/constraints.patch,$(PATCHES_$(ECO))),)
 MODE_SDCS = $(addprefix $(BUILD)/src/constraints/,hprf.sdc bprf.sdc scan_shift.sdc)
 endif
 ifneq ($(MACRO_DIR_$(ECO)),)

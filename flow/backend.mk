@@ -52,11 +52,13 @@ $(BUILD)/11_eco.odb: $(STAMPS)/11_eco
 	$(BACKEND) flow/11_eco.tcl > $(BUILD)/11_eco.log 2>&1 || { tail -20 $(BUILD)/11_eco.log; exit 1; }
 	@grep -E '^(eco|clock_trim):|DRT-0199|violations' $(BUILD)/11_eco.log | tail -12
 
-# Fill and the final views of the base layers' layout, which is built at
-# four threads whatever THREADS says, the thread count of its recorded
-# layout, and checked against the routed DEF's checksum in that run's record
-ifeq ($(ECO),)
-BASE_DEF_SHA256 = flow/base-1.1.sha256
+# Fill and the final views of a layout made by the whole flow (the release
+# 1.1 base layers, or new base layers in eco/), which is built at four
+# threads whatever THREADS says, the thread count of its recorded layout, and
+# checked against the routed DEF's checksum in that run's record
+ifneq ($(if $(ECO),$(FULL_FLOW_$(ECO)),base),)
+BASE_DEF_SHA256 = $(if $(ECO),eco/$(ECO)/final.sha256,flow/base-1.1.sha256)
+BASE_NAME = $(if $(ECO),$(ECO),release 1.1)
 
 $(STAMPS)/10_finish: flow/10_finish.tcl flow/settings.tcl flow/backend_settings.tcl $(BUILD)/11_eco.odb FORCE
 	$(call stamp)
@@ -66,8 +68,8 @@ $(BUILD)/final.def: $(STAMPS)/10_finish
 
 $(BUILD)/final.checked: $(BUILD)/final.def $(BASE_DEF_SHA256)
 	@cd $(BUILD) && sha256sum --check --quiet $(CURDIR)/$(BASE_DEF_SHA256) \
-	    || { echo "base: the routed DEF is not that of release 1.1"; exit 1; }
-	@echo "base: routed DEF of release 1.1, checksum as recorded"
+	    || { echo "base: the routed DEF is not that of $(BASE_NAME)"; exit 1; }
+	@echo "base: routed DEF of $(BASE_NAME), checksum as recorded"
 	@touch $@
 
 $(BUILD)/%.odb $(BUILD)/final.def: override THREADS = 4
