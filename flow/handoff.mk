@@ -127,9 +127,17 @@ HANDOFF_DEF ?= $(BUILD)/final.def
 HANDOFF_CHECKS = $(foreach corner,$(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER),$(addsuffix :$(corner),$(HANDOFF_MODES))) \
     $(addprefix $(firstword $(HANDOFF_MODES)):,$(filter-out $(HANDOFF_SETUP_CORNER) $(HANDOFF_HOLD_CORNER),$(HANDOFF_CORNERS)))
 HANDOFF_TIMING_CHECK = HANDOFF_DIR=$(HANDOFF) $(PIN) sta -no_init -exit scripts/handoff_check.tcl
+HANDOFF_PIN_SKEW = HANDOFF_DIR=$(HANDOFF) $(PIN) sta -no_init -exit scripts/pin_skew.tcl
 HANDOFF_LEF_CHECK = HANDOFF_DIR=$(HANDOFF) DEF=$(HANDOFF_DEF) $(PIN) openroad -no_init -exit scripts/handoff_lef_check.tcl
 
-.PHONY: handoff-check handoff-check-fails handoff-table
+.PHONY: handoff-check handoff-check-fails handoff-table pin-skew
+
+# How far apart the clk_hi and clk_lo pins may be, from the hold margins of
+# the paths between them at ff
+pin-skew: $(HANDOFF_FILES)
+	@mkdir -p $(BUILD)/handoff_check
+	@$(HANDOFF_PIN_SKEW) > $(BUILD)/handoff_check/pin_skew.log 2>&1; status=$$?; \
+	grep -E '^pin_skew: ' $(BUILD)/handoff_check/pin_skew.log; exit $$status
 handoff-check: $(HANDOFF_FILES) $(HANDOFF_DEF)
 	@mkdir -p $(BUILD)/handoff_check
 	@status=0; \
