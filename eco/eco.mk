@@ -8,7 +8,9 @@
 
 # Revisions in order, each with its patches and the layout it starts from
 ECOS = metal1 metal2 metal3
-RELEASE_ECO = $(lastword $(ECOS))
+
+# The release: release 2.0, new base layers (below)
+RELEASE_ECO = base2
 
 # Revisions that are built and timed but not released (make NAME), each
 # with a configuration of its own
@@ -72,6 +74,8 @@ MACRO_DIR_base2 = build/eco/base2/macros
 CHARACTERIZED_base2 = scripts/sram_spice/characterization-1.3.txt
 RECORDED_base2 = rtl tb model constraints design.json
 ROUTED_STAGE_base2 = 11_eco
+WINDOW_FLOPS_base2 = u_capture.valid_q$$_DFF_P_ u_capture.refused_q$$_DFF_P_
+ACCEPT_CONE_base2 = u_capture.cfg_valid$$_DFF_PP0_
 
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.
@@ -144,6 +148,11 @@ ifneq ($(MACRO_DIR_$(ECO)),)
 MACRO_DIR = $(MACRO_DIR_$(ECO))
 MACRO_CORNER_VIEWS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_CHARACTERIZED = $(CHARACTERIZED_$(ECO))
+endif
+
+# New base layers are laid out with the SRAM views by corner (flow/timing.tcl)
+ifneq ($(and $(FULL_FLOW_$(ECO)),$(MACRO_DIR_$(ECO))),)
+export SRAM_CORNER_VIEWS = 1
 endif
 
 eco-layout: $(BUILD)/synth.v $(BUILD)/final.gds $(BUILD)/final.checked $(if $(MACRO_CORNER_VIEWS),$(MACRO_DIR)/views.done)

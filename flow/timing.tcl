@@ -1,12 +1,25 @@
-# Liberty of both corners; the SRAMs have a typical view only
+# Liberty of both corners. The SRAMs take the kit's typical view, or with
+# SRAM_CORNER_VIEWS the build's views by corner: the ss view in the slow
+# scenes and the tt view in the fast ones. The tt view's hold time (0.29 ns
+# against 0.17 at ff) makes hold repair at ff cover the typical corner too,
+# which sign-off checks and the flow does not time.
 read_liberty $slow_lib
 read_liberty $fast_lib
-foreach master $macro_masters {
-    read_liberty $::env(MACRO_DIR)/$master.lib
+if {[info exists ::env(SRAM_CORNER_VIEWS)]} {
+    set macro_views {slow ss_100C_1v60 fast tt_025C_1v80}
+} else {
+    set macro_views {slow {} fast {}}
 }
-set macro_libs {}
-foreach lib [get_libs *sram*] {
-    lappend macro_libs [get_name $lib]
+dict for {corner view} $macro_views {
+    set libs {}
+    foreach master $macro_masters {
+        set file $::env(MACRO_DIR)/$master[expr {$view eq "" ? "" : "_$view"}].lib
+        if {[llength [get_libs -quiet [file rootname [file tail $file]]*]] == 0} {
+            read_liberty $file
+        }
+        lappend libs [get_name [get_property [lindex [get_lib_cells */$master] end] library]]
+    }
+    dict set macro_libs $corner $libs
 }
 
 # One scene per mode and corner
@@ -15,7 +28,7 @@ foreach sdc $::env(PLACE_SDCS) {
     set mode [file rootname [file tail $sdc]]
     set_mode $mode
     foreach {corner lib} [list slow $slow_lib fast $fast_lib] {
-        define_scene ${mode}_$corner -mode $mode -liberty [list [file rootname [file tail $lib]] {*}$macro_libs]
+        define_scene ${mode}_$corner -mode $mode -liberty [list [file rootname [file tail $lib]] {*}[dict get $macro_libs $corner]]
         lappend scenes ${mode}_$corner
     }
 }
