@@ -157,7 +157,7 @@ check-reset-sweep-fails: $(MACRO_DIR)/views.done
 PRESETN_WINDOW = DESIGN=$(DESIGN) MACRO_DIR=$(MACRO_DIR) NETLIST=$(BUILD)/final.v MODE_SDC=$(firstword $(MODE_SDCS)) \
     $(LAYOUT) scripts/presetn_window.tcl
 PRESETN_CORNERS = slow:$(ROUTED_SPEF).slow.spef typical:$(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef fast:$(ROUTED_SPEF).fast.spef
-ACCEPT_CONE = u_capture.cfg_valid$$_DFFE_PP0P_
+ACCEPT_CONE = $(or $(ACCEPT_CONE_$(ECO)),u_capture.cfg_valid$$_DFFE_PP0P_)
 
 .PHONY: check-presetn-window check-presetn-window-fails
 check-presetn-window: $(BUILD)/final.def $(HANDOFF)/$(DESIGN)_tt_025C_1v80.spef

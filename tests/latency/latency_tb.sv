@@ -204,7 +204,8 @@ module latency_tb;
       fail($sformatf("soft value %0d written beyond the packet's %0d", written, value_count));
       return;
     end
-    if (addr != 10'(written % 1024) || bank != (written / 1024) % 2)
+    // value k of the ring sits in macro k[0] at address k[10:1]
+    if (addr != 10'((written / 2) % 1024) || bank != written % 2)
       fail($sformatf("soft value %0d written to bank %0d address %0d", written, bank, addr));
     if (data !== expect_soft[written])
       fail($sformatf("soft value %0d is %0d, expected %0d", written, $signed(data), $signed(expect_soft[written])));
