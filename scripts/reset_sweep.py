@@ -13,7 +13,23 @@ CLOCK_PINS = {"CLK", "CLK_N", "GATE", "GATE_N"}
 RESET_PINS = {"RESET_B", "SET_B"}
 SCAN_DATA_PIN = "SCD"
 OUTPUT_PORTS = re.compile(r"(pl|apb)_")
-CROSSING_SYNC = "u_clocks.u_sync_xreset_apb.stage[1]"
+RF_RESET_PORT = "rf_rst_n"
+FIRST_STAGE = re.compile(r".*\.stage\[0\]")
+
+# The pclk side's view of the crossing reset in each release. Up to 1.3 it is a reset synchronizer
+# whose output clears the pclk end of every crossing asynchronously. From 2.0 it is xrst_live, a
+# two-stage synchronizer of both pins that clears and masks in step with pclk, so no pclk register
+# may then take a reset from it. last_load is the last pclk edge after the fall, counted at the pins,
+# at which the output stage may load a byte, and the edge after it counts where the fall is within
+# the recovery window before the first (see check_reset_edge).
+# A fall that comes after the pin's own edge less this, and before that edge reaches the registers,
+# may miss it (ps)
+RECOVERY_WINDOW = 1000
+
+RELEASES = {
+    "1.3": {"crossing": "u_clocks.u_sync_xreset_apb.stage[1]", "clears": True, "last_load": 0, "version": 0x01},
+    "2.0": {"crossing": "u_regs.u_sync_xrst.stage[1]", "clears": False, "last_load": 2, "version": 0x02},
+}
 
 # Registers of the capture and core domains that the pclk side reads, each standing in the cut
 # as a testbench input: (register, port, width, bit)
@@ -101,6 +117,25 @@ class Netlist:
             net = ins[0][1]
         return net
 
+    def cone(self, net):
+        """Ports and state cells that reach a net through logic"""
+        found = set()
+        todo = [net]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            name = self.driver.get(net)
+            if name is None:
+                found.add(port_name(net))
+            elif self.state(name):
+                found.add(name)
+            else:
+                todo.extend(inner for _, inner in self.inputs(name))
+        return found
+
     def clock_domain(self, port):
         """State cells clocked from a port, through buffers, muxes and clock gates"""
         flops = set()
@@ -129,9 +164,11 @@ def cut(args):
     if not flops:
         raise CheckError(f"no registers on {CLOCK_PORT}")
     by_register = {register(name): name for name in flops}
-    if CROSSING_SYNC not in by_register:
-        raise CheckError(f"{CROSSING_SYNC} not among the {CLOCK_PORT} registers")
-    crossing_flop = by_register[CROSSING_SYNC]
+    release = RELEASES[args.release]
+    if release["crossing"] not in by_register:
+        raise CheckError(f"{release['crossing']} not among the {CLOCK_PORT} registers, so this is no "
+                         f"release {args.release} netlist")
+    crossing_flop = by_register[release["crossing"]]
 
     # Backward from the pclk registers and the stream and APB outputs, to ports and other domains
     keep = set(flops)
@@ -167,20 +204,39 @@ def cut(args):
                 raise CheckError(f"{pin} drives a net of the cut with no parasitics ({path})")
 
     # Registers cleared by the crossing reset, and synchronizers of that reset
-    roots = {crossing_flop}
-    for name in flops:
-        for pin, net in cells[name][1].items():
-            source = netlist.source(net)
-            if pin in RESET_PINS and source in cells and not netlist.state(source) and \
-                    any(netlist.source(inner) == crossing_flop for _, inner in netlist.inputs(source)):
-                roots.add(source)
-    cleared = {name for name in flops
-               if any(netlist.source(net) in roots for pin, net in cells[name][1].items() if pin in RESET_PINS)}
-    if not cleared:
-        raise CheckError("no register is cleared by the crossing reset")
-    synchronizers = {name for name in flops if netlist.source(cells[name][1].get("D", "")) in roots}
-    watched = sorted(flops - cleared - synchronizers - {crossing_flop},
-                     key=lambda name: (register(name), name))
+    if release["clears"]:
+        roots = {crossing_flop}
+        for name in flops:
+            for pin, net in cells[name][1].items():
+                source = netlist.source(net)
+                if pin in RESET_PINS and source in cells and not netlist.state(source) and \
+                        any(netlist.source(inner) == crossing_flop for _, inner in netlist.inputs(source)):
+                    roots.add(source)
+        cleared = {name for name in flops
+                   if any(netlist.source(net) in roots for pin, net in cells[name][1].items() if pin in RESET_PINS)}
+        if not cleared:
+            raise CheckError("no register is cleared by the crossing reset")
+        synchronizers = {name for name in flops if netlist.source(cells[name][1].get("D", "")) in roots}
+        watched = flops - cleared - synchronizers - {crossing_flop}
+    else:
+        cleared = set()
+        for name in sorted(flops):
+            for pin, net in cells[name][1].items():
+                if pin in RESET_PINS and (RF_RESET_PORT in netlist.cone(net) or crossing_flop in netlist.cone(net)):
+                    raise CheckError(f"{name}/{pin} is cleared asynchronously by rf_rst_n, which release "
+                                     f"{args.release} does not do")
+
+        # First stages that sample another domain or the reset pins, by design at any time
+        synchronizers = set()
+        for name in flops:
+            sources = netlist.cone(cells[name][1].get("D", ""))
+            if FIRST_STAGE.fullmatch(register(name)) and \
+                    (RF_RESET_PORT in sources or any(source in cells and source not in flops for source in sources)):
+                synchronizers.add(name)
+        if release["crossing"].replace("stage[1]", "stage[0]") not in {register(name) for name in synchronizers}:
+            raise CheckError(f"{release['crossing']} has no first stage that samples {RF_RESET_PORT}")
+        watched = flops - synchronizers
+    watched = sorted(watched, key=lambda name: (register(name), name))
     missing = [pattern for pattern, *_ in OBSERVED if not any(re.fullmatch(pattern, name) for name in by_register)]
     if missing:
         raise CheckError(f"no register for {' '.join(missing)}")
@@ -252,6 +308,8 @@ def cut(args):
         out.write("// Probes of the pclk registers, written by scripts/reset_sweep.py\n")
         for name in sorted(flops):
             out.write(f"`CLOCK_PROBE(dut.{verilog_name(name)}.CLK)\n")
+        output = [pin for pin in cells[crossing_flop][1] if netlist.direction(crossing_flop, pin) == "output"]
+        out.write(f"`CROSSING_PROBE(dut.{verilog_name(crossing_flop)}.{output[0]})\n")
         for index, name in enumerate(watched):
             out.write(f"`DATA_PROBE({index}, dut.{verilog_name(name)}.D, dut.{verilog_name(name)}.CLK)\n")
     with open(args.watch, "w") as out:
@@ -266,8 +324,10 @@ def cut(args):
             out.write(" ".join(row) + "\n")
 
     kinds = collections.Counter(cells[name][0] for name in keep)
+    print(f"cut: release {args.release}, crossing reset {release['crossing']}")
     print(f"cut: {len(keep)} of {len(cells)} cells, {len(flops)} registers on {CLOCK_PORT} "
-          f"({len(cleared)} cleared by the crossing reset, {len(synchronizers)} synchronizing it, "
+          f"({len(cleared)} cleared by the crossing reset, {len(synchronizers)} sampling "
+          f"{'it' if release['clears'] else 'other domains or the reset pins'}, "
           f"{len(watched)} watched), {len(foreign)} inputs from other domains, {len(tied)} scan inputs tied")
     print("cut: " + ", ".join(f"{count} {kind.replace('sky130_fd_sc_hd__', '')}"
                               for kind, count in kinds.most_common()))
@@ -355,7 +415,9 @@ def read_watch(path):
 
 class Trial:
     def __init__(self, words):
-        self.variant, self.offset = words[2], int(words[3])
+        self.variant, self.offset, self.reference = words[2], int(words[3]), int(words[4])
+        self.crossing = []
+        self.written = None
         self.packet = None
         self.samples = []
         self.fall = self.release = None
@@ -379,7 +441,7 @@ def since_fall(time, fall):
 
 
 def read_run(path):
-    period = step = lag = None
+    period = step = lag = identity = None
     trials = []
     done = False
     trial = None
@@ -395,6 +457,8 @@ def read_run(path):
                 period, step = int(rest[1]), int(rest[3])
             elif kind == "lag":
                 lag = int(rest[1])
+            elif kind == "id":
+                identity = int(rest[1], 16)
             elif kind == "trial":
                 trial = Trial(rest)
                 trials.append(trial)
@@ -420,17 +484,51 @@ def read_run(path):
                 trial.data[int(rest[1])].append((time, rest[2]))
             elif kind == "c":
                 trial.clocks[int(rest[1])].append(time)
+            elif kind == "x":
+                trial.crossing.append((time, rest[1]))
+            elif kind == "written":
+                trial.written = int(rest[1])
             elif kind != "end":
                 raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
         except (IndexError, ValueError):
             raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
-    if not done or period is None or lag is None:
+    if not done or period is None or lag is None or identity is None:
         raise CheckError(f"the simulation did not finish ({path})")
     for trial in trials:
         if trial.packet is None or trial.fall is None or trial.release is None or trial.write is None \
-                or trial.registers is None or not trial.samples:
+                or trial.registers is None or not trial.samples or trial.written is None:
             raise CheckError(f"trial at offset {trial.offset} ps incomplete in {path}")
-    return period, step, lag, trials
+    return period, step, lag, identity, trials
+
+
+def check_reset_edge(trial, release, period, lag):
+    """The last pclk edge at which the output stage may load a byte after the fall
+
+    Edges are those of the receiver and the APB master, at the mean clock arrival on the pclk registers,
+    numbered from 1, the first after the fall. The crossing reset's copy falls just after the edge at
+    which the pclk side takes the reset (2.0), or at once (1.3)."""
+    base = trial.reference + lag
+    first = base + ((trial.fall - base) // period + 1) * period
+    trial.number = lambda time: (time - first) // period + 1
+    trial.recovery = trial.fall > first - lag - RECOVERY_WINDOW
+    taken = [time for time, value in trial.crossing if value == "0" and time > trial.fall]
+    trial.taken = None
+    if not taken or re.search(r"[xXzZ]", "".join(value for _, value in trial.crossing)):
+        trial.fail("reset", f"the crossing reset's copy {RELEASES[release]['crossing']} did not fall cleanly "
+                            f"after the fall ({' '.join(value for _, value in trial.crossing) or 'no change'})")
+        return
+    trial.pin_lead = first - lag - trial.fall
+    if release == "2.0":
+        trial.taken = (taken[0] - first + period // 2) // period + 1
+        allowed = [RELEASES[release]["last_load"]] + ([RELEASES[release]["last_load"] + 1] if trial.recovery else [])
+        if trial.taken not in allowed:
+            trial.fail("reset", f"the pclk side took the reset at edge {trial.taken} after the fall, not "
+                                f"{' or '.join(str(edge) for edge in allowed)} (the fall "
+                                f"{ps(first - trial.fall)} before the first edge, {ps(abs(trial.pin_lead))} "
+                                f"{'before' if trial.pin_lead >= 0 else 'after'} its pin edge)")
+    else:
+        # the asynchronous clear races the first edge, which the windows judge
+        trial.taken = RELEASES[release]["last_load"] + 1
 
 
 def check_stream(trial):
@@ -450,6 +548,13 @@ def check_stream(trial):
                                      f"pl_valid {int(valid)} pl_data {value:02x} pl_last {int(last)} at {ps(time)}")
                 return
         elif valid:
+            loaded = time - trial.period
+            if trial.taken is not None and trial.fall < loaded < trial.release and \
+                    trial.number(loaded) > trial.taken:
+                trial.fail("stream", f"byte {value:02x} (last {int(last)}) loaded at edge {trial.number(loaded)} "
+                                     f"after the fall ({since_fall(loaded, trial.fall)}), where the stream "
+                                     f"stops at edge {trial.taken}")
+                return
             want = (expected[position], final and position == len(expected) - 1) if position < len(expected) else None
             if closed:
                 trial.fail("stream", f"byte {value:02x} (last {int(last)}) at {ps(time)} after the packet was closed")
@@ -473,10 +578,11 @@ def check_stream(trial):
                              f"{'a' if closing else 'no'} closing byte)")
         return
     trial.closing = closing
+    trial.lost = trial.written - position
     trial.closed_by = "closed by a closing byte" if closing else "closed by the packet's last byte"
 
 
-def check_registers(trial):
+def check_registers(trial, release):
     errors_before, errors_after, packets_before, packets_after, rate_before, rate_after = trial.registers
     written, error = trial.write
     if any(re.search(r"[xXzZ]", value) for value in trial.registers) or error not in "01":
@@ -490,8 +596,17 @@ def check_registers(trial):
     if extra:
         names = [name for bit, name in enumerate(ERROR_NAMES) if extra >> bit & 1]
         trial.fail("registers", f"ERRORS {' '.join(names)} set by the reset")
-    if getattr(trial, "closing", False) and not errors_after & RESET_ABORT:
-        trial.fail("registers", "closing byte without RESET_ABORT")
+    if hasattr(trial, "closing"):
+        lost = trial.lost > 0 and release == "2.0"
+        wanted = trial.closing or lost
+        if wanted and not errors_after & RESET_ABORT:
+            trial.fail("registers", f"RESET_ABORT clear after {'a closing byte' if trial.closing else ''}"
+                                    f"{' and ' if trial.closing and lost else ''}"
+                                    f"{f'{trial.lost} bytes lost from the FIFO' if lost else ''}")
+        if not wanted and errors_after & RESET_ABORT:
+            trial.fail("registers", f"RESET_ABORT set with no closing byte"
+                                    f"{'' if release == '2.0' else ' (bytes lost from the FIFO set no flag)'}"
+                                    f"{' and no byte lost from the FIFO' if release == '2.0' else ''}")
     if packets_after != packets_before:
         trial.fail("registers", f"PACKETS {int(packets_before, 16)} -> {int(packets_after, 16)}")
     before, after = int(rate_before, 16) & 1, int(rate_after, 16) & 1
@@ -501,6 +616,19 @@ def check_registers(trial):
                                 f"{before} -> {after}")
     if error == "0" and after != written:
         trial.fail("registers", f"RATE write of {written} completed without PSLVERR but RATE reads {after}")
+
+    # where the write's access phase ends: at or before the edge at which the pclk side takes the
+    # reset (2.0), or before the fall (1.3), it is taken; later it gets PSLVERR, except at the first
+    # edge after the fall in 1.3, which races the asynchronous clear
+    edge = trial.number(trial.reference + trial.lag)
+    if trial.taken is not None:
+        if release == "2.0":
+            refused = edge > trial.taken
+        else:
+            refused = None if edge == 1 else edge > 1
+        if refused is not None and trial.accepted == refused:
+            trial.fail("registers", f"RATE write ending at edge {edge} after the fall "
+                                    f"{'taken without' if trial.accepted else 'refused with'} PSLVERR")
 
 
 def check_windows(trial, watch, corner):
@@ -549,12 +677,16 @@ def check(args):
         corner, path = rest.split("=", 1)
         if any(corner not in limits for _, _, limits in watch.values()):
             raise CheckError(f"{label}: no limits for corner {corner} in {args.watch}")
-        period, step, lag, trials = read_run(path)
+        period, step, lag, identity, trials = read_run(path)
         if not trials:
             raise CheckError(f"{label}: no trials in {path}")
+        if identity >> 8 & 0xFF != RELEASES[args.release]["version"]:
+            raise CheckError(f"{label}: ID reads {identity:#010x}, not a release {args.release} netlist")
         for trial in trials:
+            trial.period, trial.lag = period, lag
+            check_reset_edge(trial, args.release, period, lag)
             check_stream(trial)
-            check_registers(trial)
+            check_registers(trial, args.release)
             check_windows(trial, watch, corner)
             kinds = sorted({kind for kind, _ in trial.failures})
             table.append(f"{label} {trial.offset} {';'.join(kinds) or 'pass'}")
@@ -563,6 +695,13 @@ def check(args):
         gap = max([b - a for a, b in zip(covered, covered[1:])] + [covered[0] + period - covered[-1]])
         print(f"{label}: {len(trials)} trials, rf_rst_n falling {min(offsets)} to {max(offsets)} ps from a pclk edge "
               f"in steps of {step} ps (largest gap over the period {gap} ps), receiver {lag} ps behind the pin")
+        edges = collections.defaultdict(list)
+        for trial in trials:
+            edges[getattr(trial, "taken", None)].append(trial.offset)
+        if args.release == "2.0":
+            print(f"{label} reset taken: " + ", ".join(
+                f"at edge {edge} after the fall in {len(values)} trials ({ranges(values, step)})"
+                for edge, values in sorted(edges.items(), key=lambda item: str(item[0]))))
         accepted = [trial.offset for trial in trials if getattr(trial, "accepted", None) is True]
         refused = [trial.offset for trial in trials if getattr(trial, "accepted", None) is False]
         print(f"{label} RATE write: refused at {ranges(refused, step) or 'none'}, accepted at "
@@ -603,6 +742,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     cutter = commands.add_parser("cut")
     cutter.add_argument("--netlist", required=True)
+    cutter.add_argument("--release", required=True, choices=sorted(RELEASES))
     cutter.add_argument("--liberty", required=True)
     cutter.add_argument("--out", required=True)
     cutter.add_argument("--probes", required=True, help="testbench include of the register probes")
@@ -612,6 +752,7 @@ def main():
     cutter.add_argument("--unannotated", nargs="*", default=[], help="driver pins without parasitics")
     checker = commands.add_parser("check")
     checker.add_argument("--watch", required=True)
+    checker.add_argument("--release", required=True, choices=sorted(RELEASES))
     checker.add_argument("--run", nargs="+", required=True, help="LABEL:CORNER=EVENTS for each run")
     checker.add_argument("--table", help="outcome of every trial")
     checker.add_argument("--show", type=int, default=12)

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Timed simulation of rf_rst_n alone falling across pclk while the payload stream drains, at the slow and fast corners
-# usage: scripts/reset_sweep.sh --netlist FILE --spef-slow FILE --spef-fast FILE [--step PS] [--out DIR]
+# usage: scripts/reset_sweep.sh --netlist FILE --release 1.3|2.0 --spef-slow FILE --spef-fast FILE [--step PS] [--out DIR]
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
 
 netlist=""
+release=""
 spef_slow=""
 spef_fast=""
 step=50
@@ -13,6 +14,7 @@ out=build/checks/reset_sweep
 while [ $# -gt 0 ]; do
     case $1 in
         --netlist) netlist=$2; shift 2 ;;
+        --release) release=$2; shift 2 ;;
         --spef-slow) spef_slow=$2; shift 2 ;;
         --spef-fast) spef_fast=$2; shift 2 ;;
         --step) step=$2; shift 2 ;;
@@ -22,7 +24,7 @@ while [ $# -gt 0 ]; do
 done
 
 fail() {
-    echo "RESET_SWEEP FAIL (${netlist:-no netlist}): $*"
+    echo "RESET_SWEEP FAIL (${netlist:-no netlist}${release:+, release $release}): $*"
     exit 1
 }
 
@@ -33,6 +35,10 @@ export MACRO_DIR=${MACRO_DIR:-build/macros}
 for file in "$netlist" "$spef_slow" "$spef_fast"; do
     [ -n "$file" ] && [ -s "$file" ] || fail "missing input ${file:-(netlist or SPEF not given)}"
 done
+case $release in
+    1.3|2.0) ;;
+    *) fail "release must be 1.3 or 2.0, not '$release'" ;;
+esac
 [ "$step" -gt 0 ] && [ "$step" -le 50 ] 2>/dev/null || fail "step must be 1 to 50 ps"
 [ -x "$simulate" ] || fail "no simulator hook at $simulate"
 [ -f "$kit/sky130_fd_sc_hd.v" ] || fail "no cell models under $kit"
@@ -55,7 +61,7 @@ for corner in slow fast; do
 done
 
 # The pclk side cut from the netlist, with the delays of its cells and nets
-python3 scripts/reset_sweep.py cut --netlist "$netlist" --liberty "$slow_lib" --out "$out/pclk_side.v" \
+python3 scripts/reset_sweep.py cut --release "$release" --netlist "$netlist" --liberty "$slow_lib" --out "$out/pclk_side.v" \
     --probes "$out/probes.svh" --watch "$out/watch.txt" \
     --unannotated "$out/slow.sdf.unannotated" "$out/fast.sdf.unannotated" \
     --sdf "$out/slow.sdf" "$out/pclk_side.slow.sdf" "$out/fast.sdf" "$out/pclk_side.fast.sdf" --corners slow fast \
@@ -106,7 +112,7 @@ done
 [ -z "$problem" ] || fail "$problem"
 
 echo "corners: ss on $(basename "$slow_lib" .lib) with its late delays, ff on $(basename "$fast_lib" .lib) with its early delays"
-python3 scripts/reset_sweep.py check --watch "$out/watch.txt" --table "$out/trials.txt" --run $checked \
+python3 scripts/reset_sweep.py check --release "$release" --watch "$out/watch.txt" --table "$out/trials.txt" --run $checked \
     > "$out/summary.txt" 2>&1
 status=$?
 cat "$out/summary.txt"
@@ -114,4 +120,4 @@ took=$(( $(date +%s) - began ))
 if [ $status -ne 0 ] || ! grep -q '^ss_stream: [0-9]* trials' "$out/summary.txt"; then
     fail "see $out/summary.txt (${took} s)"
 fi
-echo "RESET_SWEEP PASS ($netlist, steps of $step ps, ${took} s)"
+echo "RESET_SWEEP PASS ($netlist, release $release, steps of $step ps, ${took} s)"

@@ -12,6 +12,7 @@ module reset_sweep_tb;
   localparam int LONG_LENGTH = 17;
   localparam int SHORT_LENGTH = 6;
 
+  localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] RATE = 12'h008;
   localparam logic [11:0] ERRORS = 12'h024;
   localparam logic [11:0] PACKETS = 12'h028;
@@ -131,6 +132,7 @@ module reset_sweep_tb;
 
   // Register probes from the cut
   int events;
+  bit streaming = 1'b0;
   bit measuring = 1'b0;
   bit probing = 1'b0;
   longint arrival_total = 0;
@@ -142,6 +144,10 @@ module reset_sweep_tb;
   `define DATA_PROBE(index, data, clock) \
     always @(data) if (probing) $fdisplay(events, "%0d d %0d %b", $time, index, data); \
     always @(posedge clock) if (probing) $fdisplay(events, "%0d c %0d", $time, index);
+
+  // the pclk side's copy of the crossing reset, whose fall marks the edge at which that side takes it
+  `define CROSSING_PROBE(q) \
+    always @(q) if (streaming) $fdisplay(events, "%0d x %b", $time, q);
 
   `include "probes.svh"
 
@@ -159,6 +165,7 @@ module reset_sweep_tb;
   logic [1:0][4:0] rd_gray_sync = '0;
   logic [2:0] ack_delay = '0;
   logic [8:0] byte_queue [$];
+  logic [4:0] first_entry = '0;
 
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
@@ -179,6 +186,8 @@ module reset_sweep_tb;
 
   always @(negedge rf_rst_n) begin
     #CLEAR_DELAY;
+    if (streaming)
+      mark($sformatf("written %0d", 5'(wr_bin - first_entry)));
     core_reset = 1'b1;
     core_live = '0;
     wr_bin = '0;
@@ -228,7 +237,6 @@ module reset_sweep_tb;
   endtask
 
   // Stream samples at every master edge of a trial
-  bit streaming = 1'b0;
 
   always @(master_edge)
     if (streaming)
@@ -280,6 +288,7 @@ module reset_sweep_tb;
     // bytes that differ from their neighbours in the FIFO and are never zero
     short_packet = variant == "empty";
     length = short_packet ? SHORT_LENGTH : LONG_LENGTH;
+    first_entry = wr_bin;
     text = $sformatf("packet %0d %0d", length, !short_packet);
     for (int position = 0; position < length; position++) begin
       value = 8'(1 + (index * 29 + position * 37) % 255);
@@ -376,6 +385,12 @@ module reset_sweep_tb;
     lag = int'(arrival_total / arrival_count);
     mark($sformatf("lag %0d over %0d arrivals", lag, arrival_count));
     repeat (8) @(posedge pclk);
+    begin
+      logic [31:0] id;
+      logic error;
+      apb(1'b0, ID, 0, id, error);
+      mark($sformatf("id %h", id));
+    end
 
     for (int index = first; index < first + points; index++)
       trial(index, -PCLK_PERIOD / 2 + index * step, variant);
