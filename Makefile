@@ -209,17 +209,19 @@ prove-scrambler-fails: $(RELEASE_SRC)
 	@grep -q 'seq_take_held3_kind: sby rc=[1-9]' $(BUILD)/formal_fails.log || { tail -5 $(BUILD)/formal_fails.log; exit 1; }
 	@echo "fails as expected: scrambler held on a take of three"
 
-early: $(BUILD)/6_dplace.odb
-	$(SIGNOFF_RUN) --early $(BUILD)/6_dplace.def --out build/signoff/early
+early: $(RELEASE_SRC)
+	@$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) build/eco/$(RELEASE_ECO)/6_dplace.odb
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) --early build/eco/$(RELEASE_ECO)/6_dplace.def --out build/signoff/early
 
 # Continuous integration: the release's function checks, unit benches and
-# seed sweep, the base's design check, the base flow through placement with
-# its floorplan check, equivalence of the placed netlist, early sign-off in
-# every mode, and the project's own checks. Each step runs even where an
-# earlier one failed, and the count is of the steps run here.
-CI_STEPS = model-test release-unit release-unit-fails function function-base prove-scrambler prove-scrambler-fails \
-    release-check-bench-seeds release-check-bench-seeds-fails release-check-presetn-sweep-fails place check-floorplan \
-    check-floorplan-fails equivalence equivalence-fails early checks-placed checks-fail
+# seed sweep, its flow through placement with the floorplan check,
+# equivalence of the placed netlist, early sign-off in every mode, and the
+# project's own checks. Each step runs even where an earlier one failed, and
+# the count is of the steps run here.
+CI_STEPS = model-test release-unit release-unit-fails function prove-scrambler prove-scrambler-fails \
+    release-check-bench-seeds release-check-bench-seeds-fails release-place release-check-floorplan \
+    release-check-floorplan-fails release-equivalence release-equivalence-fails early release-checks-placed \
+    release-checks-fail
 
 ci:
 	@passed=0; failed=0; \
@@ -231,35 +233,24 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Everything from a clean checkout: the base layers' layout to GDS, each
-# revision on it, the release's hand-off views and pictures, the project's
-# own checks on the release's routed netlist, the SRAM slack of the release
-# beside that of the layout it starts from, each metal revision's
-# equivalence and every revision's mask check, the whole sign-off of the
-# base and of each revision, and the release's BPRF power from its own run
+# Everything from a clean checkout: the release's sources, synthesis and
+# layout to GDS, its hand-off views and pictures, the project's own checks on
+# its routed netlist, its SRAM slack, and its whole sign-off, with the BPRF
+# power from its own run. The releases before 2.0 (the base layers of
+# release 1.1 and the metal revisions in eco/metal1 to metal3) are built by
+# make gds metal1 metal2 metal3 and judged by their own configurations.
 RELEASE_MAKE = $(MAKE) --no-print-directory ECO=$(RELEASE_ECO)
 RELEASE_NETLIST = build/eco/$(RELEASE_ECO)/final.v
 
 .PHONY: signoff
-signoff: gds $(ECOS)
+signoff: $(RELEASE_ECO)
 	@status=0; \
 	$(RELEASE_MAKE) handoff picture || status=1; \
 	$(RELEASE_MAKE) checks CHECK_NETLIST=$(RELEASE_NETLIST) SCAN_NETLIST=$(RELEASE_NETLIST) || status=1; \
-	$(RELEASE_MAKE) checks-fail-routed clock-report clock-stages handoff-check || status=1; \
+	$(RELEASE_MAKE) checks-fail checks-fail-routed clock-report clock-stages handoff-check pin-skew || status=1; \
+	$(RELEASE_MAKE) check-reset-sweep check-reset-sweep-fails || status=1; \
 	$(RELEASE_MAKE) check-presetn-window check-presetn-window-fails || status=1; \
-	$(MAKE) --no-print-directory ECO=$(notdir $(START_$(RELEASE_ECO))) sram-slack || status=1; \
-	$(RELEASE_MAKE) sram-slack sram-slack-fails sram-view-check-fails || status=1; \
-	$(MAKE) --no-print-directory sram-slack-table || status=1; \
-	previous=; for eco in $(ECOS); do \
-	    $(MAKE) --no-print-directory ECO=$$eco equivalence-metal-fails mask-diff mask-diff-fails || status=1; \
-	    if [ -f eco/$$eco/revert.txt ]; then \
-	        $(MAKE) --no-print-directory ECO=$$previous equivalence-outside-fails NEXT=$$eco || status=1; \
-	    fi; \
-	    previous=$$eco; \
-	done; \
-	$(SIGNOFF_RUN) || status=1; \
-	for eco in $(ECOS); do \
-	    signoff run signoff/$(DESIGN)_$$eco.toml -j $(THREADS) || status=1; \
-	done; \
+	$(RELEASE_MAKE) sram-slack sram-view-check-fails || status=1; \
+	signoff run $(RELEASE_CONFIG) -j $(THREADS) || status=1; \
 	signoff run signoff/$(DESIGN)_bprf_power.toml -j $(THREADS) --only power || status=1; \
 	exit $$status

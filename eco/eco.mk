@@ -150,6 +150,13 @@ MACRO_CORNER_VIEWS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 SRAM_CHARACTERIZED = $(CHARACTERIZED_$(ECO))
 endif
 
+# New base layers are placed and synthesized with their own constraints,
+# also where make runs them from the top with the tree's PLACE_SDCS in the
+# environment
+ifneq ($(FULL_FLOW_$(ECO)),)
+PLACE_SDCS = $(filter-out %scan_shift.sdc,$(MODE_SDCS))
+endif
+
 # New base layers are laid out with the SRAM views by corner (flow/timing.tcl)
 ifneq ($(and $(FULL_FLOW_$(ECO)),$(MACRO_DIR_$(ECO))),)
 export SRAM_CORNER_VIEWS = 1
