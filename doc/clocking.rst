@@ -370,10 +370,24 @@ Resets
 
 ``rf_rst_n`` resets the capture and core domains and ``presetn`` the APB
 domain. Each is asserted asynchronously and released through a
-synchronizer on every clock it serves. Both ends of every crossing
-between pclk and the RF clocks are reset while either pin is low, through
-a reset synchronized into each side. In scan shift both resets are held
-high by the test controller, and ``test_mode`` bypasses the synchronizers.
+synchronizer on every clock it serves. Each end of a crossing between
+pclk and the RF clocks is reset at once by its own domain's pin and by the
+other pin only in step with its own clock. On pclk, ``xrst_live`` is a
+two-stage synchronizer of the two pins together: it clears the event
+synchronizers, the configuration handshake and the FIFO's read side
+synchronously, and masks the event detection, the CIR_PEAK load and the
+output stage's load in the same cycle. In the core, the sequencer's copy
+of the crossing reset clears the FIFO's write side in the same way. We do
+this because a register reset by one pin must never sample logic that the
+other pin clears asynchronously: an output register on pclk that loaded
+from a FIFO pointer just being cleared could take a stale byte, bits of
+two entries or a false ``pl_last``. Every synchronizer that carries data
+or a toggle across has three stages, one more than the reset copies, so
+the copy shows a reset no later than any change that the reset's
+asynchronous clear makes at the source reaches the synchronizer's output.
+The cost is one pclk cycle more on every event and status bit and on the
+FIFO's latency. In scan shift both resets are held high by the test
+controller, and ``test_mode`` bypasses the synchronizers.
 
 Crossings
 ---------
@@ -384,8 +398,9 @@ from                             to             scheme
 configuration registers          capture        held while a transfer is in flight, taken on a synchronized toggle
 RATE (through the configuration) rate register  loaded in the capture domain while idle
 rate register                    rate mux       synchronizers inside the mux, one on each input clock
-capture and core status          pclk           synchronized toggles and levels
-payload bytes                    pclk           FIFO with Gray pointers
+capture and core status          pclk           three-stage synchronized toggles and levels; a toggle flips at
+                                                most once in 8 ``clk_hi`` cycles, so events close together merge
+payload bytes                    pclk           FIFO with Gray pointers through three stages each way
 capture                          core           synchronous: one clock in HPRF, related 2:1 clocks in BPRF
 ``rf_rst_n``, ``presetn``        their domains  reset synchronizers
 ================================ ============== ==============================================================

@@ -7,28 +7,19 @@ block on met5 in the gaps between the supply straps. This note gives what
 the chip needs to place, power and time the block from the hand-off views
 alone.
 
-Figures named as the release run's come from release 1.1 (layout of
-commit da3e90e) unless an earlier release is named. Release 1.1 gated the
-SRAM clocks and the ACS banks, took the design slew limit to the cells'
-own and moved the layout: the outline is 1,719.16 x 1,564.00 um, and the
-clock figures, the pin spans and supply counts, and the timing-view table
-below are its own. Its sign-off record is the run record of release 1.1.
-
-Release 1.1.1 is a metal revision of release 1.1 (Metal revision 1.1.1,
-below): its base layers, outline, pins and clock tree are those of 1.1,
-so every figure of 1.1 in this note holds for it unless the metal
-revision's section says otherwise, and the timing-view table below is
-printed again from its own views.
+Release 2.0 is new base layers, laid out by the whole flow from its own
+synthesis on the outline, floorplan and pins of release 1.1 (1,719.16 x
+1,564.00 um). Figures named as the release run's come from the release
+2.0 build (run record of release 2.0). Where a figure is still that of
+release 1.1 (layout of commit da3e90e), the text names it.
 
 Source tree and releases
 ------------------------
 
-The tree holds the design of the release 1.1 base layers and, in ``eco/``,
-each metal revision made on them since, in order. ``rtl/``, ``tb/``,
-``model/``, ``constraints/`` and ``flow/`` are release 1.1's, and ``make
-gds`` builds its layout into ``build/stikine_demod`` and checks the routed
-DEF against the checksum of the 1.1 record (``flow/base-1.1.sha256``). A
-revision is a patch set and a change table:
+The tree holds the design of the release 1.1 base layers in ``rtl/``,
+``tb/``, ``model/``, ``constraints/`` and ``flow/``, and in ``eco/`` each
+release made since, as patch sets applied in order to a copy of those
+sources:
 
 ==================== ========= ==================================================
 folder               release   contents
@@ -38,41 +29,41 @@ folder               release   contents
                                ``metal_eco.txt`` (spares and rewiring),
                                ``files.sha256`` and ``final.sha256`` (the
                                release's patched sources and routed DEF)
-``eco/metal2``       1.2       the same for revision 2, made on 1.1.1, with
+``eco/metal2``       1.2       the same for metal revision 2, with
                                ``model.patch`` (the generator of the STEP 6
                                cases in ``tests/cases/step6``)
-``eco/metal3``       1.3       the same for revision 3, made on 1.2, with
+``eco/metal3``       1.3       the same for metal revision 3, with
                                ``constraints.patch`` (SRAM timing by corner)
-                               and ``hold_table.py`` (the generator of the
-                               table's buffer rows)
+                               and ``hold_table.py``
+``eco/base2``        2.0       ``rtl.patch`` and ``bench.patch`` on top of all
+                               of the above, ``files.sha256`` and
+                               ``final.sha256``; no change table, since the
+                               whole flow lays it out
 ==================== ========= ==================================================
 
-``make metal1`` copies the sources to ``build/eco/metal1/src``, applies the
-patches of every revision up to metal1 in order, checks the copy against
-``files.sha256``, synthesizes it, and runs the metal stage
-(``eco/metal_eco.tcl``) with the change table on the layout that the
-revision starts from, here the base layers' routed database. The routed
-DEF is checked against ``final.sha256``, so the release is rebuilt bit for
-bit. ``make metal2`` does the same for release 1.2 on top of metal1's
-patches and layout, and ``make metal3`` for release 1.3 on top of
-metal2's, with the copy's constraints patched too and the SRAM views of the
-revision built into ``build/eco/metal3/macros`` (SRAM timing by corner,
-below). Each configuration in ``signoff/`` judges one of them:
-``stikine_demod.toml`` the base layers as at release 1.1,
-``stikine_demod_metal1.toml`` release 1.1.1 and
-``stikine_demod_metal2.toml`` release 1.2 and
-``stikine_demod_metal3.toml`` release 1.3, each with its patched copy as
-its design, a frozen table against the layout it starts from and its own
-goals on the frozen figures. ``make release-TARGET`` runs a target of the flow
-or the checks on the latest revision's copy and build (``make ECO=NAME
-TARGET`` on any revision).
+``make base2`` (and ``make signoff``, which starts with it) copies the
+sources to ``build/eco/base2/src``, applies every patch up to
+``eco/base2`` in order, checks the copy against ``files.sha256``, and runs
+the whole flow on it, from synthesis to GDS, with release 1.3's SRAM views
+built into ``build/eco/base2/macros``. The routed DEF is checked against
+``final.sha256``, so the release is rebuilt bit for bit. Its configuration
+is ``signoff/stikine_demod_base2.toml``.
+
+The earlier releases stay buildable: ``make gds`` builds the release 1.1
+base layers and checks them against ``flow/base-1.1.sha256``, and ``make
+metal1``, ``metal2`` and ``metal3`` run the metal stage
+(``eco/metal_eco.tcl``) with each change table on the layout before it,
+each judged by its own configuration in ``signoff/``. They are outside
+``make signoff`` and CI, which build and judge release 2.0 alone.
+``make ECO=NAME TARGET`` runs a target of the flow or the checks on any of
+them, and ``make release-TARGET`` on release 2.0.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view of a layout from its routed database
 into its build folder's ``handoff/``; ``make release-handoff`` writes
-those of the release (``build/eco/metal3/handoff/`` for release 1.3).
+those of the release (``build/eco/base2/handoff/`` for release 2.0).
 
 =================================== ==================================================
 view                                file
@@ -131,7 +122,8 @@ SRAM timing by corner
 ---------------------
 
 The kit has a typical Liberty view only for the three SRAM macros (tt,
-1.80 V, 25 C). Release 1.3 times them at every corner with views derived
+1.80 V, 25 C). Release 2.0, as 1.3 before it, times them at every corner
+with views derived
 from it, in sign-off, in the block's timing views and in the hand-off
 check:
 
@@ -159,13 +151,13 @@ already contain them. A view read at the wrong corner stops the session,
 since the constraints compare each SRAM view's library name with the
 standard cells' corner.
 
-With these views the layout of release 1.2 misses hold at the 32 write
-data pins of the CIR memory ``u_cir.u_mem0`` at every corner, by up to
-0.13 ns at ss (run record of release 1.3). Release 1.3 delays those bits
-through spare buffers (Metal revision 1.3, below). The least hold slack
-into an SRAM pin is then 0.008 ns at ff, at ``u_viterbi.u_surv_a0``.
+Release 2.0's flow times the SRAMs with these views as it lays the block
+out, the ss view at the slow corner and the tt view at the fast one, so
+that hold repair at ff also meets the longer hold time at tt. The least
+hold slack into an SRAM pin is 0.224 ns at ff, at ``u_viterbi.u_surv_b0``
+(``make release-sram-slack``).
 
-The worst read path at ss (``u_cir.u_mem1``) has 2.41 ns of room for
+The worst read path at ss (``u_cir.u_mem1``) has 2.39 ns of room for
 more read delay above the views' figure (1.30 ns at the middle load). If
 the sibling's 100 C view were true of these macros (its x13.2 on top of
 the slow corner's process and voltage, 6.6 times the slow views' factor),
@@ -176,8 +168,8 @@ That is a risk to carry in the chip's notes, not a limit of the block:
 nothing in the kit confirms it, and the kit's own cells move by at most
 1.6 times over the same step.
 
-Characterized views, and why release 1.3 is not fit for slow silicon
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Characterized views, and why these releases are not fit for slow silicon
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A later characterization simulates each of the three macros on its own
 (``scripts/sram_spice``; Clocking and resets, SRAM timing by corner). Its
@@ -203,11 +195,16 @@ there even with the bare read delay; the read outputs break the 0.5 ns
 transition limit; input hold (least +0.012 ns at ff) and the read data's
 hold against their release (least +0.591 ns) pass. The tables are in the
 run record of the SRAM characterization and in ``runs/candidate-metal3v``.
-A chip that uses release 1.3 at 83.2 MHz must not count on its SRAM reads
-at the slow corner. A release 1.4 that changes the SRAM read timing (a
-read that starts earlier than the falling edge of a 50% clock) is needed
-and is not made yet (``tb/pending``: ``sram_read_delay``,
-``sram_read_slew``, ``sram_read_release``).
+Release 2.0 keeps the SRAM clocking and read scheme of release 1.3 and
+is signed off against the same views. It was not timed with the
+characterized views. Its worst read path at ss has 2.39 ns of room above
+release 1.3's views, less than the 2.8 to 3.6 times longer read, so it is
+expected to miss in the same way. A chip that uses release 1.3 or 2.0 at
+83.2 MHz must not count on its SRAM reads at the slow corner. A release
+that changes the SRAM read timing (a read that starts earlier than the
+falling edge of a 50% clock) is needed and is not made yet
+(``tb/pending``: ``sram_read_delay``, ``sram_read_slew``,
+``sram_read_release``).
 
 Outline and pins
 ----------------
@@ -224,19 +221,19 @@ from the same abstract.
 =============== ====== ===================================================== ====== ============ ==================
 interface       edge   ports                                                 count  layer        span, um
 =============== ====== ===================================================== ====== ============ ==================
-front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 654 to 893
+front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 667 to 897
                        out
-RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 629 to 894
+RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 633 to 897
 CIR port        north  ``cir_valid``, ``cir_addr[8:0]``, ``cir_data[63:0]``  74     met2, met4   x 704 to 727
                        in
-APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 642
+APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 648
                        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in,
                        ``apb_prdata[31:0]``, ``apb_pready``,
                        ``apb_pslverr`` out
-payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 561 to 616
+payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 485 to 535
                        ``pl_last`` out
-APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 477 to 480
-test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 713
+APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 524 to 531
+test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 720
                        ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
 =============== ====== ===================================================== ====== ============ ==================
 
@@ -283,14 +280,14 @@ The constraints assume a 50% duty cycle on every clock. ``clk_hi`` and
 ``clk_lo`` must come from the same synthesizer divider chain with their
 rising edges aligned at the pins. The block times the BPRF paths between
 them as related clocks one ``clk_hi`` period apart, and any skew between
-the two pins comes out of those paths' hold margin. The margin was
-measured in one OpenSTA session on the hand-off views of release 1.0
-(layout of commit ba32ccc), with the kit's and the SRAMs' Liberty at
-ff_n40C_1v95, that corner's SPEF and ``bprf.sdc``. After the 0.05 ns hold
-uncertainty of the constraints it is 0.192 ns where ``clk_lo`` launches
-and 0.151 ns where ``clk_hi`` launches. ``clk_hi`` must therefore not
-reach its pin more than 0.19 ns after ``clk_lo``, and ``clk_lo`` not more
-than 0.15 ns after ``clk_hi``. ``pclk`` and ``clk_scan`` are asynchronous
+the two pins comes out of those paths' hold margin. ``make pin-skew``
+measures the margin in one timing session on the release's hand-off
+views, with the kit's and the SRAMs' Liberty at ff_n40C_1v95, that
+corner's SPEF and ``bprf.sdc``. On release 2.0's views, after the 0.05 ns
+hold uncertainty of the constraints, it is 0.155 ns where ``clk_lo``
+launches and 0.151 ns where ``clk_hi`` launches. ``clk_hi`` must
+therefore not reach its pin more than 0.15 ns after ``clk_lo``, and
+``clk_lo`` not more than 0.15 ns after ``clk_hi``. ``pclk`` and ``clk_scan`` are asynchronous
 to them and to each other.
 
 A stopped clock must rest low. Each glitch-free mux keeps the enable of
@@ -302,25 +299,25 @@ that stops high keeps its enable, and a switch away from it never ends
 The chip's clock tree should treat each clock pin as a sink that is already
 this far from its registers. Insertion is at ss from the pin to the
 register clock pins, without the flops and latches inside the muxes
-(0.875 to 1.357 ns).
+(0.851 to 1.304 ns).
 
 =========== ========= ========== ============ ==========================
 mode        clock     registers  branch       insertion, min/mean/max
 =========== ========= ========== ============ ==========================
-hprf        clk_hi    4,774      core         2.524 / 2.746 / 3.076 ns
-hprf, bprf  clk_hi    1,108      capture      2.450 / 2.580 / 2.839 ns
-bprf        clk_lo    4,774      core         2.585 / 2.807 / 3.140 ns
-hprf, bprf  pclk      262        APB          2.216 / 2.229 / 2.362 ns
-scan_shift  clk_scan  4,774      core         2.652 / 2.874 / 3.210 ns
-scan_shift  clk_scan  1,108      capture      2.719 / 2.848 / 3.121 ns
-scan_shift  clk_scan  262        APB          2.536 / 2.549 / 2.697 ns
+hprf        clk_hi    4,800      core         2.621 / 2.881 / 3.222 ns
+hprf, bprf  clk_hi    1,117      capture      2.546 / 2.784 / 3.090 ns
+bprf        clk_lo    4,800      core         2.639 / 2.900 / 3.241 ns
+hprf, bprf  pclk      280        APB          1.945 / 1.953 / 2.065 ns
+scan_shift  clk_scan  4,800      core         2.746 / 3.006 / 3.353 ns
+scan_shift  clk_scan  1,117      capture      2.768 / 3.006 / 3.324 ns
+scan_shift  clk_scan  280        APB          2.213 / 2.221 / 2.346 ns
 =========== ========= ========== ============ ==========================
 
-The figures are from the project's clock report on the layout of commit
-da3e90e (release 1.1). The limits are 3.5 ns of insertion and 0.6 ns of
-skew (Clocking and resets, Insertion budget). Both are met: the skew
-across the ``clk_hi`` and ``clk_lo`` registers is 0.479 ns in HPRF and
-0.540 ns in BPRF. The timing views carry the insertion of every clock pin
+The figures are from the project's clock report on release 2.0's routed
+layout. The limits are 3.5 ns of insertion and 0.6 ns of skew (Clocking
+and resets, Insertion budget). Both are met: the skew across the
+``clk_hi`` and ``clk_lo`` registers is 0.523 ns in HPRF and 0.541 ns in
+BPRF. The timing views carry the insertion of every clock pin
 as its earliest and latest clock tree path, per corner.
 
 Power
@@ -442,11 +439,8 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 1.2 (the clean-clone build, run record of
-release 1.2), and it is regenerated, not typed, for every layout. Against
-release 1.1.1 its figures move by 2 ps at most, and printed again from the
-hand-off views of release 1.3 (clean-clone build, run record of release
-1.3) it is the same to the last digit. The view figures are at 0 ns
+the hand-off views of release 2.0 (run record of release 2.0), and it is
+regenerated, not typed, for every layout. The view figures are at 0 ns
 clock slew and a 10 fF load. The block's figures come from the same
 session in HPRF, with the same load and no driver on the clock pins.
 Clock-to-output is from the rising clock edge to any bit of the bus, and
@@ -457,117 +451,63 @@ earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  3.333    3.448    3.211     3.663
-ss_100C_1v60 pclk to apb_prdata 4.011    7.224    3.842     7.586
-ss_100C_1v60 clk_hi latency     0.802    2.856    0.762     2.998
-ss_100C_1v60 clk_lo latency     0.747    0.747    0.709     0.784
-ss_100C_1v60 clk_scan latency   0.986    0.987    0.937     1.036
-ss_100C_1v60 pclk latency       2.148    2.181    2.041     2.290
-tt_025C_1v80 clk_hi to fe_gain  1.770    1.843    1.705     1.966
-tt_025C_1v80 pclk to apb_prdata 2.100    3.690    2.010     3.875
-tt_025C_1v80 clk_hi latency     0.438    1.564    0.416     1.643
-tt_025C_1v80 clk_lo latency     0.404    0.404    0.384     0.424
-tt_025C_1v80 clk_scan latency   0.531    0.532    0.505     0.558
-tt_025C_1v80 pclk latency       1.163    1.179    1.105     1.238
-ff_n40C_1v95 clk_hi to fe_gain  1.156    1.209    1.113     1.289
-ff_n40C_1v95 pclk to apb_prdata 1.356    2.262    1.298     2.377
-ff_n40C_1v95 clk_hi latency     0.288    1.030    0.274     1.082
-ff_n40C_1v95 clk_lo latency     0.265    0.265    0.252     0.279
-ff_n40C_1v95 clk_scan latency   0.342    0.342    0.325     0.359
-ff_n40C_1v95 pclk latency       0.759    0.771    0.721     0.810
+ss_100C_1v60 clk_hi to fe_gain  3.377    3.487    3.231     3.676
+ss_100C_1v60 pclk to apb_prdata 3.759    8.247    3.579     8.663
+ss_100C_1v60 clk_hi latency     0.776    2.993    0.738     3.143
+ss_100C_1v60 clk_lo latency     0.777    0.778    0.738     0.817
+ss_100C_1v60 clk_scan latency   0.912    0.913    0.866     0.958
+ss_100C_1v60 pclk latency       1.865    1.887    1.772     1.981
+tt_025C_1v80 clk_hi to fe_gain  1.796    1.850    1.719     1.958
+tt_025C_1v80 pclk to apb_prdata 2.004    4.178    1.908     4.388
+tt_025C_1v80 clk_hi latency     0.420    1.608    0.399     1.688
+tt_025C_1v80 clk_lo latency     0.420    0.421    0.399     0.442
+tt_025C_1v80 clk_scan latency   0.494    0.495    0.469     0.519
+tt_025C_1v80 pclk latency       1.009    1.027    0.959     1.079
+ff_n40C_1v95 clk_hi to fe_gain  1.179    1.220    1.128     1.290
+ff_n40C_1v95 pclk to apb_prdata 1.299    2.621    1.236     2.754
+ff_n40C_1v95 clk_hi latency     0.275    1.058    0.261     1.111
+ff_n40C_1v95 clk_lo latency     0.275    0.276    0.262     0.290
+ff_n40C_1v95 clk_scan latency   0.320    0.320    0.304     0.336
+ff_n40C_1v95 pclk latency       0.661    0.679    0.628     0.713
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 3.448 ns in the view, and 3.448 x 1.05 = 3.620 ns is 43 ps
-under the block's 3.663 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+example, is 3.487 ns in the view, and 3.487 x 1.05 = 3.661 ns is 15 ps
+under the block's 3.676 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
 registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on
 the scan outputs in the functional modes.
 
-Metal revision 1.1.1
---------------------
+Earlier releases
+----------------
 
-Release 1.1.1 adds STATUS bit 5, DRAINING, and reads ID 0x53540101
-(interface specification, Registers). It is made on the base layers of
-release 1.1 from 14 spare cells of three spare islands and their wiring,
-with no cell added, removed, moved or resized and the clock tree as it
-was. The chip remakes only these masks, the GDS layers whose shapes differ
-from release 1.1 (``make mask-diff``):
+Releases 1.1.1, 1.2 and 1.3 were metal revisions of the release 1.1 base
+layers, each made from spare cells and wiring alone. Release 2.0 takes
+their changes into new base layers, so every mask is made again, and its
+pins, outline and floorplan are those of release 1.1. Each earlier
+release has its run record in ``runs/``.
 
-========= ===========================================
-layer     mask
-========= ===========================================
-67/44     mcon (local interconnect to met1 contact)
-68/20     met1
-68/44     via (met1 to met2)
-69/20     met2
-69/44     via2 (met2 to met3)
-70/20     met3
-70/44     via3 (met3 to met4)
-71/20     met4
-========= ===========================================
+======= ============ ==========================================================
+release ID           change
+======= ============ ==========================================================
+1.1     0x53540100   base layers
+1.1.1   0x53540101   STATUS.DRAINING
+1.2     0x53540102   exact outcome of ``presetn`` at a packet's start
+1.3     0x53540103   SRAM views at every corner, CIR write data delayed for
+                     their hold time
+2.0     0x53540200   no loss under the stream rule, CIR_DROPPED for drops
+                     close together, RESET_ABORT for bytes that ``rf_rst_n``
+                     discards from the FIFO, STATUS and CIR_PEAK after a
+                     reset, the crossing reset taken in step with each clock
+======= ============ ==========================================================
 
-Diffusion, wells, implants, poly, local interconnect, via4, met5 and the
-pin and label layers are unchanged, and so are the abstract (its pins and
-obstructions) and the supply pins. The hand-off views are written again
-from the new layout: the netlist has the spares' new connections, and the
-timing views and SPEF carry the new wires. The ports' budgets are those
-of release 1.1.
-
-- Software reads ID first: 0x53540100 is release 1.1, which has no
-  DRAINING (bit 5 reads 0); 0x53540101 is this revision.
-- The new gates stand on the APB read path of ``apb_prdata[0]`` and
-  ``apb_prdata[5]``, outside the scan chains. Structural test patterns
-  that observe those two outputs must be made again; a functional read of
-  ID and STATUS exercises the new gates.
-- Slack through the changed outputs at ss and the whole block's worst
-  slack are in the run records of metal revision 1.1.1 and release 1.1.1.
-
-Metal revision 1.2
-------------------
-
-Release 1.2 (ID 0x53540102) makes ``presetn`` alone at a packet's start
-exact: a start that the reset meets after the edge that samples it, and
-before the start is judged, now counts as a packet cut by the reset and
-sets RESET_ABORT after ``presetn`` rises (interface specification,
-Resets). Releases 1.1 and 1.1.1 dropped such a packet without a flag.
-
-It is made on the layout of release 1.1.1 from 13 spare cells: in
-islands 26 and 18 beside the capture control, three spare flops, which
-join the capture clock on one leaf of its tree, and nine gates; in island
-31, the mux of ID bit 1. Three pins move: the D pin of the capture side's
-abort register, the input of ``apb_prdata[1]``'s output buffer, and one
-input of revision 1's ID mux (bit 0), which takes its island's tie-low. No cell is
-added, removed, moved or resized, and the masks to make again are those
-that ``make release-mask-diff`` lists against 1.1.1. The hand-off views
-are written again from the new layout.
-
-- Software reads ID first: 0x53540102 is this revision.
-- The three flops stand outside the scan chains, on the cone of the
-  capture side's abort register, and the new mux on the read path of
-  ``apb_prdata[1]``. Structural test patterns that observe that register
-  or those outputs must be made again. After test mode, both resets clear
-  the flops within two ``clk_hi`` edges while ``clk_hi`` runs.
-- Slack and the clock figures of the release are in its run record.
-
-Metal revision 1.3
-------------------
-
-Release 1.3 (ID 0x53540103) times the SRAMs at every corner with views of
-their own (SRAM timing by corner, above), and meets the hold time that
-those give at the write data of the CIR memory ``u_cir.u_mem0``. Each of
-its 32 ``din0`` pins is driven from its data register, which stands 16 um
-below the macro, through a buffer of spare cells in one of the eight
-islands under the macro (51, 52 and 57 to 62): an inverter pair, a NAND2
-pair, a NOR2 pair or the island's mux. The register's scan path stays on
-the register's own net. Bit 0 of revision 1's ID mux takes its island's
-tie-high again. No cell is added, removed, moved or resized, and the masks
-to make again are those that ``make release-mask-diff`` lists against 1.2.
-
-- Software reads ID first: 0x53540103 is this revision.
-- The constraints of release 1.3 need the SRAM views of this release at
-  each corner; they stop a session that reads another.
-- Slack and the clock figures of the release are in its run record.
-
+Software reads ID first. Release 2.0's register map behaves as the
+interface specification states. A chip that integrated release 1.3 notes
+these changes: events and status reach pclk one cycle later, STATUS and
+CIR_PEAK give PSLVERR for up to 7 pclk cycles after ``presetn`` (Registers),
+up to two more bytes may leave the stream after ``rf_rst_n`` alone falls
+(Resets), and the soft buffer absorbs back-pressure (Payload stream).
+Structural test patterns must be made again, since the scan chains are new
+(lengths 554, 553, 955, 955, 955, 955, 953 and 222 flops).

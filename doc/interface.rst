@@ -66,7 +66,7 @@ ignore writes. A write to a read-only register is ignored without error.
 ======= ================= ====== ============ =====================================================
 offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
-0x000   ID                RO     0x53540103   identification, see below
+0x000   ID                RO     0x53540200   identification, see below
 0x004   CTRL              RW     0            [0] ENABLE: accept packets
 0x008   RATE              RW     0            [0] BPRF: 1 selects BPRF for the next packets
 0x00C   PAYLOAD_LEN       RW     16           [9:0] payload length in bytes, 1 to 1023
@@ -80,15 +80,15 @@ offset  name              access reset        fields
 0x02C   CIR_PEAK          RO     0            [9:0] peak tap, [25:16] span start S
 ======= ================= ====== ============ =====================================================
 
-ID reads 0x5354 in [31:16]. [15:8] is 0x01, the register map's version
-in releases 1.0 to 1.3, and [7:0] counts metal revisions made on the base
-layers of the release: 0x00 in releases 1.0 to 1.1 (ID 0x53540100), 0x01
-in release 1.1.1, metal revision 1 of the release 1.1 base layers (ID
-0x53540101), 0x02 in release 1.2, metal revision 2 (ID 0x53540102), and
-0x03 in release 1.3, metal revision 3 (ID 0x53540103).
-STATUS.DRAINING exists where [7:0] is 0x01 or more; with 0x00, STATUS bit
-5 reads 0. The outcome of ``presetn`` at a packet's start (Resets) is
-exact where [7:0] is 0x02 or more.
+ID reads 0x5354 in [31:16]. [15:8] is the version of the register map
+and its behaviour, and [7:0] counts metal revisions made on the base
+layers of the release. Release 2.0 reads 0x53540200: version 2, on new
+base layers. Version 1 covers releases 1.0 to 1.3 (0x53540100 for 1.0 to
+1.1, then 0x01, 0x02 and 0x03 for the metal revisions 1.1.1, 1.2 and
+1.3). This document describes version 2. In version 1, STATUS.DRAINING
+exists where [7:0] is 0x01 or more (bit 5 reads 0 with 0x00), and the
+outcome of ``presetn`` at a packet's start is exact where [7:0] is 0x02 or
+more.
 
 ``apb_pslverr`` is raised, and nothing is written, for:
 
@@ -99,15 +99,23 @@ exact where [7:0] is 0x02 or more.
 - any access to STATUS or CIR_PEAK while either reset is asserted (they
   show state of the capture and core domains).
 
-For these rules a reset counts as asserted until its release has passed the
-synchronizer on pclk, up to 3 pclk cycles after the pin rises.
+For these rules a reset counts as asserted from the third rising pclk
+edge after its pin falls until the capture domain's state shows on pclk.
+After ``rf_rst_n`` alone that is the third rising pclk edge after the pin
+rises, and after ``presetn`` (alone or with ``rf_rst_n``) the seventh: an
+access whose access phase ends at that edge completes without PSLVERR and
+shows the capture domain's state, and one that ends earlier gets PSLVERR.
+Where a pin changes within a flop's recovery time before an edge, that
+edge may not count, and each bound moves one edge later. An access that
+ends at the first or second edge after ``rf_rst_n`` falls still shows the
+state before the fall.
 
 An ERRORS flag is set by its event and cleared by writing 1 to it. An event
 that arrives in the same cycle as a write that clears its flag leaves the
 flag set: the flag is set at the pclk edge at which its event arrives, and a
 clearing write whose access phase ends at that same edge leaves it set,
 while one that ends at the next edge clears it. Most events cross from the
-capture and core domains and arrive 2 to 4 pclk cycles after they happen.
+capture and core domains and arrive 3 to 5 pclk cycles after they happen.
 RESET_ABORT for ``rf_rst_n`` alone is decided on the pclk side: with a
 packet in progress, it arrives at the third rising pclk edge after
 ``rf_rst_n`` falls (the fourth where the fall is within a flop's recovery
@@ -148,7 +156,7 @@ from the picker's end until the next accepted ``fe_start``, and CIR_PEAK is
 valid while it is high.
 
 Status, ERRORS and PACKETS reach pclk through synchronizers, so they lag
-the capture and core domains by up to 3 pclk cycles. From 4 pclk cycles
+the capture and core domains by up to 4 pclk cycles. From 4 pclk cycles
 after a packet's last byte has been offered on the stream, STATUS.BUSY
 reads low and PACKETS has counted the packet.
 
@@ -160,7 +168,7 @@ the FIFO holds a byte that has reached its pclk end. It is read from
 registers on pclk with no synchronizer: a read shows the state of the
 cycle in which its access phase ends, so DRAINING falls in the cycle after
 the edge at which the packet's last byte or closing byte is taken. A byte
-reaches the FIFO's pclk end 2 to 3 pclk cycles after it has entered the
+reaches the FIFO's pclk end 3 to 4 pclk cycles after it has entered the
 FIFO, and STATUS.BUSY falls no earlier than that byte on pclk, but up to
 one cycle before it. So:
 
@@ -179,9 +187,8 @@ one cycle before it. So:
   a read that waits in the reset returns DRAINING low, since the reset
   withdraws the byte on the port, empties the FIFO and leaves no packet
   open; DRAINING then stays low until a later packet's first byte reaches
-  the FIFO's pclk end. While ``rf_rst_n`` alone is low, and for the 3 pclk
-  cycles after it rises, a STATUS read completes with PSLVERR (see above);
-  its bit 5 still carries DRAINING, which is then high while a byte is held
+  the FIFO's pclk end. While ``rf_rst_n`` alone is asserted (see above), a
+  STATUS read completes with PSLVERR; its bit 5 still carries DRAINING, which is then high while a byte is held
   on the port or a closing byte is still to come (the FIFO's pclk end is
   empty in the reset), and low otherwise. It stays high after the release
   until that closing byte, or the held byte that closes the packet, has
@@ -202,9 +209,14 @@ Packet sequence
 3. ``fe_start`` is accepted when CTRL.ENABLE and STATUS.CFG_VALID are high,
    PAYLOAD_LEN is not zero and no packet is in progress. It starts the
    picker and the AGC, whose gain restarts at AGC.INIT.
-4. The picker takes at most 560 ``clk_hi`` cycles. If it has not finished
-   at chip PAYLOAD_DELAY, or the core clock is still switching at that
-   chip, the packet ends with ERRORS.DELAY_SHORT and no byte is sent.
+4. The picker's run is fixed, the same for every finger count: a CIR
+   write sampled from the 2nd to the 556th ``clk_hi`` edge after the edge
+   that samples the ``fe_start`` word is dropped, and one sampled from the
+   557th on is written. If the picker has not finished at chip
+   PAYLOAD_DELAY, or the core clock is still switching at that chip, the
+   packet ends with ERRORS.DELAY_SHORT and no byte is sent. The picker
+   still runs to its end. CIR writes are dropped, with CIR_DROPPED, until
+   then, and PICKER_DONE and CIR_PEAK then show its result.
 5. From aligned chip 0 (chip PAYLOAD_DELAY + S) the payload is demodulated
    and decoded. Bytes leave on the stream in order, and the packet's last
    byte has ``pl_last`` high. With ``pl_ready`` high throughout, the last
@@ -227,10 +239,14 @@ not counted in PACKETS, and STATUS.BUSY falls when it ends.
 AGC
 ~~~
 
-From an accepted ``fe_start`` to the packet's end the AGC sums
-``|I| + |Q|`` over the six chips of every word, in blocks of 64 words. The
-first block starts with the ``fe_start`` word, and a block left unfinished
-at the packet's end is dropped. After each block the AGC compares the sum
+From an accepted ``fe_start`` until STATUS.BUSY falls in the capture
+domain (the last byte has entered the FIFO, or an error has ended the
+packet) the AGC sums ``|I| + |Q|`` over the six chips of every word, in
+blocks of 64 words, so blocks after the packet's last chip still step.
+The first block starts with the ``fe_start`` word. The last word taken is
+the one sampled at the ``clk_hi`` edge at which the last byte enters the
+FIFO (HPRF) or at the edge after it (BPRF), and a block left unfinished
+then is dropped. After each block the AGC compares the sum
 divided by 64, rounded down, with TARGET. Above TARGET + 4 the gain falls
 by 1 and below TARGET - 4 it rises by 1, within 0 to 255. The gain word
 does not affect the decoding.
@@ -254,7 +270,8 @@ than 6.0 ns. A switch requested while the block is idle shows as complete
 A RATE write of the rate in use starts no switch.
 
 A RATE write that races an ``fe_start`` in the capture domain takes effect
-after that packet, without another write. An ``fe_start`` accepted while
+after that packet, without another write, and shows as complete within
+2 us after a STATUS read shows BUSY low. An ``fe_start`` accepted while
 STATUS.SWITCHING is high runs at the rate that the rate register holds at
 that moment, which may still be the old one, so software waits for the
 switch to end before it starts a packet.
@@ -280,14 +297,35 @@ Between blocks, and in a packet that ends with an error or a reset, the
 stream may pause.
 
 The FIFO holds 16 bytes. With ``pl_ready`` low the decoder stops once its
-buffers are full, and the front end keeps filling the soft buffer. No data
-is lost in either mode as long as ``pl_ready`` is low for at most 5 us at a
-time and high in at least a quarter of the pclk cycles of any 20 us. A
-longer stall can fill both soft banks. The packet then ends with
+buffers are full, and the front end keeps filling the soft buffer, a ring
+of 2,048 soft values (128 bytes of payload in either mode) that the decoder
+reads while it fills.
+
+No data is lost in either mode as long as ``pl_ready``, in the cycles in
+which a byte is offered, is high at least wherever some fixed pattern is
+high that is low for at most 5 us at a time and high in at least a quarter
+of the pclk cycles of any 20 us. A consumer that ignores ``pl_valid`` and
+keeps such a pattern meets the rule, for example one that is high for 197
+pclk cycles, then three times low for 180 and high for 1, then low for 27,
+every 767 cycles. So does one that raises ``pl_ready`` more often while a
+byte waits. A consumer that holds ``pl_ready`` low because a byte is
+offered does not meet it, because it may take as little as one byte in
+5 us, far below the byte rate.
+
+The rule leaves at most 15 us (576 cycles) in which only three bytes are
+taken. In that time the front end delivers at most 59 bytes in HPRF (31.2
+Mb/s at ``pl_data``) and 15 in BPRF, which the ring takes on top of the
+decoded bytes that wait in the survivors, the reorder buffer and the FIFO.
+The decoder reads one soft value per core cycle, 5.2 bytes per us in HPRF
+and 2.6 in BPRF, against 3.9 and 0.98 from the front end, so it catches up
+once the consumer takes bytes again.
+
+A stall beyond the rule can fill the ring. The packet then ends with
 ERRORS.OVERFLOW, the bytes already decoded are delivered, and a closing
-byte follows. The block holds fewer than 256 bytes of a packet (both soft
-banks, the survivors, the reorder buffer and the FIFO), so a stall that
-lasts from a packet's first byte until after its last chip always ends a
+byte follows. The block holds at most 241 bytes of a packet: 128 in the
+ring, 64 in the survivors (two traceback blocks), 32 in the reorder
+buffer, 16 in the FIFO and one on the port. A stall that lasts from a
+packet's first byte until after its last chip therefore always ends a
 packet of 256 bytes or more with OVERFLOW.
 
 A closing byte is 0x00 with ``pl_last`` high. When a packet ends with an
@@ -301,8 +339,16 @@ Resets
 
 ``rf_rst_n`` resets the capture and core domains and ``presetn`` the APB
 domain. Each is asserted asynchronously and released through a
-synchronizer on every clock it serves. Both ends of every crossing between
-pclk and the RF clocks are reset while either pin is low. The minimum
+synchronizer on every clock it serves. Each end of a crossing between
+pclk and the RF clocks is reset at once by its own domain's pin, and
+cleared in step with its own clock by the other pin: the pclk end from the
+second rising pclk edge after ``rf_rst_n`` falls (the third where the fall
+is within a flop's recovery time before the first), and the core end from
+the second core clock edge after ``presetn`` falls. Until then that end
+goes on as before the fall. These edges are counted where the clock
+reaches the registers, about 2 ns after the pin at ss and 0.7 ns at ff,
+so a fall in that span after an edge at the pin counts as before that
+edge. The minimum
 length is 100 ns for ``rf_rst_n`` (four ``clk_lo`` cycles) and 105 ns for
 ``presetn`` (four pclk cycles), with the clocks running. The length of
 ``presetn`` also covers the three ``clk_hi`` edges (about 36 ns) in which
@@ -315,7 +361,9 @@ While ``rf_rst_n`` is low, and for two ``clk_hi`` cycles after it rises
 the release is taken. ``fe_start`` is refused until the configuration has
 arrived again, which waits until the core clock runs and the core has left
 reset (about 100 ns after the release). While ``presetn`` is low
-``apb_pready`` and ``pl_valid`` are low.
+``apb_pready`` and ``pl_valid`` are low. CIR writes are taken while
+``presetn`` alone is low, except while the picker runs, when they are
+dropped and set no flag.
 
 An ``fe_start`` or CIR write sampled while either reset is asserted, or by
 the first ``clk_hi`` edge after the later of the two releases, sets no flag
@@ -327,19 +375,26 @@ after the edge that samples it and before it has been judged, below.
 what                            ``rf_rst_n`` alone                            ``presetn`` alone
 =============================== ============================================= =============================================
 packet in progress              ends, and ERRORS.RESET_ABORT is set           ends, and ERRORS.RESET_ABORT is set after
-                                                                              presetn rises (the register was cleared)
+                                                                              presetn rises (the register was cleared): a
+                                                                              read shows it from the 9th rising pclk edge
+                                                                              after the rise (the 10th where the rise is
+                                                                              within a flop's recovery time before an edge)
 payload FIFO                    emptied                                       emptied
 byte on the port                held until taken                              withdrawn (the receiver is on pclk too)
-stream after the reset          no other byte while ``rf_rst_n`` is low,      nothing more of the packet, which stays
-                                then a closing byte if the packet is open     open (the receiver is reset with pclk)
-                                on the stream, once the held byte is taken
+stream after the reset          bytes go on to the 2nd rising pclk edge after nothing more of the packet, which stays
+                                the fall (the 3rd, as above), then no other   open (the receiver is reset with pclk)
+                                byte while ``rf_rst_n`` is low, then a
+                                closing byte if the packet is open on the
+                                stream, once the held byte is taken
 registers                       keep their values                             return to reset values
 rate register                   returns to HPRF, then loads RATE once the     loads the reset RATE (HPRF) when idle
                                 configuration has arrived
 CIR store                       keeps its contents                            keeps its contents
 picker                          stops, and PICKER_DONE stays low until the    a run in progress finishes, and PICKER_DONE
                                 next run ends                                 and CIR_PEAK show it after the reset
-``fe_gain``                     0x80 until the next packet                    stops with the packet and holds its value
+``fe_gain``                     0x80 until the next packet                    the AGC takes the word sampled at the first
+                                                                              ``clk_hi`` edge after the fall, and none after
+                                                                              it, and the gain then holds its value
 ``fe_start`` after the reset    refused (START_REJECTED) until CFG_VALID      refused (START_REJECTED) until CTRL.ENABLE
                                                                               is set again
 ``pl_valid``                    low until both sides have left reset, except  low until both sides have left reset
@@ -368,27 +423,33 @@ either outcome is allowed:
 - ``rf_rst_n`` alone with the stream still draining (a packet cut after
   its end): where a STATUS read whose access phase ended at least 2 pclk
   cycles before the fall showed BUSY low, and no packet was accepted
-  after that read, the outcome is exact. Bytes in the FIFO are lost. A
-  byte on the port stays, unchanged, until it is taken. If that byte was
-  not the packet's last, or no byte was on the port while the packet was
-  open on the stream, one closing byte follows once both sides have left
-  reset and the held byte has been taken, and RESET_ABORT is set at the
-  pclk edge after the one at which that closing byte is first offered. Otherwise (the held byte is
-  the packet's last, or the stream had already closed the packet)
-  nothing follows and RESET_ABORT stays clear. A packet that ended
-  without error counts in PACKETS once, whether its stream was cut or
-  not; one that ended with an error (OVERFLOW, for instance, whose own
-  closing byte may be lost from the FIFO in the cut) does not count, and
-  its closing byte from the port then sets RESET_ABORT beside its error.
-  So, with the last byte in the FIFO: PACKETS counts, a closing byte
-  follows, RESET_ABORT is set. With the last byte on the port for more
-  than two pclk cycles: PACKETS counts, the last byte is taken, nothing
-  follows, RESET_ABORT stays clear. With a closing byte still to come
-  and not yet offered (a packet that ended with an error, or one whose
-  stream an earlier reset cut): the port's closing byte closes the
-  packet, and RESET_ABORT is set. The outcome is free only where the fall comes less than 2 pclk
-  cycles after the first read that showed BUSY low, where it may come as
-  for a packet still in progress.
+  after that read, the outcome is exact. The stream goes on to the second
+  rising pclk edge after the fall (the third where the fall is within a
+  flop's recovery time before the first), and bytes taken by then are
+  delivered as usual. Where a byte is taken at that edge, the port still
+  loads the next one, which is then the held byte. The rest of the FIFO is
+  emptied at that edge. If it still held a byte (of a packet, or a closing
+  byte), those bytes are lost, and RESET_ABORT is set at the next edge. A
+  byte on the port stays,
+  unchanged, until it is taken. If that byte was not the packet's last, or
+  no byte was on the port while the packet was open on the stream, one
+  closing byte follows once both sides have left reset and the held byte
+  has been taken, and RESET_ABORT is set at the latest at the pclk edge
+  after the one at which that closing byte is first offered. Otherwise
+  (the held byte is the packet's last, or the stream had already closed
+  the packet) nothing follows, and RESET_ABORT stays clear unless the
+  FIFO lost a byte. A packet that ended without error counts in PACKETS
+  once, whether its stream was cut or not; one that ended with an error
+  does not count. So, with bytes of a packet in the FIFO: PACKETS counts
+  the packet, its bytes are lost, RESET_ABORT is set, and a closing byte
+  follows if the packet was open on the stream. With the last byte on the
+  port and the FIFO empty: PACKETS counts, the last byte is taken, nothing
+  follows, RESET_ABORT stays clear. With a closing byte still to come and
+  not yet offered (a packet that ended with an error, or one whose stream
+  an earlier reset cut): the port's closing byte closes the packet, and
+  RESET_ABORT is set. The outcome is free only where the fall comes less
+  than 2 pclk cycles after the first read that showed BUSY low, where it
+  may come as for a packet still in progress.
 - ``presetn`` alone: the packet is in flight until its last byte has
   entered the FIFO, which is when STATUS.BUSY falls in the capture domain.
   RESET_ABORT is set for a ``presetn`` that falls before that, not set for
@@ -415,7 +476,7 @@ either outcome is allowed:
   unchanged. For a fall between E0 and E1, whether the picker runs and
   whether ``fe_gain`` restarts at AGC.INIT is free: the clear reaches the
   registers that an accepted start loads at different times, and at ss a
-  fall up to 11 ns before E1 may reach some of them after that edge and
+  fall up to 10 ns before E1 may reach some of them after that edge and
   others before it. RESET_ABORT, PACKETS and the stream stay exact there.
   A start refused at E1 with
   ``presetn`` falling after E2 leaves no flag, since the reset returns
@@ -427,11 +488,11 @@ either outcome is allowed:
   in the 7 ns before E0 may give either outcome, and so may one falling in
   the 7 ns before E2 for a start refused for a reason of its own. A fall
   anywhere else gives exactly the outcome above. The window holds at every
-  corner: the clear reaches the capture registers' inputs 6.2 to 8.4 ns
-  after the pin at ss and 1.9 to 2.7 ns at ff, and always later than
-  ``clk_hi`` reaches their clock pins (2.8 and 1.0 ns after its own pin),
-  so the boundary lies between about 6 and 0.9 ns before the edge at the
-  pins.
+  corner: the clear reaches the capture registers' inputs 5.3 to 6.8 ns
+  after the pin at ss and 1.8 to 2.3 ns at ff, and always later than
+  ``clk_hi`` reaches their clock pins (2.7 to 3.0 and 1.0 to 1.1 ns after
+  its own pin), so the boundary lies between about 4 and 0.7 ns before the
+  edge at the pins.
 
 The core clock stops while ``rf_rst_n`` is low and restarts about 12
 ``clk_hi`` cycles after it rises.
@@ -443,8 +504,10 @@ Where requests meet
 case                                                                     outcome
 ======================================================================== ====================================================
 CIR write with the ``fe_start`` word or in the cycle after it            written, and used by that packet
-CIR write from 2 cycles after the ``fe_start`` word to the picker's end  dropped, and ERRORS.CIR_DROPPED is set
-CIR write while idle or after the picker has finished                    written, and it affects the next packet only
+CIR write from the 2nd to the 556th edge after the ``fe_start`` word     dropped, and ERRORS.CIR_DROPPED is set. Drops within
+                                                                         8 ``clk_hi`` cycles of one another may be reported
+                                                                         as one event, and the flag is the same
+CIR write while idle or from the 557th edge (the picker has finished)    written, and it affects the next packet only
 two CIR writes to one address                                            the later one stands
 ``fe_start`` during a packet                                             refused with START_REJECTED, and the packet goes on
 ``fe_start`` in the cycle the configuration arrives                      refused, since CFG_VALID is not yet high (after a
@@ -470,8 +533,8 @@ reset during a configuration transfer                                    the con
 reset during a rate switch                                               the switch ends. After ``rf_rst_n`` alone the core
                                                                          clock restarts in HPRF and then moves to RATE.
 reset while the stream carries a packet                                  as in the table of Resets
-``pl_ready`` low up to 5 us                                              no loss
-``pl_ready`` low for longer                                              may end the packet with OVERFLOW and a closing byte,
+``pl_ready`` within the rule of Payload stream                           no loss
+``pl_ready`` beyond that rule                                            may end the packet with OVERFLOW and a closing byte,
                                                                          and does so for 256 bytes or more stalled from the
                                                                          first byte until after the last chip
 ======================================================================== ====================================================

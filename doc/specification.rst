@@ -40,13 +40,10 @@ byte of a later block, 2k blocks on, for the largest k whose block left
 before the packet's last chip reached the pins. The figure is the bytes of
 those 2k blocks times 8 times 55/63, over the time between the two bytes.
 
-Blocks leave in pairs in both modes, because a soft bank of 1,024 values
-holds the steps of two traceback blocks, and the second block of a pair
-waits for the next bank. The window therefore spans whole pairs. The first
-block's fill and the flush at the end measure latency, not rate, and stay
-out of it, as does the packet's last soft bank, which closes early when the
-payload ends and would make the last interval short, so that the figure
-would read above the air rate.
+The first block's fill and the flush at the end measure latency, not
+rate, and stay out of the window. The decoder reads each soft value from
+the cycle after its write, so blocks leave evenly, one traceback block
+per 256 trellis steps.
 
 Signal processing
 -----------------
@@ -220,7 +217,7 @@ u_picker       cap                 peak search, span pass, finger table
 u_rake         core                chip window (three copies, 72 chips), pulse scheduler, three pulse units
 u_combiner     core                descrambling, burst sums, BPM position and phase values
 u_dfe          core                three-tap equalizer with sign-sign LMS, soft scaling
-u_softbuf      core                soft value ping-pong (2 x 1024x8)
+u_softbuf      core                soft value ring (2 x 1024x8)
 u_viterbi      core                branch metrics, ACS array, survivors (4 x 256x32), traceback, reorder buffer
 u_sequencer    core                packet sequence, scrambler, pulse descriptors, end of packet
 u_payload      core to pclk        payload FIFO (16 entries, Gray pointers) and the stream port

@@ -137,7 +137,8 @@ Ports: ``cir_valid``, ``cir_addr``,
 ``cir_data`` (pins, registered here), ``picker_busy`` in, ``rd_en``,
 ``rd_addr[8:0]`` in, ``rd_data[63:0]`` out (the wrapper's timing), and
 ``ev_cir_dropped`` (toggle: a write arrived while the picker was busy and
-was dropped). Instances ``u_mem0`` (even taps) and ``u_mem1`` (odd taps) of
+was dropped; it flips at most once in 8 cycles, and drops in between flip
+it once more at the end of that time). Instances ``u_mem0`` (even taps) and ``u_mem1`` (odd taps) of
 ``stikine_mem_cir``.
 
 stikine_picker (u_picker)
@@ -213,8 +214,12 @@ clock ``core_clk``; reset ``core_rst_n``. Write: ``soft_valid``,
 arrive between an ``abort`` and the next ``start`` are dropped, since the
 pipeline ahead still holds values of the aborted packet. Read, a stream: ``sv_valid``, ``sv_data[7:0]``,
 ``sv_last``, ``sv_ready``. ``abort`` in, ``overflow`` out (pulse: a value
-arrived for a full bank while the other was not yet released), ``idle`` out.
-Instances ``u_bank0`` and ``u_bank1`` of ``stikine_mem_soft``.
+arrived with 2,048 values held, counting those read but not yet taken from
+the output queue), ``idle`` out. Instances ``u_bank0`` and ``u_bank1`` of
+``stikine_mem_soft``, a ring of 2,048 values with bit 10 of the pointers
+choosing the macro: writes on port 0, reads on port 1, each port's clock
+gated on its own access, and a value is read from the cycle after its
+write.
 
 stikine_viterbi (u_viterbi)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,17 +238,26 @@ Crossing to pclk
 stikine_payload (u_payload)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Write side on ``core_clk`` (reset ``xrst_core_n``): ``byte_valid``,
-``byte_data``, ``byte_last``, ``byte_ready``, ``abort`` (close an open
-stream with a closing byte). Read side on ``apb_clk`` (FIFO, reset
-``xrst_apb_n``; output stage, reset ``apb_rst_n``): ``pl_ready``,
-``pl_data``, ``pl_valid``, ``pl_last``, ``ev_reset_close`` (pulse, pclk
-domain: an open stream was closed because the FIFO side was reset).
+Write side on ``core_clk`` (reset ``core_rst_n``, cleared while
+``core_live`` is low): ``byte_valid``, ``byte_data``, ``byte_last``,
+``byte_ready``, ``abort`` (close an open stream with a closing byte). Read
+side on ``apb_clk`` (reset ``apb_rst_n``, cleared while ``fifo_live`` is
+low, when the output stage takes nothing from the FIFO): ``pl_ready``,
+``pl_data``, ``pl_valid``, ``pl_last``, ``draining``, ``ev_reset_close``
+(pulse, pclk domain: an open stream was closed because the FIFO side was
+reset, or the FIFO's pclk end still held a byte when it was cleared).
+``core_live`` and ``fifo_live`` are two-stage copies of the crossing reset
+on each side's clock, and the Gray pointers cross through three stages, so
+that each side is cleared in step with its own clock before any change
+that the other side's reset makes reaches it.
 
 stikine_regs (u_regs)
 ~~~~~~~~~~~~~~~~~~~~~
 
-clock ``apb_clk``; resets ``apb_rst_n``, ``xrst_apb_n``. APB3 pins, and:
+clock ``apb_clk``; reset ``apb_rst_n``, and ``xrst_n`` (the two pins
+together) as data into ``xrst_live``, its two-stage copy on pclk, which
+clears the event and handshake registers in step with pclk and goes to
+``u_payload`` as ``fifo_live``. APB3 pins, and:
 ``cfg_shadow``, ``cfg_req`` out; ``cfg_ack`` in (capture toggle);
 ``cap_busy``, ``cfg_valid``, ``rate_lo_active``, ``rate_switching``,
 ``span_start``, ``peak``, ``picker_done`` in (capture domain);
@@ -251,6 +265,7 @@ clock ``apb_clk``; resets ``apb_rst_n``, ``xrst_apb_n``. APB3 pins, and:
 ``ev_start_rejected``, ``ev_reset_abort``, ``ev_cir_dropped`` (capture),
 ``ev_overflow``, ``ev_packet_done`` (core), and the pulse
 ``ev_reset_close`` (pclk). Each crossing is synchronized here through
-``stikine_sync_bit``. ``span_start`` and ``peak`` are held from
+three stages (``stikine_sync_bit``, and ``stikine_sync_bit_clear`` where
+``xrst_live`` clears it). ``span_start`` and ``peak`` are held from
 ``picker_done`` to the next packet and are taken when the synchronized
 ``picker_done`` rises.

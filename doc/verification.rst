@@ -48,7 +48,7 @@ taken, and during and after each reset as the specification's Resets
 section fixes it. Where the ports cannot place the FIFO's last byte to the
 cycle (within two pclk cycles of the first read that shows BUSY low) the
 read leaves DRAINING free, and each run prints how many reads it checked
-exactly and how many it left free. Every ID read expects the release's ID (0x53540102 in release 1.2, 0x53540103 in release 1.3).
+exactly and how many it left free. Every ID read expects the release's ID (0x53540200 in release 2.0).
 
 ============================= ===============================================================
 run                           content
@@ -173,6 +173,54 @@ trials checks, against the interface specification's Resets section:
 Each run prints the count of trials by zone. The sweep takes about 2 ms
 of simulated time and about 4 s in each mode.
 
+Release 2.0 adds five tests, each on an existing run line, and changes
+the checks that the new reset rules move:
+
+================== ================== ===================================================
+test               run line           checks
+================== ================== ===================================================
+no_loss            workload           the 400-byte HPRF packet (PAYLOAD_DELAY 3,783, DFE
+                                      0x420, two paths) behind a consumer that ignores
+                                      ``pl_valid`` and repeats 197 high, three times 180
+                                      low and 1 high, 27 low; then two 370-byte HPRF and
+                                      two BPRF packets behind random consumers (low runs
+                                      of 1 to 180 cycles, highs of 1 to 4, forced high
+                                      where a 20 us window would fall below a quarter),
+                                      each pattern checked against the rule first: every
+                                      byte, ``pl_last`` on the last, no closing byte,
+                                      ERRORS 0, PACKETS counted
+cir_dropped        cases              30 bursts of dropped CIR writes (two at E+20 and
+                                      E+21, one to three from E+2, pairs, lengths 1 to 16
+                                      at random offsets): CIR_DROPPED alone after each,
+                                      CIR_PEAK and the store unchanged
+rf_fifo_loss       short (seed 23)    a held last byte with a whole packet in the FIFO
+                                      behind it, ``rf_rst_n`` alone: the held byte only,
+                                      PACKETS counts both, RESET_ABORT alone
+reset_status_read  switch             STATUS or CIR_PEAK read ending at each edge 1 to
+                                      14 after ``presetn`` alone and ``rf_rst_n`` alone
+                                      rise: PSLVERR before the bound edge (7 and 3),
+                                      never from it, and then the capture domain's state
+rf_phase_drain     short (seed 13)    ``rf_rst_n`` alone falling at 27 phases 0.96 ns
+                                      apart across the edge at which byte 8, then the
+                                      last byte, of a draining 16-byte packet is due,
+                                      with a RATE write ending 0 to 3 edges after it:
+                                      the stream rules, the held byte, one closing byte,
+                                      RESET_ABORT, and PSLVERR against the edge rule
+================== ================== ===================================================
+
+The stream checker of every run takes the ``rf_rst_n`` cut at the second
+pclk edge after the fall (the third within 0.5 ns), not at the fall, and
+every PSLVERR check after a reset counts edges from the pins' changes by
+the rule of Registers. drain_cut now requires RESET_ABORT where the cut
+discards bytes from the FIFO. On the 1.3 RTL no_loss, cir_dropped,
+rf_fifo_loss, reset_status_read, rf_phase_drain (its RATE rule) and
+drain_cut fail; the stream part of rf_phase_drain passes there, since a
+zero-delay simulation cannot show the asynchronous clear's race, which the
+timed rf_rst_n sweep (Checks outside sign-off) does. The BPRF packets of
+no_loss arrive whole on 1.3 as well, since BPRF has room under the old
+buffer. With the reset copy on pclk one stage late, or refusing from the
+fall, the changed checks fail.
+
 A run may name a second test with ``+then=NAME``, which follows the first
 on the same bench and state, so the two new tests of release 1.1.1 ride on
 existing runs and sign-off's limit of twelve runs holds.
@@ -213,7 +261,7 @@ rake         pulse values, tags and latency of 8 packets, 7,744 pulses      refe
 regs         register map, configuration transfer, RATE refusal, events,    interface specification
              each reset, with a model of the rate register and core clock
 sequencer    pulse order and takes, 1 to 1,023 bytes, aborts, resets        scrambler and pulse rules
-softbuf      bank order, overflow at the 2,049th value, aborts              its own reference
+softbuf      ring order, overflow at the 2,049th value, aborts              its own reference
 viterbi      K=7 and K=3 decoding with noise, stalls, aborts and overflow,  decoder written from the
              through the soft buffer and straight                           specification
 ============ ============================================================== ==========================
@@ -296,26 +344,35 @@ equivalence-metal    the start layout's routed netlist with the metal table appl
                      is equivalent to the revision's RTL                              RTL
 mask-diff            the GDS layers whose shapes differ from the start layout are     both GDS files
                      metal and via layers only
+check-reset-sweep    ``rf_rst_n`` alone falling across a pclk edge in 50 ps steps     routed netlist's pclk
+                     over a whole period while the stream drains, a byte is held or   side, SDF at ss and ff
+                     the port is idle, with a RATE write at that edge: bytes in
+                     order, the held byte unchanged, one closing byte, no X,
+                     RESET_ABORT and PSLVERR as the release's rules say, no D change
+                     in a register's setup or hold window but at synchronizer inputs
+pin-skew             hold margin between the ``clk_hi`` and ``clk_lo`` pins, each     hand-off views at ff
+                     launching into the other
+check-presetn-window where ``presetn`` meets the capture registers at ss, tt and ff,  routed netlist, SPEF
+                     against the 7 ns window of the interface specification
+sram-slack           worst slack into and out of each SRAM per mode at ss and ff      routed layout, SRAM
+                                                                                      views
 check-bench-seeds    every bench run with seeds 1 to 30 in place of its own, from     RTL
                      zeros (360 runs)
 sweep fail test      the ``presetn`` start sweep fails on the capture side of         RTL with revision 2's
                      release 1.1.1 (``make release-check-presetn-sweep-fails``)       RTL patch reversed
 ==================== ================================================================ ===========================
 
-The last three run on a metal revision's patched copy (``make ECO=NAME``
-or ``make release-TARGET``, see the integration notes, Source tree and
-releases). The base layout is release 1.1, built from ``rtl/`` and
-``flow/`` and checked against the routed DEF's checksum of its run record
-before the metal stage changes it, and the mask comparison is against the
-layout that the revision starts from. The bench, unit benches, seed
-sweep, proof, mutants and coverage in CI judge the release's copy, and
-``signoff/stikine_demod.toml`` judges the base layers' design in CI and
-their whole layout in ``make signoff``.
+equivalence-metal and mask-diff run on a metal revision's patched copy
+(``make ECO=NAME``, see the integration notes, Source tree and releases)
+and belong to the releases up to 1.3; release 2.0 is laid out whole and
+has neither. The bench, unit benches, seed sweep, proof, mutants and
+coverage in CI judge the release's copy, and so does the flow through
+placement with the floorplan check, the equivalence of the placed netlist
+and the early sign-off.
 
 The bench's runs use one seed each in sign-off, so check-bench-seeds
 runs them with 30 others in Poppy's Verilator-compatible build. All 360
-pass, and the errors run passes seeds 1 to 300 as well
-(``scripts/bench_seeds.sh --seeds 1-300`` with that run alone). Poppy's
+pass on release 2.0. Poppy's
 random draws differ from those of the machine's Verilator 5.046 for the
 same seed, so the seed numbers below do not carry over between the two.
 ``make check-bench-seeds-fails`` turns the errors test's equalizer back to
@@ -327,8 +384,9 @@ CI runs ``make checks-placed``, the same without the test-mode timing
 check, which needs the routed layout, and the floorplan check and the
 proof with their fail tests. ``make signoff`` runs the five on the routed
 netlist with the test-mode check's fail test, then the clock report, the
-hand-off check, and the metal table's equivalence and the mask comparison,
-each with its fail test.
+hand-off check, the pin skew, the rf_rst_n sweep, the presetn window and
+the SRAM slack, with the fail tests of the test-mode check, the sweep and
+the window.
 The test-mode timing check cuts the clock network out of the routed
 netlist (the cells of ``u_clocks`` and the rate register that drives the
 rate mux, 121 cells, each net with its parasitics), writes SDF from the
@@ -348,7 +406,12 @@ on a take of three lanes and expects it to fail; ``make
 equivalence-metal-fails`` swaps the ID mux's inputs in a copy of the metal
 table and expects ``apb_prdata[0]`` among the points that differ; ``make
 mask-diff-fails`` moves one cell by a site in a copy of the new GDS and
-expects the base layers to differ.
+expects the base layers to differ. ``make check-reset-sweep-fails`` ties
+``pl_data[3]`` to a FIFO entry in a copy of the routed netlist and sees
+every trial fail; on release 1.3's netlist the sweep itself fails (stale
+bytes, bytes of two entries, a false ``pl_last`` and RATE written under
+PSLVERR in a 4.7 ns band at ss and 1.3 ns at ff), which is the fault that
+release 2.0 mends.
 
 Mutants
 -------
@@ -520,14 +583,14 @@ Known gaps
   the project makes no structural patterns. The start sampled at the edge
   where CFG_VALID rises has a bench case since release 1.3
   (cfg_start); each seed covers one phase of ``pclk`` against ``clk_hi``.
-- Release 1.3: the SRAMs' delays at ss and ff are scaled from the kit's
+- Releases 1.3 and 2.0: the SRAMs' delays at ss and ff are scaled from the kit's
   typical view, not characterized (Clocking and resets, SRAM timing by
   corner), and the kit's own views of the sibling macro disagree by a
   factor of 13 at 100 C. The hold time comes from a transistor-level
   simulation of one macro (the 2 KB one, applied to all three) on the
   kit's schematic netlist, which has no wiring parasitics; the views take
   it with 20% added. With that, the least hold slack into an SRAM pin is
-  0.008 ns at ff (``u_viterbi.u_surv_a0``, ``din0[13]``). The read delay is
+  0.224 ns at ff in release 2.0 (``u_viterbi.u_surv_b0``). The read delay is
   known only from below, and the read data's release after the next
   rising edge is not checked by any timer (``tb/pending``,
   ``sram_read_delay`` and ``sram_read_release``).
@@ -585,3 +648,24 @@ Known gaps
 - BPRF latency sits at its limit (13 of 13 core cycles).
 - The unit testbenches run without delays; delays are the test-mode
   timing check's, on the clock network alone.
+- Release 2.0: the configuration-arrival sweep's first trial takes the
+  first ``clk_hi`` edge whose phase leaves at least 1 ns before the order
+  of pclk and ``clk_hi`` edges over the sweep changes. Phases with less
+  room (about 6% of the ``rf_rst_n`` sweep's and 1% of the write sweeps'),
+  which the search could take tens of thousands of edges to meet again,
+  are no longer drawn.
+- Release 2.0: of the new unit-bench checks, the read side taking nothing
+  while ``fifo_live`` is low, the held byte unchanged, lost bytes not
+  offered, events masked, toggles close together and the CIR_PEAK reload
+  passed on the released modules too and have not been seen to fail on a
+  bad input. The top-level bench's new checks were each seen to fail.
+- Release 2.0: the rf_rst_n sweep's trials end with a closing byte in
+  every case, so RESET_ABORT staying clear is not reached there, and a
+  RATE write ending at the 2nd or 3rd edge after the fall is reached only
+  by the top-level bench's rf_phase_drain, at RTL. Edges are counted at
+  the registers' mean clock arrival, as the interface specification
+  states.
+- Release 2.0: the soft buffer's write queue was full and held a read in
+  a stress bench at one value every cycle with a stop-start decoder, at a
+  cost of about 600 decoder cycles in 20,000 values; the chip's input
+  rate never fills it (queue peak 1 in every bench run).
