@@ -36,7 +36,9 @@ The floorplan script derives the outline from the synthesized area, so it
 follows the netlist. Release 1.1's netlist is 2.5% smaller (40,088 cells,
 396,225 um2 after the scan swap), and the script draws a core of
 1,696.9 x 1,542.2 um and a die of 1,719.2 x 1,564.0 um for it, at 45.1%
-starting utilization. A row piece between two keep-outs that gets no tap
+starting utilization. Release 2.0's netlist (39,876 cells, 397,132 um2
+after the scan swap) gives a core of 1,697.4 x 1,545.0 um and a die of
+1,719.6 x 1,566.7 um by the same rule. A row piece between two keep-outs that gets no tap
 is dropped, since a cell legalized there would sit on an untapped well.
 After scan stitching, 64 islands of spare cells (two NAND2, two NOR2, two
 inverters, a mux2 and two flops each, inputs tied low, 5,605 um2 in all)

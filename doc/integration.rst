@@ -8,8 +8,9 @@ the chip needs to place, power and time the block from the hand-off views
 alone.
 
 Release 2.0 is new base layers, laid out by the whole flow from its own
-synthesis on the outline, floorplan and pins of release 1.1 (1,719.16 x
-1,564.00 um). Figures named as the release run's come from the release
+synthesis with the floorplan rules of release 1.1, which derive the
+outline from the netlist: 1,719.62 x 1,566.72 um, 0.46 um wider and
+2.72 um taller than release 1.1's. Figures named as the release run's come from the release
 2.0 build (run record of release 2.0). Where a figure is still that of
 release 1.1 (layout of commit da3e90e), the text names it.
 
@@ -209,7 +210,7 @@ falling edge of a 50% clock) is needed and is not made yet
 Outline and pins
 ----------------
 
-In the abstract of the release run the outline is 1,719.16 x 1,564.00 um
+In the abstract of the release run the outline is 1,719.62 x 1,566.72 um
 with its origin at the lower left corner. The abstract covers li1 to met4
 over the whole outline. Met5 carries only the supply straps, which are
 pins.
@@ -257,8 +258,8 @@ scan, shift     clk_scan  16.0 / 0.0 ns (40%)          16.0 / 0.0 ns (40%)      
 =============== ========= ============================ ============================ ======================
 
 The front-end budget is 65% of the ``clk_hi`` period each way. The gain
-word meets it with 0.216 ns to spare at ss in the release run, the least
-setup slack of the block, because its registers are clocked about 2.45 ns
+word meets it with 0.173 ns to spare at ss in the release run, the least
+setup slack of the block, because its registers are clocked 2.68 ns
 after the pin.
 
 ``rf_rst_n`` and ``presetn`` are asynchronous and reach only
@@ -345,8 +346,9 @@ around them.
 The static IR-drop limit is 3% of the supply per rail. It is the block's
 own share, and the chip's grid adds to it. The analysis counts each of the
 eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
-The release run measured 111.57 mW and a drop of 0.033%. The BPRF
-workload, in a power run of its own on the same layout, takes 77.55 mW.
+The release run measured 111.02 mW and a drop of 0.052% (0.93 mV on
+``vccd1``). The BPRF workload, in a power run of its own on the same
+layout, takes BPRFPOWER mW.
 
 Modes
 -----
@@ -485,8 +487,9 @@ Earlier releases
 
 Releases 1.1.1, 1.2 and 1.3 were metal revisions of the release 1.1 base
 layers, each made from spare cells and wiring alone. Release 2.0 takes
-their changes into new base layers, so every mask is made again, and its
-pins, outline and floorplan are those of release 1.1. Each earlier
+their changes into new base layers, so every mask is made again. Its
+floorplan follows release 1.1's rules, with an outline 0.46 x 2.72 um
+larger and the pins moved by a few um (Outline and pins). Each earlier
 release has its run record in ``runs/``.
 
 ======= ============ ==========================================================

@@ -16,6 +16,23 @@ stikine_demod,setup_slack_ns,0.215505
 stikine_demod,synth_cells,40088
 stikine_demod,timed_endpoints,41980
 stikine_demod,wire_length_um,2.43257e+06
+stikine_demod_base2,bench_bprf_mbps,6.808
+stikine_demod_base2,bench_hprf_mbps,27.23
+stikine_demod_base2,bench_power_from_ns,37271.8
+stikine_demod_base2,bench_power_to_ns,86517.2
+stikine_demod_base2,cell_area_um2,449908
+stikine_demod_base2,core_area_um2,1.2004e+06
+stikine_demod_base2,die_area_um2,2.69416e+06
+stikine_demod_base2,excepted_endpoints,1146
+stikine_demod_base2,exceptions,42
+stikine_demod_base2,hold_slack_ns,0.092969
+stikine_demod_base2,max_delays_ns,76.057
+stikine_demod_base2,period_ns,12.019
+stikine_demod_base2,power_mw,111.022
+stikine_demod_base2,setup_slack_ns,0.172835
+stikine_demod_base2,synth_cells,39876
+stikine_demod_base2,timed_endpoints,42378
+stikine_demod_base2,wire_length_um,2.22846e+06
 stikine_demod_metal1,bench_bprf_mbps,6.81
 stikine_demod_metal1,bench_hprf_mbps,27.223
 stikine_demod_metal1,bench_power_from_ns,53443.8
