@@ -348,7 +348,7 @@ own share, and the chip's grid adds to it. The analysis counts each of the
 eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
 The release run measured 111.02 mW and a drop of 0.052% (0.93 mV on
 ``vccd1``). The BPRF workload, in a power run of its own on the same
-layout, takes BPRFPOWER mW.
+layout, takes 77.79 mW.
 
 Modes
 -----

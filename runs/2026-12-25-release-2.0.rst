@@ -164,7 +164,7 @@ than the limit's margin of 0.0005 over the air rate, so the limit stands
 in ``tb/pending`` and the design is not changed for it. Release 2.0 is
 therefore not signed off.
 
-BPRF power: BPRFPOWER mW (``signoff/stikine_demod_bprf_power.toml``,
+BPRF power: 77.79 mW (``signoff/stikine_demod_bprf_power.toml``,
 ``--only power``).
 
 The mutant draw leaves survivors 3, 7, 15 and 109. 7, 15 and 109 are the
