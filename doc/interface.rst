@@ -214,7 +214,9 @@ Packet sequence
    that samples the ``fe_start`` word is dropped, and one sampled from the
    557th on is written. If the picker has not finished at chip
    PAYLOAD_DELAY, or the core clock is still switching at that chip, the
-   packet ends with ERRORS.DELAY_SHORT and no byte is sent. The picker
+   packet ends with ERRORS.DELAY_SHORT and no byte is sent. Packets judged
+   short within 8 ``clk_hi`` cycles of one another may be reported as one
+   event. The picker
    still runs to its end. CIR writes are dropped, with CIR_DROPPED, until
    then, and PICKER_DONE and CIR_PEAK then show its result.
 5. From aligned chip 0 (chip PAYLOAD_DELAY + S) the payload is demodulated

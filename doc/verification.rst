@@ -173,7 +173,7 @@ trials checks, against the interface specification's Resets section:
 Each run prints the count of trials by zone. The sweep takes about 2 ms
 of simulated time and about 4 s in each mode.
 
-Release 2.0 adds five tests, each on an existing run line, and changes
+Release 2.0 adds six tests, each on an existing run line, and changes
 the checks that the new reset rules move:
 
 ================== ================== ===================================================
@@ -200,6 +200,11 @@ reset_status_read  switch             STATUS or CIR_PEAK read ending at each edg
                                       14 after ``presetn`` alone and ``rf_rst_n`` alone
                                       rise: PSLVERR before the bound edge (7 and 3),
                                       never from it, and then the capture domain's state
+delay_short_series errors             five packets in a row that end with DELAY_SHORT,
+                                      with no reset between and two of them started as
+                                      soon as STATUS shows BUSY low: each sets
+                                      DELAY_SHORT alone again after a clearing write,
+                                      no byte, PACKETS unchanged
 rf_phase_drain     short (seed 13)    ``rf_rst_n`` alone falling at 27 phases 0.96 ns
                                       apart across the edge at which byte 8, then the
                                       last byte, of a draining 16-byte packet is due,
@@ -434,7 +439,16 @@ change of release 1.2 moved the control draw: the scrambler arm (110)
 left it and CFG_VALID's rate condition read as HPRF (104) came in and
 survived, which the 1.2 record did not list. The bench of release 1.3
 catches it with reset_bprf, and the draw on 1.3's sources catches 28 of
-30 and 19 of 20, one more of each proved equivalent. The survivors:
+30 and 19 of 20, one more of each proved equivalent. The RTL of release
+2.0 moves the draw again (numbers below are its own): a first run caught
+27 of 30 and 19 of 20, with survivor 3, the DELAY_SHORT hold counter that
+never counts down, so that no DELAY_SHORT after the first of a reset
+period is reported. The bench's delay_short_series catches it (11 of 11
+seeds with the mutant planted by hand), and the draw then catches
+28 of 30 and 19 of 20, one more of each proved equivalent. Its survivors are 7 (the chip-stage gate), 15 (the
+configuration request toggle, 13 on 1.3) and 109 (the scrambler arm, 110
+on 1.2), all in the table, whose numbers are those of the draw that
+first listed each. The survivors:
 
 ======================================== ================================================================
 survivor                                 status

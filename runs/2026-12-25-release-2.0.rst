@@ -130,11 +130,11 @@ Sign-off
 
 ``signoff run signoff/stikine_demod_base2.toml`` on the layout of run 4,
 with ``--record`` first to write the configuration's figures to
-``runs/signoff.csv`` and then again to compare them::
+``runs/signoff.csv``, then with the final bench to compare them::
 
     PASS  bench        18 of 18 items passed
     PASS  coverage     3 of 3 items passed (lines 100 %, branches 99.679 %)
-    PASS  mutants      2 of 2 items passed (all 90 %, 27 of 30; control 95 %, 19 of 20)
+    PASS  mutants      2 of 2 items passed (all 93.3 %, 28 of 30; control 95 %, 19 of 20)
     PASS  gatesim      24 of 24 items passed
     PASS  slack        72 of 72 items passed
           output_setup/hprf/ss_100C_1v60 0.17283 ns, u_capture.u_agc.gain[4] to fe_gain[4]
@@ -167,14 +167,20 @@ therefore not signed off.
 BPRF power: 77.79 mW (``signoff/stikine_demod_bprf_power.toml``,
 ``--only power``).
 
-The mutant draw leaves survivors 3, 7, 15 and 109. 7, 15 and 109 are the
-known ones (verification notes, Mutants). Survivor 3, the DELAY_SHORT
-hold counter that never counts down, is new with this release: SURVIVOR3
+A first sign-off run of this layout left mutant survivors 3, 7, 15 and
+109 (all 90 %, 27 of 30). 7, 15 and 109 are the known ones (verification
+notes, Mutants). Survivor 3, the DELAY_SHORT hold counter that never
+counts down, was new: no DELAY_SHORT after the first of a reset period
+would be reported. The bench's delay_short_series (five DELAY_SHORT
+packets in a row, each cleared and set again) fails with it planted by
+hand at 11 of 11 seeds, and the run above, with that test, catches it.
 
 Not run
 -------
 
 - The SRAM read paths under the characterized views (candidate
   ``eco/metal3v``'s views) were not timed on this layout.
-- The releases up to 1.3 were not rebuilt in this session after the
-  change to ``flow/timing.tcl``, which keeps their typical-view timing.
+- The releases up to 1.3 were rebuilt after the change to
+  ``flow/timing.tcl`` (``make metal3``): the base layers of 1.1, and 1.1.1,
+  1.2 and 1.3, each to its recorded routed DEF. Their sign-off and their
+  project checks were not run again.
