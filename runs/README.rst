@@ -36,4 +36,9 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-25  release 1.3, clean clone     ECO, sign-off     +0.215   0.0      +0.010  0          0     0.451       2026-12-25-release-1.3.rst
 2026-12-25  1.3 under SRAM views per     timing only       -2.945   -143.2   +0.013  n/a        n/a   0.451       2026-12-25-sram-characterization.rst
             macro (candidate metal3v)
+2026-12-25  2.0 run 1, soft ring on      ECO               -0.110   n/a      +0.100  0          0     n/a         2026-12-25-release-2.0.rst
+            SRAM port 1
+2026-12-25  2.0 run 2, interleaved ring  ECO, slack        +0.200   0.0      -0.102  0          0     n/a         2026-12-25-release-2.0.rst
+            on port 0
+2026-12-25  release 2.0 (runs 3, 4)      ECO, sign-off     +0.173   0.0      +0.093  0          0     0.450       2026-12-25-release-2.0.rst
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================
