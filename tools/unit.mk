@@ -104,8 +104,36 @@ define unit_fault
   echo "fails as expected: $(1), $$hits lines with '$(unit_reason_$(1))'" )
 endef
 
+# Faults planted in a release's own modules: one unified diff each under tests/unit_faults/RELEASE,
+# whose '# bench:' line names the testbench that must fail and '# expect:' the message (an
+# extended regular expression) that its log must hold
+UNIT_RTL_FAULTS = $(if $(ECO),$(sort $(wildcard tests/unit_faults/$(ECO)/*.diff)))
+
+# unit_rtl_fault: fault file
+define unit_rtl_fault
+( name=$$(basename $(1) .diff); dir=$(UNIT)/fails/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
+  bench=$$(sed -n 's/^# bench: //p' $(1)); expect=$$(sed -n 's/^# expect: //p' $(1)); \
+  [ -n "$$bench" ] && [ -n "$$expect" ] || { echo "FAIL $$name: no bench or expect line"; exit 1; }; \
+  files=$$(sed -n 's#^+++ b/rtl/##p' $(1)); \
+  [ -n "$$files" ] || { echo "FAIL $$name: the diff changes no file under rtl/"; exit 1; }; \
+  for f in $$files; do cp $(UNIT_RTL)/$$f $$dir/rtl/$$f || exit 1; done; \
+  ( cd $$dir && patch -p1 -s --no-backup-if-mismatch < $(abspath $(1)) ) || { echo "FAIL $$name: the fault does not apply"; exit 1; }; \
+  cp $(UNIT)/fails/files.f $$dir/files.f; \
+  for f in $$files; do \
+      sed -i "s#^$(UNIT_RTL)/$$f\$$#$$dir/rtl/$$f#" $$dir/files.f; \
+      grep -qx "$$dir/rtl/$$f" $$dir/files.f || { echo "FAIL $$name: $$f is not in the file list"; exit 1; }; \
+  done; \
+  $(call unit_sim,$$dir/files.f,$${bench},$$dir/$${bench}.log); \
+  $(call unit_reason,$$dir/$${bench}.log); \
+  if [ -z "$$reason" ]; then echo "FAIL $$name: the $$bench testbench passed the fault"; exit 1; fi; \
+  hits=$$(grep -cE "$$expect" $$dir/$${bench}.log); \
+  if [ $$hits -eq 0 ]; then echo "FAIL $$name: failed for another reason ($$reason), see $$dir/$${bench}.log"; exit 1; fi; \
+  echo "fails as expected: $$name, $$hits lines with '$$expect'" )
+endef
+
 unit-fails:
 	@rm -rf $(UNIT)/fails
 	@mkdir -p $(UNIT)/fails
 	@$(call unit_files,$(UNIT)/fails/files.f)
-	@status=0; $(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(fault)) || status=1;) exit $$status
+	@status=0; $(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(fault)) || status=1;) \
+	$(foreach fault,$(UNIT_RTL_FAULTS),$(call unit_rtl_fault,$(fault)) || status=1;) exit $$status
