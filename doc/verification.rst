@@ -317,6 +317,55 @@ Only the exit inside a held ``clk_scan`` phase shows the handshake. In every
 other case the new side's synchronizer outlasts the old side's last high
 phase, so the copy without the handshake passes them.
 
+For release 2.0 (``make release-unit-fails``) the same target also plants
+the faults under ``tests/unit_faults/base2/`` in copies of the release's
+own modules: each file is a unified diff of one module with the testbench
+that must fail and the message (an extended regular expression) that its
+log must hold, and the target fails if a diff does not apply, if the
+testbench passes or if it fails without that message. They give the checks
+of the payload and register benches added for release 2.0 a bad input each.
+Three of the payload faults act only on a byte that has been held on the
+port for 256 pclk cycles or more, which only the stalled cases reach; the
+bench stops at 20 errors, and a fault that also acts in the random reset
+cases would stop it before those cases run.
+
+========================== ============================================== ============================================
+fault                      change                                         failure seen
+========================== ============================================== ============================================
+payload_read_not_cut       the FIFO's read side neither cleared nor       ``FIFO read ... while fifo_live is low``
+                           disabled while ``fifo_live`` is low
+fifo_pointer_kept          the read pointer keeps its place in the clear  ``FIFO read pointer at ...``
+payload_held_changed       a long-held byte inverted during the clear     ``held byte ... became`` (stalled cases)
+payload_lost_byte_offered  after a long stall one discarded FIFO entry    ``3 bytes taken after the reset,
+                           is offered again after the closing byte        expected 2`` (stalled cases)
+payload_loss_unreported    after a long stall, bytes discarded from the   no ``ev_reset_close`` at the 3rd edge
+                           FIFO raise no ``ev_reset_close``               (stalled case, FIFO full)
+regs_event_last_kept       the detectors' last values kept through the    ERRORS reads 0x1f where 0x00 is due
+                           crossing reset
+regs_event_unmasked        no event mask and no synchronizer clear while  ERRORS reads 0x1f where 0x00 is due (the
+                           ``xrst_live`` is low                           case whose toggles clear one edge late)
+regs_pair_merged           DELAY_SHORT not set in a cycle that also sees  ERRORS reads 0x10 where 0x11 is due
+                           RESET_ABORT
+regs_rising_only           PACKETS counts only rising flips of its toggle PACKETS 2 short after four flips 8
+                                                                          ``clk_hi`` cycles apart
+regs_peak_late             CIR_PEAK loaded one pclk cycle after           ``CIR_PEAK at edge 7 after presetn rises``
+                           PICKER_DONE's synchronized rise
+========================== ============================================== ============================================
+
+The expected register values in the regs lines are those of the bench as it
+stands (seed 1); a change to the bench that moves the PACKETS count moves
+them too, and the target then fails until they are set again. Three further
+changes of the register bank were tried and pass every unit testbench:
+``picker_done_last`` reset to 1, ``picker_done_last`` following the
+synchronizer while ``xrst_live`` is low, and (before the late-clear case
+was added) the event mask and synchronizer clear removed together. The
+first two change nothing that the design's ports can show, since
+PICKER_DONE's synchronizer has three stages and ``xrst_live`` two, so the
+synchronized rise after a reset always comes after ``xrst_live`` rises, and
+the picker cannot finish during a reset. The third led to the regs case in
+which the capture side's toggles clear 0.5 ns after the pclk edge that first
+samples ``rf_rst_n`` low, which catches it (``regs_event_unmasked``).
+
 Checks outside sign-off
 -----------------------
 
@@ -668,11 +717,12 @@ Known gaps
   room (about 6% of the ``rf_rst_n`` sweep's and 1% of the write sweeps'),
   which the search could take tens of thousands of edges to meet again,
   are no longer drawn.
-- Release 2.0: of the new unit-bench checks, the read side taking nothing
-  while ``fifo_live`` is low, the held byte unchanged, lost bytes not
-  offered, events masked, toggles close together and the CIR_PEAK reload
-  passed on the released modules too and have not been seen to fail on a
-  bad input. The top-level bench's new checks were each seen to fail.
+- Release 2.0: the new unit-bench checks were each seen to fail on a
+  planted fault of the release's modules (``make release-unit-fails``,
+  above). Three of the payload faults are made to act only on bytes held
+  for 256 pclk cycles or more, so that the stalled cases are reached before
+  the bench's error limit; a fault that acts at every reset is caught first
+  by the random reset cases' older checks.
 - Release 2.0: the rf_rst_n sweep's trials end with a closing byte in
   every case, so RESET_ABORT staying clear is not reached there, and a
   RATE write ending at the 2nd or 3rd edge after the fall is reached only

@@ -57,7 +57,7 @@ aa4686325d7e98a4cd2538a85611db2c9e8aa76a51c6d2755562bd66618be608  tb/unit/payloa
 2c50605448c528c488e317439f99e9b90b7a1b6ad23945cbd0c86e183e639654  tb/unit/picker_tb.sv
 1db00161f70223fa65dbec2d950a5fb245fa97b2481eee08c1a66f7a82a13cc6  tb/unit/rake_tb.sv
 932d0698b22b438c32bd97abf624897c6b213edeb9ebca7ed181ece969237d6e  tb/unit/rake_vectors.py
-e3f9cd76043afb06e7bbed0ce7425fcbcaf73e65f939452166514355a8e83c67  tb/unit/regs_tb.sv
+4aaf23df931c009559cfc4c5db0fc9f65a06869a94126e1b939e594090ba7cc3  tb/unit/regs_tb.sv
 bf9e8ecdb215cc392c9a9a91af223616e367505b2e8b22a0c4f14501a173d047  tb/unit/sequencer_tb.sv
 e16be2e5ac9f937fa8cc754bb974e1e2d63e6e7f5143fe14ffd40870e261f58a  tb/unit/softbuf_tb.sv
 42a0cd3dfe19528ca17266b1aeae98414c4e782502ed5a3bac4cc955effaca89  tb/unit/viterbi_tb.sv
