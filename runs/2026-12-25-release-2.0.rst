@@ -184,3 +184,55 @@ Not run
   ``flow/timing.tcl`` (``make metal3``): the base layers of 1.1, and 1.1.1,
   1.2 and 1.3, each to its recorded routed DEF. Their sign-off and their
   project checks were not run again.
+
+Checks added after the sign-off
+-------------------------------
+
+On the same layout and netlist, with the unit benches and the
+``rf_rst_n`` sweep extended; the sign-off inputs (RTL, bench, design
+file, layout) are unchanged, so the sign-off above was not run again.
+
+``make release-unit-fails``: each new check of the payload and register
+unit benches fails on a planted fault of the release's modules
+(``tests/unit_faults/base2``, verification notes)::
+
+    fails as expected: fifo_pointer_kept, 3 lines with 'FIFO read pointer at [0-9]+ while fifo_live is low'
+    fails as expected: payload_held_changed, 4 lines with 'held byte [0-9a-f]+ became'
+    fails as expected: payload_loss_unreported, 1 lines with 'bytes lost from a full FIFO: ev_reset_close at edges'
+    fails as expected: payload_lost_byte_offered, 2 lines with '[0-9]+ bytes taken after the reset, expected [0-9]+'
+    fails as expected: payload_read_not_cut, 1 lines with 'FIFO read [0-9a-f]+ while fifo_live is low'
+    fails as expected: regs_event_last_kept, 2 lines with 'read 024: 0000001f, expected 00000000'
+    fails as expected: regs_event_unmasked, 1 lines with 'read 024: 0000001f, expected 00000000'
+    fails as expected: regs_pair_merged, 1 lines with 'read 024: 00000010, expected 00000011'
+    fails as expected: regs_peak_late, 2 lines with 'CIR_PEAK at edge 7 after presetn rises'
+    fails as expected: regs_rising_only, 1 lines with 'read 028: 00000007, expected 00000009'
+
+The register bank without its event mask and synchronizer clear passed
+the register bench as it was; the bench's new case, whose toggles clear
+0.5 ns after the pclk edge that first samples ``rf_rst_n`` low, fails on
+it (``regs_event_unmasked``), and ``make release-unit`` passes 13 of 13.
+A fault that the bench passes makes the target fail (``FAIL
+regs_unmasked_probe: the regs testbench passed the fault``, tried with
+that copy before the new case).
+
+``make release-check-reset-sweep`` with the closed packet and the RATE
+writes one and two edges later (``late1``, ``late2``)::
+
+    ss_closed stream: 521 closed by the packet's last byte
+    ss_late2 RATE write: refused at -13021..129, accepted at 179..12979
+    ss_late2 RATE write ends: at edge 2 after the fall in 223 trials, at edge 3 after the fall in 298 trials
+    ff_late2 RATE write: refused at -13021..29, accepted at 79..12979
+    (ss and ff: stream, held, empty, closed, late1, late2 PASS)
+    RESET_SWEEP PASS (build/eco/base2/final.v, release 2.0, steps of 50 ps, 66 s)
+
+``make release-check-reset-sweep-fails``: besides ``pl_data[3]`` tied to
+a FIFO entry, the copy of BUSY that decides RESET_ABORT held at 1 fails
+every closed trial (``ss_closed misses: registers 521 in 521 trials``,
+RESET_ABORT set with no byte closed or lost). Release 1.3's netlist
+(``make ECO=metal3 check-reset-sweep``) still fails in its stream band
+(ss_stream 76 trials, ff_stream 21) and in the new late writes' stream
+(53 and 13 trials); its closed trials miss only where RATE is written
+under PSLVERR (27 at ss, 8 at ff), and none sets RESET_ABORT.
+
+``signoff run signoff/stikine_demod_base2.toml --only mutants`` again
+under signoff 1.6d: PASS, 2 of 2, survivors 7, 15 and 109 as before.

@@ -138,8 +138,9 @@ RESET_SWEEP = LAYOUT='$(LAYOUT)' $(PIN) scripts/reset_sweep.sh --release $(RESET
 check-reset-sweep: $(MACRO_DIR)/views.done
 	$(RESET_SWEEP) --netlist $(RESET_SWEEP_NETLIST) --out $(CHECKS)/reset_sweep
 
-# The bad input: pl_data[3] loads bit 3 of FIFO entry 5 in place of the read mux,
-# which no trial can pass
+# The bad inputs: pl_data[3] loads bit 3 of FIFO entry 5 in place of the read mux,
+# which no trial can pass, and the copy of BUSY that decides RESET_ABORT held at 1,
+# which sets RESET_ABORT where a packet has closed before the fall (closed trials)
 check-reset-sweep-fails: $(MACRO_DIR)/views.done
 	@mkdir -p $(MUTANTS)
 	@perl -pe 's/(\\u_payload\.pl_data\[3\]\S*\s+\(\.D\()[^)]*\)/$$1\\u_payload.u_fifo.entry[5][3] )/' \
@@ -147,6 +148,11 @@ check-reset-sweep-fails: $(MACRO_DIR)/views.done
 	@! cmp -s $(RESET_SWEEP_NETLIST) $(MUTANTS)/reset_sweep_entry.v || { echo "reset_sweep_entry: the netlist has no pl_data[3] register"; exit 1; }
 	$(call expect_fail,reset_sweep_entry,$(RESET_SWEEP) --netlist $(MUTANTS)/reset_sweep_entry.v --out $(MUTANTS)/reset_sweep_entry)
 	@grep -Eq '^ss_stream misses: .*stream [0-9]{3}' $(MUTANTS)/reset_sweep_entry.log || { echo "reset_sweep_entry failed for another reason"; exit 1; }
+	@perl -pe 's/(\\u_regs\.busy_copy\S*\s+\(\.D\()[^)]*\)/$$1 1\x27b1)/' \
+	    $(RESET_SWEEP_NETLIST) > $(MUTANTS)/reset_sweep_busy.v
+	@! cmp -s $(RESET_SWEEP_NETLIST) $(MUTANTS)/reset_sweep_busy.v || { echo "reset_sweep_busy: the netlist has no busy_copy register"; exit 1; }
+	$(call expect_fail,reset_sweep_busy,$(RESET_SWEEP) --netlist $(MUTANTS)/reset_sweep_busy.v --out $(MUTANTS)/reset_sweep_busy)
+	@grep -Eq '^ss_closed misses: registers [0-9]{3} ' $(MUTANTS)/reset_sweep_busy.log || { echo "reset_sweep_busy failed for another reason"; exit 1; }
 
 # Where presetn at the pins meets the capture side's registers, at ss, tt
 # and ff on the routed netlist, against the 7 ns window of the interface

@@ -477,7 +477,10 @@ def read_run(path):
             elif kind == "release":
                 trial.release = time
             elif kind == "rate":
+                if rest[3] != "pslverr" or rest[5] != "late":
+                    raise CheckError(f"{path} line {number} unparsed: {line.strip()}")
                 trial.write = (int(rest[2]), rest[4])
+                trial.write_late = int(rest[6])
             elif kind == "registers":
                 trial.registers = rest[1:7]
             elif kind == "d":
@@ -620,7 +623,8 @@ def check_registers(trial, release):
     # where the write's access phase ends: at or before the edge at which the pclk side takes the
     # reset (2.0), or before the fall (1.3), it is taken; later it gets PSLVERR, except at the first
     # edge after the fall in 1.3, which races the asynchronous clear
-    edge = trial.number(trial.reference + trial.lag)
+    edge = trial.number(trial.reference + trial.write_late * trial.period + trial.lag)
+    trial.write_edge = edge
     if trial.taken is not None:
         if release == "2.0":
             refused = edge > trial.taken
@@ -706,6 +710,10 @@ def check(args):
         refused = [trial.offset for trial in trials if getattr(trial, "accepted", None) is False]
         print(f"{label} RATE write: refused at {ranges(refused, step) or 'none'}, accepted at "
               f"{ranges(accepted, step) or 'none'}")
+        ends = collections.Counter(getattr(trial, "write_edge", None) for trial in trials)
+        print(f"{label} RATE write ends: " + ", ".join(
+            f"at edge {edge} after the fall in {count} trials"
+            for edge, count in sorted(ends.items(), key=lambda item: str(item[0]))))
         closed = collections.Counter(getattr(trial, "closed_by", "with a stream miss") for trial in trials)
         print(f"{label} stream: " + ", ".join(f"{count} {how}" for how, count in sorted(closed.items())))
         hits = collections.defaultdict(list)

@@ -76,7 +76,7 @@ cat "$out/cut.log"
     echo "$root/tests/reset_sweep/reset_sweep_tb.sv"
 } > "$out/files.f"
 
-# Three states of the stream at both corners, the slow corner on its late and the fast on its early
+# Four states of the stream and two later RATE writes at both corners, the slow corner on its late and the fast on its early
 # delays, one simulation per core
 jobs=$(nproc)
 runs=""
@@ -85,8 +85,14 @@ for corner in slow fast; do
     label=ss
     delays=max
     [ $corner = fast ] && label=ff && delays=min
-    for variant in stream held empty; do
+    # stream, held, empty and closed with the RATE write ending at the reference edge, and the
+    # stream with it ending one or two edges later (late1, late2)
+    for variant in stream held empty closed late1 late2; do
         run=${label}_$variant
+        case $variant in
+            late*) arguments="+variant=stream +write_late=${variant#late}" ;;
+            *) arguments="+variant=$variant" ;;
+        esac
         runs="$runs $run"
         checked="$checked $run:$corner=$out/$run.events"
         while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
@@ -95,7 +101,7 @@ for corner in slow fast; do
         {
             THREADS=1 timeout 1200 "$simulate" timed "$out/sim_$run" "$out/files.f" reset_sweep_tb \
                 "$delays:reset_sweep_tb.dut=$out/pclk_side.$corner.sdf" \
-                +variant=$variant +step=$step +events="$out/$run.events" > "$out/$run.log" 2>&1
+                $arguments +step=$step +events="$out/$run.events" > "$out/$run.log" 2>&1
             echo $? > "$out/$run.status"
         } &
     done

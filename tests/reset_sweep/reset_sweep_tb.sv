@@ -249,11 +249,13 @@ module reset_sweep_tb;
   endtask
 
   // One trial: a packet drains from the FIFO, RATE is written in the access phase that ends at
-  // edge E, and rf_rst_n falls at E plus the offset. At E the port takes a byte at every edge
-  // (stream), holds one with pl_ready low (held), or waits on a FIFO that the packet's first bytes
-  // have left at a pointer other than zero (empty).
+  // edge E plus write_late edges, and rf_rst_n falls at E plus the offset. At E the port takes a
+  // byte at every edge (stream), holds one with pl_ready low (held), waits on a FIFO that the
+  // packet's first bytes have left at a pointer other than zero (empty), or has taken the whole of
+  // a short packet, its last byte too, so that nothing is open or lost (closed).
   logic rate_value = 1'b0;
   bit released;
+  int write_late = 0;
 
   task automatic trial(input int index, input int offset, input string variant);
     logic [31:0] data;
@@ -286,13 +288,13 @@ module reset_sweep_tb;
     apb(1'b0, RATE, 0, rate_before, error);
 
     // bytes that differ from their neighbours in the FIFO and are never zero
-    short_packet = variant == "empty";
+    short_packet = variant inside {"empty", "closed"};
     length = short_packet ? SHORT_LENGTH : LONG_LENGTH;
     first_entry = wr_bin;
-    text = $sformatf("packet %0d %0d", length, !short_packet);
+    text = $sformatf("packet %0d %0d", length, variant != "empty");
     for (int position = 0; position < length; position++) begin
       value = 8'(1 + (index * 29 + position * 37) % 255);
-      byte_queue.push_back({1'(!short_packet && position == length - 1), value});
+      byte_queue.push_back({1'(variant != "empty" && position == length - 1), value});
       text = {text, $sformatf(" %h", value)};
     end
     wait_master(master_edges + 1);
@@ -328,10 +330,10 @@ module reset_sweep_tb;
       ready_at(start + 5, 1'b0);
     if (variant == "stream")
       ready_at(start + 7, 1'b1);
-    wait_master(reference - 3);
+    wait_master(reference - 3 + write_late);
     write_data = {31'd0, ~rate_value};
     apb(1'b1, RATE, write_data, data, write_error);
-    mark($sformatf("rate write %0d pslverr %b", write_data[0], write_error));
+    mark($sformatf("rate write %0d pslverr %b late %0d", write_data[0], write_error, write_late));
 
     // a stall once the port may offer its closing byte, then the registers
     wait (released);
@@ -359,8 +361,11 @@ module reset_sweep_tb;
     int points;
     if (!$value$plusargs("events=%s", path))
       $fatal(1, "no +events file");
-    if (!$value$plusargs("variant=%s", variant) || !(variant inside {"stream", "held", "empty"}))
-      $fatal(1, "+variant must be stream, held or empty");
+    if (!$value$plusargs("variant=%s", variant) || !(variant inside {"stream", "held", "empty", "closed"}))
+      $fatal(1, "+variant must be stream, held, empty or closed");
+    void'($value$plusargs("write_late=%d", write_late));
+    if (write_late < 0 || write_late > 2)
+      $fatal(1, "+write_late must be 0 to 2 edges");
     if (!$value$plusargs("step=%d", step) || step <= 0)
       $fatal(1, "+step in ps must be positive");
     first = 0;
