@@ -232,7 +232,9 @@ RESET_ABORT set with no byte closed or lost). Release 1.3's netlist
 (``make ECO=metal3 check-reset-sweep``) still fails in its stream band
 (ss_stream 76 trials, ff_stream 21) and in the new late writes' stream
 (53 and 13 trials); its closed trials miss only where RATE is written
-under PSLVERR (27 at ss, 8 at ff), and none sets RESET_ABORT.
+under PSLVERR or its register's input moves in its window (27 trials at
+ss, 8 at ff; every miss listed with the checker's --show 1000), and none
+sets RESET_ABORT.
 
 ``signoff run signoff/stikine_demod_base2.toml --only mutants`` again
 under signoff 1.6d: PASS, 2 of 2, survivors 7, 15 and 109 as before.
