@@ -190,7 +190,7 @@ Checks added after the sign-off
 
 On the same layout and netlist, with the unit benches and the
 ``rf_rst_n`` sweep extended; the sign-off inputs (RTL, bench, design
-file, layout) are unchanged, so the sign-off above was not run again.
+file, layout) are unchanged.
 
 ``make release-unit-fails``: each new check of the payload and register
 unit benches fails on a planted fault of the release's modules
@@ -238,3 +238,16 @@ sets RESET_ABORT.
 
 ``signoff run signoff/stikine_demod_base2.toml --only mutants`` again
 under signoff 1.6d: PASS, 2 of 2, survivors 7, 15 and 109 as before.
+
+``signoff run signoff/stikine_demod_base2.toml -j 8`` at commit cfe695c
+(25 minutes)::
+
+    PASS  mutants      2 of 2 items passed, 1280 s
+    OPEN  goals        4 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_hprf_mbps=27.23 bench_bprf_mbps=6.808 cell_area_um2=4.4991e+05 power_mw=111.02
+             setup_slack_ns=0.17283 hold_slack_ns=0.092969
+    SIGNOFF OPEN stikine_demod_base2 (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, levels
+
+The same verdict and figures as the run above; the survivors are 7, 15
+and 109 again.
