@@ -402,10 +402,11 @@ check-reset-sweep    ``rf_rst_n`` alone falling across a pclk edge in 50 ps step
                      over a whole period while the stream drains, a byte is held,     side, SDF at ss and ff
                      the port is idle or the packet has closed, with a RATE write
                      ending at the 1st edge after the fall (or the edge before it),
-                     and in two more drains at the 1st to 3rd: bytes in order, the
-                     held byte unchanged, one closing byte, no X, RESET_ABORT and
-                     PSLVERR as the release's rules say, no D change in a
-                     register's setup or hold window but at synchronizer inputs
+                     in each case again at the 2nd or 3rd, and in a drain at the
+                     1st or 2nd: bytes in order, the held byte unchanged, one
+                     closing byte, no X, RESET_ABORT and PSLVERR as the release's
+                     rules say, no D change in a register's setup or hold window
+                     but at synchronizer inputs
 pin-skew             hold margin between the ``clk_hi`` and ``clk_lo`` pins, each     hand-off views at ff
                      launching into the other
 check-presetn-window where ``presetn`` meets the capture registers at ss, tt and ff,  routed netlist, SPEF
@@ -464,9 +465,12 @@ table and expects ``apb_prdata[0]`` among the points that differ; ``make
 mask-diff-fails`` moves one cell by a site in a copy of the new GDS and
 expects the base layers to differ. ``make check-reset-sweep-fails`` ties
 ``pl_data[3]`` to a FIFO entry in a copy of the routed netlist and sees
-every trial fail, and holds the copy of BUSY that decides RESET_ABORT at 1
+every trial fail, holds the copy of BUSY that decides RESET_ABORT at 1
 in another copy and sees every closed trial fail (RESET_ABORT set with no
-byte closed or lost); on release 1.3's netlist the sweep itself fails (stale
+byte closed or lost), and gives the register bank's ``status_open`` gate a
+1 in place of ``xrst_live`` in a third (``scripts/open_refusal.py``) and
+sees every RATE write that ends at the 3rd edge after the fall taken
+without PSLVERR, in each state; on release 1.3's netlist the sweep itself fails (stale
 bytes, bytes of two entries, a false ``pl_last`` and RATE written under
 PSLVERR in a 4.7 ns band at ss and 1.3 ns at ff), which is the fault that
 release 2.0 mends.
@@ -727,12 +731,9 @@ Known gaps
   for 256 pclk cycles or more, so that the stalled cases are reached before
   the bench's error limit; a fault that acts at every reset is caught first
   by the random reset cases' older checks.
-- Release 2.0: in the rf_rst_n sweep a RATE write ending at the 2nd or
-  3rd edge after the fall is made only while the stream drains (not with a
-  held byte or an idle port), and the refusal check of those writes was
-  seen failing only at the 1st edge (on release 1.3's netlist). Edges are
-  counted at the registers' mean clock arrival, as the interface
-  specification states.
+- Release 2.0: the rf_rst_n sweep counts edges at the registers' mean
+  clock arrival, as the interface specification states, and makes one RATE
+  write per trial.
 - Release 2.0: the soft buffer's write queue was full and held a read in
   a stress bench at one value every cycle with a stop-start decoder, at a
   cost of about 600 decoder cycles in 20,000 values; the chip's input

@@ -215,23 +215,29 @@ A fault that the bench passes makes the target fail (``FAIL
 regs_unmasked_probe: the regs testbench passed the fault``, tried with
 that copy before the new case).
 
-``make release-check-reset-sweep`` with the closed packet and the RATE
-writes one and two edges later (``late1``, ``late2``)::
+``make release-check-reset-sweep`` with the closed packet, the RATE
+write one edge later in a drain (``late1``) and two edges later in each
+state (``late2``, ``held_late2``, ``empty_late2``, ``closed_late2``)::
 
     ss_closed stream: 521 closed by the packet's last byte
     ss_late2 RATE write: refused at -13021..129, accepted at 179..12979
     ss_late2 RATE write ends: at edge 2 after the fall in 223 trials, at edge 3 after the fall in 298 trials
     ff_late2 RATE write: refused at -13021..29, accepted at 79..12979
-    (ss and ff: stream, held, empty, closed, late1, late2 PASS)
-    RESET_SWEEP PASS (build/eco/base2/final.v, release 2.0, steps of 50 ps, 66 s)
+    (ss and ff: the nine runs PASS, each state's late2 with the same refusal band)
+    RESET_SWEEP PASS (build/eco/base2/final.v, release 2.0, steps of 50 ps, 88 s)
 
 ``make release-check-reset-sweep-fails``: besides ``pl_data[3]`` tied to
 a FIFO entry, the copy of BUSY that decides RESET_ABORT held at 1 fails
 every closed trial (``ss_closed misses: registers 521 in 521 trials``,
-RESET_ABORT set with no byte closed or lost). Release 1.3's netlist
-(``make ECO=metal3 check-reset-sweep``) still fails in its stream band
-(ss_stream 76 trials, ff_stream 21) and in the new late writes' stream
-(53 and 13 trials); its closed trials miss only where RATE is written
+RESET_ABORT set with no byte closed or lost), and the ``status_open`` gate
+given 1 in place of ``xrst_live`` (``_35011_`` pin A, by
+``scripts/open_refusal.py``) fails every late2 trial whose write ends at
+the 3rd edge outside the recovery window (``ss_late2 misses: registers
+264 in 264 trials``, 262 at ff, in each state), while the runs with the
+write at the 1st or 2nd edge pass it, as they should. Release 1.3's netlist
+(``make ECO=metal3 check-reset-sweep``, with the stream's late writes
+only) still fails in its stream band (ss_stream 76 trials, ff_stream 21)
+and in the late writes' stream (53 and 13 trials); its closed trials miss only where RATE is written
 under PSLVERR or its register's input moves in its window (27 trials at
 ss, 8 at ff; every miss listed with the checker's --show 1000), and none
 sets RESET_ABORT.

@@ -140,7 +140,9 @@ check-reset-sweep: $(MACRO_DIR)/views.done
 
 # The bad inputs: pl_data[3] loads bit 3 of FIFO entry 5 in place of the read mux,
 # which no trial can pass, and the copy of BUSY that decides RESET_ABORT held at 1,
-# which sets RESET_ABORT where a packet has closed before the fall (closed trials)
+# which sets RESET_ABORT where a packet has closed before the fall (closed trials), and
+# the register bank's refusal opened to xrst_live (the gate of status_open given 1 in
+# place of xrst_live), which takes RATE writes at the 3rd edge after the fall (late2)
 check-reset-sweep-fails: $(MACRO_DIR)/views.done
 	@mkdir -p $(MUTANTS)
 	@perl -pe 's/(\\u_payload\.pl_data\[3\]\S*\s+\(\.D\()[^)]*\)/$$1\\u_payload.u_fifo.entry[5][3] )/' \
@@ -153,6 +155,9 @@ check-reset-sweep-fails: $(MACRO_DIR)/views.done
 	@! cmp -s $(RESET_SWEEP_NETLIST) $(MUTANTS)/reset_sweep_busy.v || { echo "reset_sweep_busy: the netlist has no busy_copy register"; exit 1; }
 	$(call expect_fail,reset_sweep_busy,$(RESET_SWEEP) --netlist $(MUTANTS)/reset_sweep_busy.v --out $(MUTANTS)/reset_sweep_busy)
 	@grep -Eq '^ss_closed misses: registers [0-9]{3} ' $(MUTANTS)/reset_sweep_busy.log || { echo "reset_sweep_busy failed for another reason"; exit 1; }
+	@python3 scripts/open_refusal.py $(RESET_SWEEP_NETLIST) $(MUTANTS)/reset_sweep_open.v
+	$(call expect_fail,reset_sweep_open,$(RESET_SWEEP) --netlist $(MUTANTS)/reset_sweep_open.v --out $(MUTANTS)/reset_sweep_open)
+	@grep -Eq '^ss_late2 misses: registers [0-9]+ ' $(MUTANTS)/reset_sweep_open.log || { echo "reset_sweep_open failed for another reason"; exit 1; }
 
 # Where presetn at the pins meets the capture side's registers, at ss, tt
 # and ff on the routed netlist, against the 7 ns window of the interface

@@ -76,7 +76,7 @@ cat "$out/cut.log"
     echo "$root/tests/reset_sweep/reset_sweep_tb.sv"
 } > "$out/files.f"
 
-# Four states of the stream and two later RATE writes at both corners, the slow corner on its late and the fast on its early
+# Four states of the stream and later RATE writes at both corners, the slow corner on its late and the fast on its early
 # delays, one simulation per core
 jobs=$(nproc)
 runs=""
@@ -85,12 +85,14 @@ for corner in slow fast; do
     label=ss
     delays=max
     [ $corner = fast ] && label=ff && delays=min
-    # stream, held, empty and closed with the RATE write ending at the reference edge, and the
-    # stream with it ending one or two edges later (late1, late2)
-    for variant in stream held empty closed late1 late2; do
+    # stream, held, empty and closed with the RATE write ending at the reference edge, each again
+    # with it ending two edges later (STATE_late2, the stream's as late2), and the stream with it
+    # one edge later (late1)
+    for variant in stream held empty closed late1 late2 held_late2 empty_late2 closed_late2; do
         run=${label}_$variant
         case $variant in
             late*) arguments="+variant=stream +write_late=${variant#late}" ;;
+            *_late*) arguments="+variant=${variant%_late*} +write_late=${variant##*_late}" ;;
             *) arguments="+variant=$variant" ;;
         esac
         runs="$runs $run"
