@@ -1671,7 +1671,8 @@ module stikine_tb;
     run_packet(16, 0);
     record_times = 1'b1;
     byte_time.delete();
-    run_packet(272, $urandom_range(0, 100));
+    // The longest packet: its rate window of 28 blocks keeps one pclk cycle of quantization under the limit's margin
+    run_packet(1023, $urandom_range(0, 100));
     report_figure("bprf");
     record_times = 1'b0;
     ready_percent = 70;

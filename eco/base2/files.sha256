@@ -47,7 +47,7 @@ cfbd9e040b744d2e6e5aaf3ec97b510623863699b8993d4a952dabde1e700b34  tb/models/sky1
 a3429e261537a52a9fcdb3a4ce734469ca2898f74600cf724d717afa92c9f5d1  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
 f4cfd3c8bd41f988504ea2080da04a7f301a530c53d23dfa5f7270f5007e567e  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 fdffcca116a68d35ddadbb3dd60f141484bfe4a3c80923690a94fcbb98b59872  tb/runs.txt
-acef8e53a99dd06c14ffbceba32dea75e4ae5733d1333202785ad7c5445b8c44  tb/stikine_tb.sv
+8a7176314e32d5ecb799aaa6402f6bef57346ec11122af4b5229cc2f58fcfb09  tb/stikine_tb.sv
 b9e772ba507dff37eb9bd32b1c0205c90be45d739387f963554727c481f45996  tb/stikine_tb_pkg.sv
 96555c8c566bfcad52a78efa958d63713b399770013bd288f03c88d002f2a5bd  tb/unit/capture_tb.sv
 44cbd084b6cd5b6561aa398f94d6f8d02b3d8b4eddd804993b4bc5f3168701ca  tb/unit/clocks_tb.sv

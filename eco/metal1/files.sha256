@@ -39,7 +39,7 @@ cfbd9e040b744d2e6e5aaf3ec97b510623863699b8993d4a952dabde1e700b34  tb/models/sky1
 a3429e261537a52a9fcdb3a4ce734469ca2898f74600cf724d717afa92c9f5d1  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
 f4cfd3c8bd41f988504ea2080da04a7f301a530c53d23dfa5f7270f5007e567e  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 db4a31cbc2a949f764c2374b62a681dab8af0ee238ff82dd24e2ae06794e7d04  tb/runs.txt
-d9b492cb17e8a288fccd2b54cf6ba093e212fb1b757c4133109a4d6924a59e30  tb/stikine_tb.sv
+8f882160bc50daa0743ec2463535961ca515066d61096cd83255616a4f7221ef  tb/stikine_tb.sv
 1318f5c83b7e63cfac0e638ae33288b1e55d469b7434c6f24f193f1ddf03d2fb  tb/stikine_tb_pkg.sv
 96555c8c566bfcad52a78efa958d63713b399770013bd288f03c88d002f2a5bd  tb/unit/capture_tb.sv
 44cbd084b6cd5b6561aa398f94d6f8d02b3d8b4eddd804993b4bc5f3168701ca  tb/unit/clocks_tb.sv

@@ -39,7 +39,7 @@ cfbd9e040b744d2e6e5aaf3ec97b510623863699b8993d4a952dabde1e700b34  tb/models/sky1
 a3429e261537a52a9fcdb3a4ce734469ca2898f74600cf724d717afa92c9f5d1  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
 f4cfd3c8bd41f988504ea2080da04a7f301a530c53d23dfa5f7270f5007e567e  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 34a2ec0de2c1370b489f4018ebfe90e04ba7a90f3549b5ca4715dfcc43c239e1  tb/runs.txt
-b15804faca32d433ecadec41cd7cef68e2df5c4a50fb45a734fde94cea3bce62  tb/stikine_tb.sv
+cd3716d838bff343603389b6751838cfbaf4d3203c95f7ac84b78edc1ca31507  tb/stikine_tb.sv
 8fc218ac05df2a3d98c7396b103456e8ea8d9bcc8a507f3f321b7be78ca7f66b  tb/stikine_tb_pkg.sv
 96555c8c566bfcad52a78efa958d63713b399770013bd288f03c88d002f2a5bd  tb/unit/capture_tb.sv
 44cbd084b6cd5b6561aa398f94d6f8d02b3d8b4eddd804993b4bc5f3168701ca  tb/unit/clocks_tb.sv

@@ -47,7 +47,7 @@ cfbd9e040b744d2e6e5aaf3ec97b510623863699b8993d4a952dabde1e700b34  tb/models/sky1
 a3429e261537a52a9fcdb3a4ce734469ca2898f74600cf724d717afa92c9f5d1  tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv
 f4cfd3c8bd41f988504ea2080da04a7f301a530c53d23dfa5f7270f5007e567e  tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 0048d25a479a21701f56eb5e7bffb17f4540ad51eb95b32ef5daa7e86b8d4b37  tb/runs.txt
-6eaa9734d97bacb97acec39445a848cf23f9873a13684011a1def38ca964aca1  tb/stikine_tb.sv
+a5335b6d629c16b5fd05c796ec4da338d9faca490e8b3b58fd9a1b359c613e8b  tb/stikine_tb.sv
 3b254121fa279e4bf2a1559928fb28e36950195cd54ccafde3bb1c2dd23c9f97  tb/stikine_tb_pkg.sv
 96555c8c566bfcad52a78efa958d63713b399770013bd288f03c88d002f2a5bd  tb/unit/capture_tb.sv
 44cbd084b6cd5b6561aa398f94d6f8d02b3d8b4eddd804993b4bc5f3168701ca  tb/unit/clocks_tb.sv
