@@ -106,8 +106,9 @@ endef
 
 # Faults planted in a release's own modules: one unified diff each under tests/unit_faults/RELEASE,
 # whose '# bench:' line names the testbench that must fail and '# expect:' the message (an
-# extended regular expression) that its log must hold
-UNIT_RTL_FAULTS = $(if $(ECO),$(sort $(wildcard tests/unit_faults/$(ECO)/*.diff)))
+# extended regular expression) that its log must hold. A release also plants those of the
+# releases whose modules it keeps (UNIT_FAULTS_FROM_RELEASE in eco/eco.mk).
+UNIT_RTL_FAULTS = $(if $(ECO),$(sort $(wildcard $(foreach from,$(UNIT_FAULTS_FROM_$(ECO)) $(ECO),tests/unit_faults/$(from)/*.diff))))
 
 # unit_rtl_fault: fault file
 define unit_rtl_fault
