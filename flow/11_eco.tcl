@@ -66,6 +66,16 @@ if {![llength $pads] && $setup >= 0 && $hold >= 0 && $electrical == 0} {
     global_route -end_incremental
     write_db $build/11_eco.odb
     write_def $build/11_eco.def
+
+    # The wires are those of the detailed route, so its parasitics stand for
+    # this stage's, which the checks on the routed netlist read
+    foreach corner {slow fast} {
+        file copy -force $build/9_droute.$corner.spef $build/11_eco.$corner.spef
+    }
+    foreach scene $scenes {
+        report_checks -path_delay min_max -scenes $scene -format end -group_path_count 3 > $build/11_eco.$scene.rpt
+    }
+    puts [format "eco: after, setup %.3f ns, hold %.3f ns, %d electrical misses" $setup $hold $electrical]
     exit
 }
 
