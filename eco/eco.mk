@@ -9,8 +9,8 @@
 # Revisions in order, each with its patches and the layout it starts from
 ECOS = metal1 metal2 metal3
 
-# The release: release 2.0, new base layers (below)
-RELEASE_ECO = base2
+# The release: release 3.0, new base layers (below)
+RELEASE_ECO = base3
 
 # Revisions that are built and timed but not released (make NAME), each
 # with a configuration of its own
@@ -67,7 +67,7 @@ SRAM_FAILS_FROM_metal3v = build/eco/metal2
 # Release 2.0 is new base layers: release 1.3's sources with the repairs of
 # eco/base2, laid out by the whole flow from synthesis on (FULL_FLOW), with
 # release 1.3's SRAM views. It needs no layout of the releases before it.
-BASES = base2
+BASES = base2 base3
 PATCHES_base2 = $(PATCHES_metal3) $(wildcard eco/base2/rtl.patch eco/base2/bench.patch eco/base2/model.patch)
 FULL_FLOW_base2 = yes
 MACRO_DIR_base2 = build/eco/base2/macros
@@ -76,6 +76,21 @@ RECORDED_base2 = rtl tb model constraints design.json
 ROUTED_STAGE_base2 = 11_eco
 WINDOW_FLOPS_base2 = u_capture.valid_q$$_DFF_P_ u_capture.refused_q$$_DFF_P_
 ACCEPT_CONE_base2 = u_capture.cfg_valid$$_DFF_PP0_
+SWEEP_RELEASE_base2 = 2.0
+
+# Release 3.0 is new base layers again: release 2.0's sources with the
+# reorder buffer of two blocks (eco/base3), laid out by the whole flow with
+# release 1.3's SRAM views, as release 2.0 was
+PATCHES_base3 = $(PATCHES_base2) eco/base3/rtl.patch eco/base3/bench.patch
+FULL_FLOW_base3 = yes
+MACRO_DIR_base3 = build/eco/base3/macros
+CHARACTERIZED_base3 = scripts/sram_spice/characterization-1.3.txt
+RECORDED_base3 = rtl tb model constraints design.json
+ROUTED_STAGE_base3 = 11_eco
+WINDOW_FLOPS_base3 = $(WINDOW_FLOPS_base2)
+ACCEPT_CONE_base3 = $(ACCEPT_CONE_base2)
+SWEEP_RELEASE_base3 = 3.0
+UNIT_FAULTS_FROM_base3 = base2
 
 # tb/pending is the list of open items, not a source. The test cases go
 # along, since the model's tests read them beside the model.

@@ -130,7 +130,7 @@ RESET_SWEEP_NETLIST ?= $(BUILD)/final.v
 RESET_SWEEP_SPEF_SLOW ?= $(ROUTED_SPEF).slow.spef
 RESET_SWEEP_SPEF_FAST ?= $(ROUTED_SPEF).fast.spef
 # Releases up to 1.3 clear the pclk end of the crossings asynchronously, new base layers from 2.0 do not
-RESET_SWEEP_RELEASE ?= $(if $(filter $(BASES),$(ECO)),2.0,1.3)
+RESET_SWEEP_RELEASE ?= $(or $(SWEEP_RELEASE_$(ECO)),1.3)
 RESET_SWEEP = LAYOUT='$(LAYOUT)' $(PIN) scripts/reset_sweep.sh --release $(RESET_SWEEP_RELEASE) \
     --spef-slow $(RESET_SWEEP_SPEF_SLOW) --spef-fast $(RESET_SWEEP_SPEF_FAST)
 

@@ -29,6 +29,7 @@ RECOVERY_WINDOW = 1000
 RELEASES = {
     "1.3": {"crossing": "u_clocks.u_sync_xreset_apb.stage[1]", "clears": True, "last_load": 0, "version": 0x01},
     "2.0": {"crossing": "u_regs.u_sync_xrst.stage[1]", "clears": False, "last_load": 2, "version": 0x02},
+    "3.0": {"crossing": "u_regs.u_sync_xrst.stage[1]", "clears": False, "last_load": 2, "version": 0x03},
 }
 
 # Registers of the capture and core domains that the pclk side reads, each standing in the cut
@@ -509,7 +510,7 @@ def check_reset_edge(trial, release, period, lag):
 
     Edges are those of the receiver and the APB master, at the mean clock arrival on the pclk registers,
     numbered from 1, the first after the fall. The crossing reset's copy falls just after the edge at
-    which the pclk side takes the reset (2.0), or at once (1.3)."""
+    which the pclk side takes the reset (2.0 on), or at once (1.3)."""
     base = trial.reference + lag
     first = base + ((trial.fall - base) // period + 1) * period
     trial.number = lambda time: (time - first) // period + 1
@@ -521,7 +522,7 @@ def check_reset_edge(trial, release, period, lag):
                             f"after the fall ({' '.join(value for _, value in trial.crossing) or 'no change'})")
         return
     trial.pin_lead = first - lag - trial.fall
-    if release == "2.0":
+    if not RELEASES[release]["clears"]:
         trial.taken = (taken[0] - first + period // 2) // period + 1
         allowed = [RELEASES[release]["last_load"]] + ([RELEASES[release]["last_load"] + 1] if trial.recovery else [])
         if trial.taken not in allowed:
@@ -600,7 +601,7 @@ def check_registers(trial, release):
         names = [name for bit, name in enumerate(ERROR_NAMES) if extra >> bit & 1]
         trial.fail("registers", f"ERRORS {' '.join(names)} set by the reset")
     if hasattr(trial, "closing"):
-        lost = trial.lost > 0 and release == "2.0"
+        lost = trial.lost > 0 and not RELEASES[release]["clears"]
         wanted = trial.closing or lost
         if wanted and not errors_after & RESET_ABORT:
             trial.fail("registers", f"RESET_ABORT clear after {'a closing byte' if trial.closing else ''}"
@@ -608,8 +609,8 @@ def check_registers(trial, release):
                                     f"{f'{trial.lost} bytes lost from the FIFO' if lost else ''}")
         if not wanted and errors_after & RESET_ABORT:
             trial.fail("registers", f"RESET_ABORT set with no closing byte"
-                                    f"{'' if release == '2.0' else ' (bytes lost from the FIFO set no flag)'}"
-                                    f"{' and no byte lost from the FIFO' if release == '2.0' else ''}")
+                                    f"{'' if not RELEASES[release]['clears'] else ' (bytes lost from the FIFO set no flag)'}"
+                                    f"{' and no byte lost from the FIFO' if not RELEASES[release]['clears'] else ''}")
     if packets_after != packets_before:
         trial.fail("registers", f"PACKETS {int(packets_before, 16)} -> {int(packets_after, 16)}")
     before, after = int(rate_before, 16) & 1, int(rate_after, 16) & 1
@@ -621,12 +622,12 @@ def check_registers(trial, release):
         trial.fail("registers", f"RATE write of {written} completed without PSLVERR but RATE reads {after}")
 
     # where the write's access phase ends: at or before the edge at which the pclk side takes the
-    # reset (2.0), or before the fall (1.3), it is taken; later it gets PSLVERR, except at the first
+    # reset (2.0 on), or before the fall (1.3), it is taken; later it gets PSLVERR, except at the first
     # edge after the fall in 1.3, which races the asynchronous clear
     edge = trial.number(trial.reference + trial.write_late * trial.period + trial.lag)
     trial.write_edge = edge
     if trial.taken is not None:
-        if release == "2.0":
+        if not RELEASES[release]["clears"]:
             refused = edge > trial.taken
         else:
             refused = None if edge == 1 else edge > 1
@@ -702,7 +703,7 @@ def check(args):
         edges = collections.defaultdict(list)
         for trial in trials:
             edges[getattr(trial, "taken", None)].append(trial.offset)
-        if args.release == "2.0":
+        if not RELEASES[args.release]["clears"]:
             print(f"{label} reset taken: " + ", ".join(
                 f"at edge {edge} after the fall in {len(values)} trials ({ranges(values, step)})"
                 for edge, values in sorted(edges.items(), key=lambda item: str(item[0]))))

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Timed simulation of rf_rst_n alone falling across pclk while the payload stream drains, at the slow and fast corners
-# usage: scripts/reset_sweep.sh --netlist FILE --release 1.3|2.0 --spef-slow FILE --spef-fast FILE [--step PS] [--out DIR]
+# usage: scripts/reset_sweep.sh --netlist FILE --release 1.3|2.0|3.0 --spef-slow FILE --spef-fast FILE [--step PS] [--out DIR]
 set -u
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -36,8 +36,8 @@ for file in "$netlist" "$spef_slow" "$spef_fast"; do
     [ -n "$file" ] && [ -s "$file" ] || fail "missing input ${file:-(netlist or SPEF not given)}"
 done
 case $release in
-    1.3|2.0) ;;
-    *) fail "release must be 1.3 or 2.0, not '$release'" ;;
+    1.3|2.0|3.0) ;;
+    *) fail "release must be 1.3, 2.0 or 3.0, not '$release'" ;;
 esac
 [ "$step" -gt 0 ] && [ "$step" -le 50 ] 2>/dev/null || fail "step must be 1 to 50 ps"
 [ -x "$simulate" ] || fail "no simulator hook at $simulate"
