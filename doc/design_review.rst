@@ -85,7 +85,7 @@ and so to metal revision 3.
    * - DR-3
      - Traceback gives bits newest first, so every block left reversed.
      - serious
-     - A 256-bit reorder buffer gives bytes oldest first.
+     - A reorder buffer of 256-bit banks gives bytes oldest first.
      - byte comparison in every bench run
    * - DR-4
      - With the ACS at 0.5 steps per cycle, step 0 of the old bank is
@@ -176,7 +176,7 @@ and so to metal revision 3.
        buffer at its end; a 56-byte packet overwrote bytes not yet sent.
      - serious
      - The final traceback releases blocks of at most 256 data bits,
-       oldest first, each into an empty reorder buffer.
+       oldest first, each into a free bank of the reorder buffer.
      - bench packets of 36 and 56 bytes; decoder unit test
    * - R-2
      - ``rf_rst_n`` alone withdrew an offered byte and never sent

@@ -38,8 +38,11 @@ follows the netlist. Release 1.1's netlist is 2.5% smaller (40,088 cells,
 1,696.9 x 1,542.2 um and a die of 1,719.2 x 1,564.0 um for it, at 45.1%
 starting utilization. Release 2.0's netlist (39,876 cells, 397,132 um2
 after the scan swap) gives a core of 1,697.4 x 1,545.0 um and a die of
-1,719.6 x 1,566.7 um by the same rule. A row piece between two keep-outs that gets no tap
-is dropped, since a cell legalized there would sit on an untapped well.
+1,719.6 x 1,566.7 um by the same rule. Release 3.0's netlist (41,095
+cells, 410,117 um2 after the scan swap) gives a core of 1,706.6 x
+1,553.1 um and a die of 1,728.8 x 1,574.9 um, at 45.0% starting
+utilization. A row piece between two keep-outs that gets no tap is
+dropped, since a cell legalized there would sit on an untapped well.
 After scan stitching, 64 islands of spare cells (two NAND2, two NOR2, two
 inverters, a mux2 and two flops each, inputs tied low, 5,605 um2 in all)
 stand at the centres of 64 clusters of the placed cells, at least 20 um
@@ -74,11 +77,12 @@ east, upper    ``u_viterbi.u_surv_a1``, ``u_surv_a0``, 50 um under the     R0
 The soft banks have about 30 pins each, so they are the cheapest macros to
 move to the north wall, and moving one CIR macro to the south-west corner
 frees the north-east for them. The four survivors form a 2 x 2 block in
-the east around a 244 um courtyard, where the ACS array sits with every
+the east around a 251 um courtyard, where the ACS array sits with every
 survivor's port-0 edge and west pins facing it. The west part of the band
-keeps its full height of 708 um for capture, the picker and the rake, the
+keeps its full height of 715 um for capture, the picker and the rake, the
 largest unit. The CIR port registers stand under the pin channel, which the
-north wall's spare length widens to about 78 um.
+north wall's spare length widens to about 83 um. These heights and widths
+are those of release 3.0's floorplan, and they follow the outline.
 
 Every wall stops the script with an error if its macros do not fit, and the
 macros are found by their master names. Macro top edges stand about 0.8 um

@@ -7,12 +7,12 @@ block on met5 in the gaps between the supply straps. This note gives what
 the chip needs to place, power and time the block from the hand-off views
 alone.
 
-Release 2.0 is new base layers, laid out by the whole flow from its own
+Release 3.0 is new base layers, laid out by the whole flow from its own
 synthesis with the floorplan rules of release 1.1, which derive the
-outline from the netlist: 1,719.62 x 1,566.72 um, 0.46 um wider and
-2.72 um taller than release 1.1's. Figures named as the release run's come from the release
-2.0 build (run record of release 2.0). Where a figure is still that of
-release 1.1 (layout of commit da3e90e), the text names it.
+outline from the netlist (1,728.82 x 1,574.88 um). Figures named as the
+release run's come from the build of release 3.0 and its sign-off run
+(run record of release 3.0). Where a figure is that of an earlier
+release, the text names it.
 
 Source tree and releases
 ------------------------
@@ -40,31 +40,35 @@ folder               release   contents
                                of the above, ``files.sha256`` and
                                ``final.sha256``; no change table, since the
                                whole flow lays it out
+``eco/base3``        3.0       ``rtl.patch`` and ``bench.patch`` on top of all
+                               of the above, ``files.sha256`` and
+                               ``final.sha256``
 ==================== ========= ==================================================
 
-``make base2`` (and ``make signoff``, which starts with it) copies the
-sources to ``build/eco/base2/src``, applies every patch up to
-``eco/base2`` in order, checks the copy against ``files.sha256``, and runs
+``make base3`` (and ``make signoff``, which starts with it) copies the
+sources to ``build/eco/base3/src``, applies every patch up to
+``eco/base3`` in order, checks the copy against ``files.sha256``, and runs
 the whole flow on it, from synthesis to GDS, with release 1.3's SRAM views
-built into ``build/eco/base2/macros``. The routed DEF is checked against
+built into ``build/eco/base3/macros``. The routed DEF is checked against
 ``final.sha256``, so the release is rebuilt bit for bit. Its configuration
-is ``signoff/stikine_demod_base2.toml``.
+is ``signoff/stikine_demod_base3.toml``.
 
-The earlier releases stay buildable: ``make gds`` builds the release 1.1
-base layers and checks them against ``flow/base-1.1.sha256``, and ``make
+The earlier releases stay buildable. ``make gds`` builds the release 1.1
+base layers and checks them against ``flow/base-1.1.sha256``, ``make
 metal1``, ``metal2`` and ``metal3`` run the metal stage
 (``eco/metal_eco.tcl``) with each change table on the layout before it,
-each judged by its own configuration in ``signoff/``. They are outside
-``make signoff`` and CI, which build and judge release 2.0 alone.
+and ``make base2`` builds release 2.0 as above, to its recorded routed
+DEF. Each is judged by its own configuration in ``signoff/``. They are
+outside ``make signoff`` and CI, which build and judge release 3.0 alone.
 ``make ECO=NAME TARGET`` runs a target of the flow or the checks on any of
-them, and ``make release-TARGET`` on release 2.0.
+them, and ``make release-TARGET`` on release 3.0.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view of a layout from its routed database
 into its build folder's ``handoff/``; ``make release-handoff`` writes
-those of the release (``build/eco/base2/handoff/`` for release 2.0).
+those of the release (``build/eco/base3/handoff/`` for release 3.0).
 
 =================================== ==================================================
 view                                file
@@ -123,10 +127,9 @@ SRAM timing by corner
 ---------------------
 
 The kit has a typical Liberty view only for the three SRAM macros (tt,
-1.80 V, 25 C). Release 2.0, as 1.3 before it, times them at every corner
-with views derived
-from it, in sign-off, in the block's timing views and in the hand-off
-check:
+1.80 V, 25 C). Release 3.0, as 1.3 and 2.0 before it, times them at
+every corner with views derived from it, in sign-off, in the block's
+timing views and in the hand-off check:
 
 ========== =================================================================
 corner     SRAM view
@@ -152,18 +155,18 @@ already contain them. A view read at the wrong corner stops the session,
 since the constraints compare each SRAM view's library name with the
 standard cells' corner.
 
-Release 2.0's flow times the SRAMs with these views as it lays the block
+Release 3.0's flow times the SRAMs with these views as it lays the block
 out, the ss view at the slow corner and the tt view at the fast one, so
 that hold repair at ff also meets the longer hold time at tt. The least
-hold slack into an SRAM pin is 0.224 ns at ff, at ``u_viterbi.u_surv_b0``
+hold slack into an SRAM pin is 0.215 ns at ff, at ``u_cir.u_mem0``
 (``make release-sram-slack``).
 
-The worst read path at ss (``u_cir.u_mem1``) has 2.39 ns of room for
+The worst read path at ss (``u_cir.u_mem1``) has 2.75 ns of room for
 more read delay above the views' figure (1.30 ns at the middle load). If
 the sibling's 100 C view were true of these macros (its x13.2 on top of
 the slow corner's process and voltage, 6.6 times the slow views' factor),
 the read paths of all eight SRAMs would fail in HPRF and those of the two
-CIR memories in BPRF, by up to 6.3 ns, and the minimum period would reach
+CIR memories in BPRF, by up to 5.0 ns, and the minimum period would reach
 about 32 ns, over the period of both core clocks. Scan shift would pass.
 That is a risk to carry in the chip's notes, not a limit of the block:
 nothing in the kit confirms it, and the kit's own cells move by at most
@@ -196,21 +199,22 @@ there even with the bare read delay; the read outputs break the 0.5 ns
 transition limit; input hold (least +0.012 ns at ff) and the read data's
 hold against their release (least +0.591 ns) pass. The tables are in the
 run record of the SRAM characterization and in ``runs/candidate-metal3v``.
-Release 2.0 keeps the SRAM clocking and read scheme of release 1.3 and
-is signed off against the same views. It was not timed with the
-characterized views. Its worst read path at ss has 2.39 ns of room above
-release 1.3's views, less than the 2.8 to 3.6 times longer read, so it is
-expected to miss in the same way. A chip that uses release 1.3 or 2.0 at
-83.2 MHz must not count on its SRAM reads at the slow corner. A release
-that changes the SRAM read timing (a read that starts earlier than the
-falling edge of a 50% clock) is needed and is not made yet
-(``tb/pending``: ``sram_read_delay``, ``sram_read_slew``,
+Releases 2.0 and 3.0 keep the SRAM clocking and read scheme of release
+1.3 and are signed off against the same views. Neither was timed with the
+characterized views. Release 3.0's worst read path at ss has 2.75 ns of
+room above release 1.3's views, but with their wiring the macros do not
+read back their data within the low phase at ss (first item above), so
+release 3.0 is expected to miss in the same way. A chip that uses release
+1.3, 2.0 or 3.0 at 83.2 MHz must not count on its SRAM reads at the slow
+corner. A release that changes the SRAM read timing (a read that starts
+earlier than the falling edge of a 50% clock) is needed and is not made
+yet (``tb/pending``: ``sram_read_delay``, ``sram_read_slew``,
 ``sram_read_release``).
 
 Outline and pins
 ----------------
 
-In the abstract of the release run the outline is 1,719.62 x 1,566.72 um
+In the abstract of the release run the outline is 1,728.82 x 1,574.88 um
 with its origin at the lower left corner. The abstract covers li1 to met4
 over the whole outline. Met5 carries only the supply straps, which are
 pins.
@@ -222,19 +226,19 @@ from the same abstract.
 =============== ====== ===================================================== ====== ============ ==================
 interface       edge   ports                                                 count  layer        span, um
 =============== ====== ===================================================== ====== ============ ==================
-front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 667 to 897
+front end       west   ``fe_data[47:0]``, ``fe_start`` in, ``fe_gain[7:0]``  57     met3         y 670 to 901
                        out
-RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 633 to 897
+RF clocks       west   ``clk_hi``, ``clk_lo``, ``rf_rst_n`` in               3      met3         y 636 to 901
 CIR port        north  ``cir_valid``, ``cir_addr[8:0]``, ``cir_data[63:0]``  74     met2, met4   x 704 to 727
                        in
-APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 648
+APB3            east   ``apb_psel``, ``apb_penable``, ``apb_pwrite``,        81     met3         y 425 to 656
                        ``apb_paddr[11:0]``, ``apb_pwdata[31:0]`` in,
                        ``apb_prdata[31:0]``, ``apb_pready``,
                        ``apb_pslverr`` out
-payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 485 to 535
+payload stream  east   ``pl_ready`` in, ``pl_data[7:0]``, ``pl_valid``,      11     met3         y 492 to 553
                        ``pl_last`` out
-APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 524 to 531
-test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 720
+APB clock       east   ``pclk``, ``presetn`` in                              2      met3         y 529 to 549
+test            south  ``clk_scan``, ``test_mode``, ``scan_en``,             19     met2, met4   x 704 to 738
                        ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
 =============== ====== ===================================================== ====== ============ ==================
 
@@ -258,8 +262,8 @@ scan, shift     clk_scan  16.0 / 0.0 ns (40%)          16.0 / 0.0 ns (40%)      
 =============== ========= ============================ ============================ ======================
 
 The front-end budget is 65% of the ``clk_hi`` period each way. The gain
-word meets it with 0.173 ns to spare at ss in the release run, the least
-setup slack of the block, because its registers are clocked 2.68 ns
+word meets it with 0.242 ns to spare at ss in the release run, the least
+setup slack of the block, because its registers are clocked 2.62 ns
 after the pin.
 
 ``rf_rst_n`` and ``presetn`` are asynchronous and reach only
@@ -284,12 +288,12 @@ them as related clocks one ``clk_hi`` period apart, and any skew between
 the two pins comes out of those paths' hold margin. ``make pin-skew``
 measures the margin in one timing session on the release's hand-off
 views, with the kit's and the SRAMs' Liberty at ff_n40C_1v95, that
-corner's SPEF and ``bprf.sdc``. On release 2.0's views, after the 0.05 ns
-hold uncertainty of the constraints, it is 0.155 ns where ``clk_lo``
-launches and 0.151 ns where ``clk_hi`` launches. ``clk_hi`` must
-therefore not reach its pin more than 0.15 ns after ``clk_lo``, and
-``clk_lo`` not more than 0.15 ns after ``clk_hi``. ``pclk`` and ``clk_scan`` are asynchronous
-to them and to each other.
+corner's SPEF and ``bprf.sdc``. On release 3.0's views, after the 0.05 ns
+hold uncertainty of the constraints, it is 0.176 ns where ``clk_lo``
+launches and 0.155 ns where ``clk_hi`` launches. ``clk_hi`` must
+therefore not reach its pin more than 0.17 ns after ``clk_lo``, and
+``clk_lo`` not more than 0.15 ns after ``clk_hi``. ``pclk`` and
+``clk_scan`` are asynchronous to them and to each other.
 
 A stopped clock must rest low. Each glitch-free mux keeps the enable of
 an input in a latch that is open while that input's clock is low. A clock
@@ -300,26 +304,26 @@ that stops high keeps its enable, and a switch away from it never ends
 The chip's clock tree should treat each clock pin as a sink that is already
 this far from its registers. Insertion is at ss from the pin to the
 register clock pins, without the flops and latches inside the muxes
-(0.851 to 1.304 ns).
+(0.864 to 1.327 ns).
 
 =========== ========= ========== ============ ==========================
 mode        clock     registers  branch       insertion, min/mean/max
 =========== ========= ========== ============ ==========================
-hprf        clk_hi    4,800      core         2.621 / 2.881 / 3.222 ns
-hprf, bprf  clk_hi    1,117      capture      2.546 / 2.784 / 3.090 ns
-bprf        clk_lo    4,800      core         2.639 / 2.900 / 3.241 ns
-hprf, bprf  pclk      280        APB          1.945 / 1.953 / 2.065 ns
-scan_shift  clk_scan  4,800      core         2.746 / 3.006 / 3.353 ns
-scan_shift  clk_scan  1,117      capture      2.768 / 3.006 / 3.324 ns
-scan_shift  clk_scan  280        APB          2.213 / 2.221 / 2.346 ns
+hprf        clk_hi    5,066      core         2.526 / 2.776 / 3.104 ns
+hprf, bprf  clk_hi    1,117      capture      2.440 / 2.577 / 2.804 ns
+bprf        clk_lo    5,066      core         2.540 / 2.790 / 3.118 ns
+hprf, bprf  pclk      280        APB          2.456 / 2.483 / 2.667 ns
+scan_shift  clk_scan  5,066      core         2.658 / 2.908 / 3.243 ns
+scan_shift  clk_scan  1,117      capture      2.698 / 2.835 / 3.075 ns
+scan_shift  clk_scan  280        APB          2.778 / 2.805 / 3.005 ns
 =========== ========= ========== ============ ==========================
 
-The figures are from the project's clock report on release 2.0's routed
+The figures are from the project's clock report on release 3.0's routed
 layout. The limits are 3.5 ns of insertion and 0.6 ns of skew (Clocking
 and resets, Insertion budget). Both are met: the skew across the
-``clk_hi`` and ``clk_lo`` registers is 0.523 ns in HPRF and 0.541 ns in
-BPRF. The timing views carry the insertion of every clock pin
-as its earliest and latest clock tree path, per corner.
+``clk_hi`` and ``clk_lo`` registers is 0.516 ns in HPRF and 0.530 ns in
+BPRF. The timing views carry the insertion of every clock pin as its
+earliest and latest clock tree path, per corner.
 
 Power
 -----
@@ -330,12 +334,12 @@ counts are those of the abstract of the release run.
 ====== ======= ====== ==================================================== ==========
 pin    use     layer  shapes                                               count
 ====== ======= ====== ==================================================== ==========
-vccd1  power   met5   horizontal straps across the core, 1.6 um wide,      56
+vccd1  power   met5   horizontal straps across the core, 1.6 um wide,      57
                       every 27.2 um
-vccd1  power   met4   vertical straps, 1.6 um wide, every 54.4 um, cut     52
+vccd1  power   met4   vertical straps, 1.6 um wide, every 54.4 um, cut     50
                       at the macros
 vssd1  ground  met5   as ``vccd1``, midway between its straps              57
-vssd1  ground  met4   as ``vccd1``, beside each of its straps              50
+vssd1  ground  met4   as ``vccd1``, beside each of its straps              51
 ====== ======= ====== ==================================================== ==========
 
 The met5 straps are the intended connection points. They cross every SRAM
@@ -346,9 +350,8 @@ around them.
 The static IR-drop limit is 3% of the supply per rail. It is the block's
 own share, and the chip's grid adds to it. The analysis counts each of the
 eight SRAMs as 6 mW, and the cells with their power in the HPRF workload.
-The release run measured 111.02 mW and a drop of 0.052% (0.93 mV on
-``vccd1``). The BPRF workload, in a power run of its own on the same
-layout, takes 77.79 mW.
+The release run measured 111.85 mW and a drop of 0.052% (0.94 mV on
+``vccd1``). The BPRF workload took 78.03 mW in a power run of its own.
 
 Modes
 -----
@@ -372,16 +375,17 @@ Scan
 
 The block has eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``.
 Each chain stays under one clock root. The lengths are those of release
-1.0 (layout of commit ba32ccc), and the hand-off netlist gives the
-order and polarity of every chain.
+3.0, and the hand-off netlist gives the order and polarity of every
+chain.
 
 ======= ============================== ==========
 chain   clock root                     flops
 ======= ============================== ==========
-0, 1    capture clock                  549 each
-2 to 5  core clock                     951 each
-6       core clock                     948
-7       APB clock                      218
+0       capture clock                  554
+1       capture clock                  553
+2 to 5  core clock                     1,008 each
+6       core clock                     1,007
+7       APB clock                      222
 ======= ============================== ==========
 
 The test controller runs a test as follows:
@@ -441,42 +445,41 @@ Timing views against the block
 The table compares figures read from the hand-off timing views with the
 block's own timing of the same paths in the session that wrote each view.
 It was printed by ``scripts/liberty_table.py`` (``make handoff-table``) from
-the hand-off views of release 2.0 (run record of release 2.0), and it is
-regenerated, not typed, for every layout. The view figures are at 0 ns
-clock slew and a 10 fF load. The block's figures come from the same
-session in HPRF, with the same load and no driver on the clock pins.
-Clock-to-output is from the rising clock edge to any bit of the bus, and
-latency from the clock pin to the earliest and the latest register. The
-earliest registers of ``clk_hi``, ``clk_lo`` and ``clk_scan`` stand in
-``u_clocks``, before the tree.
+the hand-off views of release 3.0, and it is regenerated, not typed, for
+every layout. The view figures are at 0 ns clock slew and a 10 fF load.
+The block's figures come from the same session in HPRF, with the same
+load and no driver on the clock pins. Clock-to-output is from the rising
+clock edge to any bit of the bus, and latency from the clock pin to the
+earliest and the latest register. The earliest registers of ``clk_hi``,
+``clk_lo`` and ``clk_scan`` stand in ``u_clocks``, before the tree.
 
 ============ ================== ======== ======== ========= =========
 corner       path               view min view max block min block max
 ============ ================== ======== ======== ========= =========
-ss_100C_1v60 clk_hi to fe_gain  3.377    3.487    3.231     3.676
-ss_100C_1v60 pclk to apb_prdata 3.759    8.247    3.579     8.663
-ss_100C_1v60 clk_hi latency     0.776    2.993    0.738     3.143
-ss_100C_1v60 clk_lo latency     0.777    0.778    0.738     0.817
-ss_100C_1v60 clk_scan latency   0.912    0.913    0.866     0.958
-ss_100C_1v60 pclk latency       1.865    1.887    1.772     1.981
-tt_025C_1v80 clk_hi to fe_gain  1.796    1.850    1.719     1.958
-tt_025C_1v80 pclk to apb_prdata 2.004    4.178    1.908     4.388
-tt_025C_1v80 clk_hi latency     0.420    1.608    0.399     1.688
-tt_025C_1v80 clk_lo latency     0.420    0.421    0.399     0.442
-tt_025C_1v80 clk_scan latency   0.494    0.495    0.469     0.519
-tt_025C_1v80 pclk latency       1.009    1.027    0.959     1.079
-ff_n40C_1v95 clk_hi to fe_gain  1.179    1.220    1.128     1.290
-ff_n40C_1v95 pclk to apb_prdata 1.299    2.621    1.236     2.754
-ff_n40C_1v95 clk_hi latency     0.275    1.058    0.261     1.111
-ff_n40C_1v95 clk_lo latency     0.275    0.276    0.262     0.290
-ff_n40C_1v95 clk_scan latency   0.320    0.320    0.304     0.336
-ff_n40C_1v95 pclk latency       0.661    0.679    0.628     0.713
+ss_100C_1v60 clk_hi to fe_gain  3.323    3.441    3.175     3.633
+ss_100C_1v60 pclk to apb_prdata 4.240    10.597   4.045     11.128
+ss_100C_1v60 clk_hi latency     0.794    2.882    0.754     3.026
+ss_100C_1v60 clk_lo latency     0.792    0.792    0.752     0.832
+ss_100C_1v60 clk_scan latency   0.959    0.959    0.911     1.007
+ss_100C_1v60 pclk latency       2.370    2.454    2.252     2.577
+tt_025C_1v80 clk_hi to fe_gain  1.768    1.824    1.689     1.926
+tt_025C_1v80 pclk to apb_prdata 2.248    5.587    2.145     5.868
+tt_025C_1v80 clk_hi latency     0.431    1.552    0.409     1.630
+tt_025C_1v80 clk_lo latency     0.429    0.429    0.407     0.450
+tt_025C_1v80 clk_scan latency   0.519    0.519    0.493     0.545
+tt_025C_1v80 pclk latency       1.283    1.320    1.219     1.386
+ff_n40C_1v95 clk_hi to fe_gain  1.157    1.195    1.105     1.264
+ff_n40C_1v95 pclk to apb_prdata 1.435    3.534    1.370     3.713
+ff_n40C_1v95 clk_hi latency     0.281    1.020    0.267     1.071
+ff_n40C_1v95 clk_lo latency     0.280    0.281    0.266     0.295
+ff_n40C_1v95 clk_scan latency   0.335    0.335    0.318     0.351
+ff_n40C_1v95 pclk latency       0.843    0.861    0.801     0.905
 ============ ================== ======== ======== ========= =========
 
 The block's figures carry the 5% late and early derates of its
 constraints, and the views do not. The latest gain-word output at ss, for
-example, is 3.487 ns in the view, and 3.487 x 1.05 = 3.661 ns is 15 ps
-under the block's 3.676 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
+example, is 3.441 ns in the view, and 3.441 x 1.05 = 3.613 ns is 20 ps
+under the block's 3.633 ns. In HPRF ``clk_lo`` and ``clk_scan`` reach only
 registers inside ``u_clocks``, which is why their latency is short. The
 views also leave out path exceptions given with ``-through`` or ``-to``,
 so they are pessimistic where such an exception bounds a port path, as on
@@ -486,11 +489,11 @@ Earlier releases
 ----------------
 
 Releases 1.1.1, 1.2 and 1.3 were metal revisions of the release 1.1 base
-layers, each made from spare cells and wiring alone. Release 2.0 takes
-their changes into new base layers, so every mask is made again. Its
-floorplan follows release 1.1's rules, with an outline 0.46 x 2.72 um
-larger and the pins moved by a few um (Outline and pins). Each earlier
-release has its run record in ``runs/``.
+layers, each made from spare cells and wiring alone. Release 2.0 took
+their changes into new base layers, and release 3.0 is new base layers
+again, so each of the two makes every mask again. Both follow release
+1.1's floorplan rules, which derive the outline from the netlist. Each
+earlier release has its run record in ``runs/``.
 
 ======= ============ ==========================================================
 release ID           change
@@ -500,17 +503,31 @@ release ID           change
 1.2     0x53540102   exact outcome of ``presetn`` at a packet's start
 1.3     0x53540103   SRAM views at every corner, CIR write data delayed for
                      their hold time
-2.0     0x53540200   no loss under the stream rule, CIR_DROPPED for drops
-                     close together, RESET_ABORT for bytes that ``rf_rst_n``
-                     discards from the FIFO, STATUS and CIR_PEAK after a
-                     reset, the crossing reset taken in step with each clock
+2.0     0x53540200   soft buffer read while it fills (no loss under the
+                     stream rule in packets under 750 bytes), CIR_DROPPED
+                     for drops close together, RESET_ABORT for bytes that
+                     ``rf_rst_n`` discards from the FIFO, STATUS and
+                     CIR_PEAK after a reset, the crossing reset taken in
+                     step with each clock
+3.0     0x53540300   the reorder buffer holds two traceback blocks, so no
+                     bytes are lost under the stream rule in long HPRF
+                     packets
 ======= ============ ==========================================================
 
-Software reads ID first. Release 2.0's register map behaves as the
-interface specification states. A chip that integrated release 1.3 notes
-these changes: events and status reach pclk one cycle later, STATUS and
-CIR_PEAK give PSLVERR for up to 7 pclk cycles after ``presetn`` (Registers),
-up to two more bytes may leave the stream after ``rf_rst_n`` alone falls
+Software reads ID first. Release 3.0's register map behaves as the
+interface specification states. It has the registers, ports and timing
+constraints of release 2.0, and a chip that integrated release 2.0 notes
+these changes:
+
+- The block holds at most 273 bytes of a packet, where release 2.0 held
+  241 (interface specification, Payload stream).
+- The scan chains are new (Scan), so structural test patterns must be
+  made again.
+- The outline is 9.20 um wider and 8.16 um taller, and the pins have moved
+  along their edges (Outline and pins).
+
+A chip that integrated release 1.3 notes the changes of release 2.0 as
+well: events and status reach pclk one cycle later, STATUS and CIR_PEAK
+give PSLVERR for up to 7 pclk cycles after ``presetn`` (Registers), up to
+two more bytes may leave the stream after ``rf_rst_n`` alone falls
 (Resets), and the soft buffer absorbs back-pressure (Payload stream).
-Structural test patterns must be made again, since the scan chains are new
-(lengths 554, 553, 955, 955, 955, 955, 953 and 222 flops).

@@ -66,7 +66,7 @@ ignore writes. A write to a read-only register is ignored without error.
 ======= ================= ====== ============ =====================================================
 offset  name              access reset        fields
 ======= ================= ====== ============ =====================================================
-0x000   ID                RO     0x53540200   identification, see below
+0x000   ID                RO     0x53540300   identification, see below
 0x004   CTRL              RW     0            [0] ENABLE: accept packets
 0x008   RATE              RW     0            [0] BPRF: 1 selects BPRF for the next packets
 0x00C   PAYLOAD_LEN       RW     16           [9:0] payload length in bytes, 1 to 1023
@@ -82,10 +82,13 @@ offset  name              access reset        fields
 
 ID reads 0x5354 in [31:16]. [15:8] is the version of the register map
 and its behaviour, and [7:0] counts metal revisions made on the base
-layers of the release. Release 2.0 reads 0x53540200: version 2, on new
-base layers. Version 1 covers releases 1.0 to 1.3 (0x53540100 for 1.0 to
+layers of the release. Release 3.0 reads 0x53540300: version 3, on new
+base layers. Version 2 is release 2.0 (0x53540200), whose reorder buffer
+holds one block, so that a consumer that takes its quarter of 20 us in one
+stretch loses bytes of HPRF packets of 750 bytes or more (Payload stream).
+Version 1 covers releases 1.0 to 1.3 (0x53540100 for 1.0 to
 1.1, then 0x01, 0x02 and 0x03 for the metal revisions 1.1.1, 1.2 and
-1.3). This document describes version 2. In version 1, STATUS.DRAINING
+1.3). This document describes version 3. In version 1, STATUS.DRAINING
 exists where [7:0] is 0x01 or more (bit 5 reads 0 with 0x00), and the
 outcome of ``presetn`` at a packet's start is exact where [7:0] is 0x02 or
 more.
@@ -298,10 +301,14 @@ does. With ``pl_ready`` high, a block leaves at one byte per pclk cycle.
 Between blocks, and in a packet that ends with an error or a reset, the
 stream may pause.
 
-The FIFO holds 16 bytes. With ``pl_ready`` low the decoder stops once its
-buffers are full, and the front end keeps filling the soft buffer, a ring
-of 2,048 soft values (128 bytes of payload in either mode) that the decoder
-reads while it fills.
+The FIFO holds 16 bytes, and the reorder buffer in front of it holds two
+blocks. The traceback decodes a block into one bank of the reorder buffer
+while the bytes of the block before it leave from the other, and starts
+on the next block as soon as a bank is free. A block takes 322 core cycles
+to decode (3.9 us in HPRF, 7.7 us in BPRF). With ``pl_ready`` low the
+decoder stops once its buffers are full, and the front end keeps filling
+the soft buffer, a ring of 2,048 soft values (128 bytes of payload in
+either mode) that the decoder reads while it fills.
 
 No data is lost in either mode as long as ``pl_ready``, in the cycles in
 which a byte is offered, is high at least wherever some fixed pattern is
@@ -318,17 +325,22 @@ The rule leaves at most 15 us (576 cycles) in which only three bytes are
 taken. In that time the front end delivers at most 59 bytes in HPRF (31.2
 Mb/s at ``pl_data``) and 15 in BPRF, which the ring takes on top of the
 decoded bytes that wait in the survivors, the reorder buffer and the FIFO.
-The decoder reads one soft value per core cycle, 5.2 bytes per us in HPRF
-and 2.6 in BPRF, against 3.9 and 0.98 from the front end, so it catches up
-once the consumer takes bytes again.
+While the ring holds a backlog, the decoder fills its buffers in the low
+cycles, so that 81 bytes wait when ``pl_ready`` rises (two blocks in the
+reorder buffer, 16 in the FIFO and one on the port) and leave at one byte
+per cycle. A consumer that takes its quarter of 20 us in one stretch of
+192 cycles (5 us) therefore receives at least 81 bytes in each 20 us,
+against the 78 that the front end delivers in HPRF and 20 in BPRF, and the
+backlog falls. The decoder reads one soft value per core cycle, 5.2 bytes
+per us in HPRF and 2.6 in BPRF, against 3.9 and 0.98 from the front end.
 
 A stall beyond the rule can fill the ring. The packet then ends with
 ERRORS.OVERFLOW, the bytes already decoded are delivered, and a closing
-byte follows. The block holds at most 241 bytes of a packet: 128 in the
-ring, 64 in the survivors (two traceback blocks), 32 in the reorder
+byte follows. The block holds at most 273 bytes of a packet: 128 in the
+ring, 64 in the survivors (two traceback blocks), 64 in the reorder
 buffer, 16 in the FIFO and one on the port. A stall that lasts from a
 packet's first byte until after its last chip therefore always ends a
-packet of 256 bytes or more with OVERFLOW.
+packet of 275 bytes or more with OVERFLOW.
 
 A closing byte is 0x00 with ``pl_last`` high. When a packet ends with an
 error after at least one of its bytes has entered the FIFO, a closing byte
@@ -537,6 +549,6 @@ reset during a rate switch                                               the swi
 reset while the stream carries a packet                                  as in the table of Resets
 ``pl_ready`` within the rule of Payload stream                           no loss
 ``pl_ready`` beyond that rule                                            may end the packet with OVERFLOW and a closing byte,
-                                                                         and does so for 256 bytes or more stalled from the
+                                                                         and does so for 275 bytes or more stalled from the
                                                                          first byte until after the last chip
 ======================================================================== ====================================================

@@ -196,9 +196,10 @@ each block it traces from the last step and keeps only that block's bits.
 Blocks start at bank boundaries and tail steps are never output. When the
 last step falls exactly 64 steps into the next bank, the normal rule
 applies; the bits are the same either way.
-A 256-bit reorder buffer takes a block's bits in traceback order and gives
-bytes oldest first, bit 0 first. A block is written only into an empty
-reorder buffer.
+A reorder buffer of two 256-bit banks takes a block's bits in traceback
+order and gives bytes oldest first, bit 0 first. A block is written only
+into a free bank, while the bytes of the block before it leave from the
+other bank, and blocks leave in the order they were traced.
 
 Units
 -----

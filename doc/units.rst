@@ -230,7 +230,9 @@ clock ``core_clk``; reset ``core_rst_n``. Ports: ``mode_lo``,
 ``byte_last``, ``byte_ready``, ``idle``. Instances ``u_surv_a0``,
 ``u_surv_a1``, ``u_surv_b0``, ``u_surv_b1`` of ``stikine_mem_surv`` (bank a
 then b, states 0 to 31 in the first macro of a bank). The ACS stalls
-whenever its write would overwrite a step not yet traced back.
+whenever its write would overwrite a step not yet traced back. The
+traceback writes a block into a free bank of the reorder buffer
+(``u_reorder``, two banks of 256 bits) while bytes leave from the other.
 
 Crossing to pclk
 ----------------

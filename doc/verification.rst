@@ -48,7 +48,7 @@ taken, and during and after each reset as the specification's Resets
 section fixes it. Where the ports cannot place the FIFO's last byte to the
 cycle (within two pclk cycles of the first read that shows BUSY low) the
 read leaves DRAINING free, and each run prints how many reads it checked
-exactly and how many it left free. Every ID read expects the release's ID (0x53540200 in release 2.0).
+exactly and how many it left free. Every ID read expects the release's ID (0x53540300 in release 3.0).
 
 ============================= ===============================================================
 run                           content
@@ -56,7 +56,7 @@ run                           content
 test=workload                 HPRF 336 and 64 bytes, ``pl_ready`` high; ``hprf_mbps`` and its
                               window (``power_from_ns``, ``power_to_ns``); the power run;
                               part 1 of 4 of the BPRF end-of-packet sweep (below)
-test=bprf, then test_mode     BPRF 16 and 272 bytes; ``bprf_mbps`` and its window, printed
+test=bprf, then test_mode     BPRF 16 and 1,023 bytes; ``bprf_mbps`` and its window, printed
                               the same way; back-to-back short packets; the BPRF power run.
                               Then test mode with ``scan_en`` low and ``clk_scan`` running:
                               ``presetn`` pulsed, ID, CTRL and PAYLOAD_LEN read at their
@@ -140,14 +140,19 @@ list's own). Seeds 1 to 20 pass on both run lines. Each seed covers one
 phase of ``pclk`` against ``clk_hi``.
 
 reset_bprf (release 1.3) sets RATE to BPRF and pulses ``rf_rst_n``
-alone twelve times at random phases. From each release it reads STATUS
+alone 24 times at random phases. From each release it reads STATUS
 back to back until CFG_VALID reads 1 and five reads more: from the second
 read with CFG_VALID high on, CFG_VALID, RATE_BPRF and SWITCHING must show
 a finished switch, since CFG_VALID rises only once the core clock runs at
 the configured rate and the other bits follow within the crossing's lag.
 The first such read is left free, because the bits cross separately. A
-BPRF packet then decodes. It catches the mutant draw's survivor 104
-(below) in 60 of 60 seeds; one reset alone sees it about half the time.
+BPRF packet then decodes. The reads, two pclk cycles apart, start at the
+first pclk edge after the release, and in every other round one cycle
+later. Reads that always start at the first edge meet the end of the
+switch at only half of the phases: on release 3.0's RTL the twelve rounds
+of release 1.3, all started there, missed the mutant draw's CFG_VALID
+rate condition (104, below) at the run's own seed in sign-off's build.
+With the shifted rounds that build catches it at each of seeds 1 to 30.
 
 The ``presetn`` start sweep lets ``presetn`` alone fall for its minimum
 length (105 ns) at every whole ns from two ``clk_hi`` cycles before the
@@ -225,6 +230,16 @@ timed rf_rst_n sweep (Checks outside sign-off) does. The BPRF packets of
 no_loss arrive whole on 1.3 as well, since BPRF has room under the old
 buffer. With the reset copy on pclk one stage late, or refusing from the
 fall, the changed checks fail.
+
+Release 3.0 adds one packet to no_loss, after the others: a 1,023-byte
+HPRF packet (PAYLOAD_DELAY 3,360, DFE 0x570 with the equalizer off, AGC
+0x1088, SCRAMBLE_SEED 0x5731, two paths) behind the 767-cycle consumer,
+with the same checks. The BPRF rate run of test=bprf takes a 1,023-byte
+packet, whose window holds 28 blocks, so that one pclk cycle in it moves
+``bprf_mbps`` by about 0.0002 Mb/s, under the limit's margin over the air
+rate. The viterbi unit testbench stalls longer in its cases where the ACS
+must wait for the traceback, since two blocks now wait in the reorder
+buffer.
 
 A run may name a second test with ``+then=NAME``, which follows the first
 on the same bench and state, so the two new tests of release 1.1.1 ride on
@@ -317,13 +332,15 @@ Only the exit inside a held ``clk_scan`` phase shows the handshake. In every
 other case the new side's synchronizer outlasts the old side's last high
 phase, so the copy without the handshake passes them.
 
-For release 2.0 (``make release-unit-fails``) the same target also plants
-the faults under ``tests/unit_faults/base2/`` in copies of the release's
-own modules: each file is a unified diff of one module with the testbench
-that must fail and the message (an extended regular expression) that its
-log must hold, and the target fails if a diff does not apply, if the
-testbench passes or if it fails without that message. They give the checks
-of the payload and register benches added for release 2.0 a bad input each.
+For release 3.0 (``make release-unit-fails``) the same target also plants
+the faults under ``tests/unit_faults/base2/`` and
+``tests/unit_faults/base3/`` in copies of the release's own modules. Each
+file is a unified diff of one module with the testbench that must fail and
+the message (an extended regular expression) that its log must hold, and
+the target fails if a diff does not apply, if the testbench passes or if
+it fails without that message. They give the checks of the payload and
+register benches added for release 2.0, and the reorder buffer's two
+assertions, a bad input each.
 Three of the payload faults act only on a byte that has been held on the
 port for 256 pclk cycles or more, which only the stalled cases reach; the
 bench stops at 20 errors, and a fault that also acts in the random reset
@@ -350,6 +367,10 @@ regs_rising_only           PACKETS counts only rising flips of its toggle PACKET
                                                                           ``clk_hi`` cycles apart
 regs_peak_late             CIR_PEAK loaded one pclk cycle after           ``CIR_PEAK at edge 7 after presetn rises``
                            PICKER_DONE's synchronized rise
+traceback_bank_busy        the traceback starts a block whether or not a  ``reorder: bits written into a bank that
+                           reorder bank is free                           still holds a block`` (viterbi)
+reorder_bank_kept          bytes keep leaving from the first reorder bank ``reorder: a later block is held while the
+                                                                          earlier bank is empty`` (viterbi)
 ========================== ============================================== ============================================
 
 The expected register values in the regs lines are those of the bench as it
@@ -421,15 +442,15 @@ sweep fail test      the ``presetn`` start sweep fails on the capture side of   
 
 equivalence-metal and mask-diff run on a metal revision's patched copy
 (``make ECO=NAME``, see the integration notes, Source tree and releases)
-and belong to the releases up to 1.3; release 2.0 is laid out whole and
-has neither. The bench, unit benches, seed sweep, proof, mutants and
+and belong to the releases up to 1.3; releases 2.0 and 3.0 are laid out
+whole and have neither. The bench, unit benches, seed sweep, proof, mutants and
 coverage in CI judge the release's copy, and so does the flow through
 placement with the floorplan check, the equivalence of the placed netlist
 and the early sign-off.
 
 The bench's runs use one seed each in sign-off, so check-bench-seeds
 runs them with 30 others in Poppy's Verilator-compatible build. All 360
-pass on release 2.0. Poppy's
+pass on release 3.0. Poppy's
 random draws differ from those of the machine's Verilator 5.046 for the
 same seed, so the seed numbers below do not carry over between the two.
 ``make check-bench-seeds-fails`` turns the errors test's equalizer back to
@@ -502,10 +523,16 @@ catches it with reset_bprf, and the draw on 1.3's sources catches 28 of
 never counts down, so that no DELAY_SHORT after the first of a reset
 period is reported. The bench's delay_short_series catches it (11 of 11
 seeds with the mutant planted by hand), and the draw then catches
-28 of 30 and 19 of 20, one more of each proved equivalent. Its survivors are 7 (the chip-stage gate), 15 (the
-configuration request toggle, 13 on 1.3) and 109 (the scrambler arm, 110
-on 1.2), all in the table, whose numbers are those of the draw that
-first listed each. The survivors:
+28 of 30 and 19 of 20, one more of each proved equivalent. The RTL of
+release 3.0 moves it once more: a first run caught 28 of 30 and 18 of 20,
+with CFG_VALID's rate condition (100 in that draw) alive because
+reset_bprf's twelve rounds all missed it in sign-off's build. With 24
+rounds and every other round's reads one pclk cycle later (above), the
+draw catches 28 of 30 and 19 of 20, one more of each proved equivalent.
+Its survivors are 7 (the chip-stage gate), 15 (the configuration request
+toggle, 13 on 1.3) and 108 (the scrambler arm, 110 on 1.2 and 109 on
+2.0), all in the table, whose numbers are those of the draw that first
+listed each. The survivors:
 
 ======================================== ================================================================
 survivor                                 status
@@ -527,8 +554,9 @@ control)
 CFG_VALID's rate condition read as       survived the draw on the 1.2 RTL. In the mutant, CFG_VALID rises
 HPRF (104, control)                      after a reset with RATE = BPRF while the core clock is still
                                          switching, 60 to 72 ns early. Caught since 1.3 by reset_bprf,
-                                         which reads STATUS back to back after each of twelve
-                                         ``rf_rst_n`` pulses
+                                         which reads STATUS back to back after each ``rf_rst_n``
+                                         pulse; since 3.0 every other pulse's reads start one pclk
+                                         cycle later (100 in 3.0's draw)
 scrambler held on a take of two lanes    left the draw with release 1.2; the proof still runs in CI. The
 in HPRF (110, control)                   bench reaches the arm but never uses the scrambler after it.
                                          ``make prove-scrambler`` proves that the arm changes no output,
@@ -599,10 +627,12 @@ tractable depth.
 Known gaps
 ----------
 
-- Three mutants of the sign-off draw on release 1.3 survive (Mutants,
-  above); the draw on 1.2 left a fourth, which 1.3's reset_bprf
+- Three mutants of the sign-off draw survive (Mutants, above); the draw
+  on 1.2 left a fourth, CFG_VALID's rate condition, which reset_bprf
   catches with a check that holds only from the second STATUS read after
-  CFG_VALID, so one reset sees it about half the time. The
+  CFG_VALID, so one reset sees it only at some phases. On release 3.0's
+  RTL its twelve rounds missed it in sign-off's build, and it now runs 24
+  rounds with every other round's reads one pclk cycle later. The
   configuration request toggling with nothing to send is neither caught
   at the ports nor equivalent: it moves the cycle at which a
   configuration reaches the capture side, which the interface
@@ -654,14 +684,14 @@ Known gaps
   the project makes no structural patterns. The start sampled at the edge
   where CFG_VALID rises has a bench case since release 1.3
   (cfg_start); each seed covers one phase of ``pclk`` against ``clk_hi``.
-- Releases 1.3 and 2.0: the SRAMs' delays at ss and ff are scaled from the kit's
+- Releases 1.3 to 3.0: the SRAMs' delays at ss and ff are scaled from the kit's
   typical view, not characterized (Clocking and resets, SRAM timing by
   corner), and the kit's own views of the sibling macro disagree by a
   factor of 13 at 100 C. The hold time comes from a transistor-level
   simulation of one macro (the 2 KB one, applied to all three) on the
   kit's schematic netlist, which has no wiring parasitics; the views take
   it with 20% added. With that, the least hold slack into an SRAM pin is
-  0.224 ns at ff in release 2.0 (``u_viterbi.u_surv_b0``). The read delay is
+  0.215 ns at ff in release 3.0 (``u_cir.u_mem0``). The read delay is
   known only from below, and the read data's release after the next
   rising edge is not checked by any timer (``tb/pending``,
   ``sram_read_delay`` and ``sram_read_release``).
@@ -734,6 +764,13 @@ Known gaps
 - Release 2.0: the rf_rst_n sweep counts edges at the registers' mean
   clock arrival, as the interface specification states, and makes one RATE
   write per trial.
+- Release 3.0: the no-loss test runs the rule's 767-cycle example consumer
+  on one 1,023-byte HPRF packet, at one phase against the packet's start,
+  on one channel draw per seed; the rule allows any phase and any pattern
+  within it, and the random consumers run only 370-byte packets. The
+  interface specification's argument that a consumer taking its quarter in
+  one stretch receives at least 81 bytes in each 20 us is reasoned from the
+  buffer figures, not simulated over every pattern.
 - Release 2.0: the soft buffer's write queue was full and held a read in
   a stress bench at one value every cycle with a stop-start decoder, at a
   cost of about 600 decoder cycles in 20,000 values; the chip's input

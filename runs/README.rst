@@ -41,4 +41,6 @@ date        run                          stage reached     WNS ns   TNS ns   hol
 2026-12-25  2.0 run 2, interleaved ring  ECO, slack        +0.200   0.0      -0.102  0          0     n/a         2026-12-25-release-2.0.rst
             on port 0
 2026-12-25  release 2.0 (runs 3, 4)      ECO, sign-off     +0.173   0.0      +0.093  0          0     0.450       2026-12-25-release-2.0.rst
+2026-12-26  release 3.0, two-block       ECO, sign-off     +0.242   0.0      +0.083  0          0     0.462       2026-12-26-release-3.0.rst
+            reorder buffer
 =========== ============================ ================= ======== ======== ======= ========== ===== =========== =====================================

@@ -33,6 +33,23 @@ stikine_demod_base2,setup_slack_ns,0.172835
 stikine_demod_base2,synth_cells,39876
 stikine_demod_base2,timed_endpoints,42378
 stikine_demod_base2,wire_length_um,2.22846e+06
+stikine_demod_base3,bench_bprf_mbps,6.809
+stikine_demod_base3,bench_hprf_mbps,27.23
+stikine_demod_base3,bench_power_from_ns,37271.8
+stikine_demod_base3,bench_power_to_ns,86517.2
+stikine_demod_base3,cell_area_um2,462078
+stikine_demod_base3,core_area_um2,1.2394e+06
+stikine_demod_base3,die_area_um2,2.72268e+06
+stikine_demod_base3,excepted_endpoints,1128
+stikine_demod_base3,exceptions,42
+stikine_demod_base3,hold_slack_ns,0.082845
+stikine_demod_base3,max_delays_ns,76.057
+stikine_demod_base3,period_ns,12.019
+stikine_demod_base3,power_mw,111.847
+stikine_demod_base3,setup_slack_ns,0.242335
+stikine_demod_base3,synth_cells,41095
+stikine_demod_base3,timed_endpoints,43956
+stikine_demod_base3,wire_length_um,2.22564e+06
 stikine_demod_metal1,bench_bprf_mbps,6.81
 stikine_demod_metal1,bench_hprf_mbps,27.223
 stikine_demod_metal1,bench_power_from_ns,53443.8
