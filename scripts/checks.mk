@@ -257,8 +257,10 @@ sram-slack-table:
 sram-view-check-fails: $(BUILD)/final.def
 	@[ -n "$(MACRO_CORNER_VIEWS)" ] || { echo "sram_views: FAIL, $(ECO) has no derived SRAM views"; exit 1; }
 	@mkdir -p $(MUTANTS)
+	@tclsh flow/macro_views.tcl $(MUTANTS)/typical_views $(MACRO_MASTERS) > $(MUTANTS)/typical_views.log 2>&1 \
+	    || { echo "sram_typical_at_ss: typical views not written"; tail -3 $(MUTANTS)/typical_views.log; exit 1; }
 	@if CORNER=ss_100C_1v60 MODE_SDC=$(firstword $(MODE_SDCS)) SPEF=$(ROUTED_SPEF).slow.spef \
-	    DB=$(BUILD)/final.odb MACRO_DIR=build/macros $(LAYOUT) scripts/sram_slack.tcl > $(MUTANTS)/sram_typical_at_ss.log 2>&1; then \
+	    DB=$(BUILD)/final.odb MACRO_DIR=$(MUTANTS)/typical_views $(LAYOUT) scripts/sram_slack.tcl > $(MUTANTS)/sram_typical_at_ss.log 2>&1; then \
 	    echo "check passed the bad input sram_typical_at_ss"; exit 1; fi
 	@grep -q "memories: SRAM view .*_TT_1p8V_25C_lib read with the cells at 'ss_100C_1v60'" $(MUTANTS)/sram_typical_at_ss.log \
 	    || { echo "sram_typical_at_ss failed for another reason"; tail -3 $(MUTANTS)/sram_typical_at_ss.log; exit 1; }
