@@ -165,6 +165,33 @@ locked bench reads 6.809 Mb/s on release 2.0's RTL as well (``--only
 bench`` on ``signoff/stikine_demod_base2.toml`` at commit ec1755b), where
 the 272-byte packet's four-block window had read 6.808.
 
+Clean clone
+-----------
+
+``make signoff`` on a clean clone of commit e103bec (``CPUS=8-11``,
+``THREADS=4``, 80 minutes beside the CI run) rebuilt the routed DEF of
+``eco/base3/final.sha256``, passed every project check and gave::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS stikine_demod_base3: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+and 78.03 mW for the BPRF workload. The lock check needs the locked
+limits beside the project, which the clone does not have; it passes in the
+project's workspace. One step failed: the SRAM view fail test read the
+typical views from ``build/macros``, which only the build of release 1.1
+writes::
+
+    sram_typical_at_ss failed for another reason
+    [ERROR STA-1000] build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lib can't be read: No such file or directory
+
+It now writes those views into its own folder (commit b3fe54b), and in the
+same clone it fails as it should (``fails as expected:
+sram_typical_at_ss``). The whole ``make signoff`` was not run again after
+that commit.
+
+CI (``.ci/run``) in a fresh clone of e103bec with an empty ``HOME``: 16 of
+16 steps passed, 29 minutes.
+
 Not run
 -------
 
