@@ -767,10 +767,14 @@ Known gaps
 - Release 3.0: the no-loss test runs the rule's 767-cycle example consumer
   on one 1,023-byte HPRF packet, at one phase against the packet's start,
   on one channel draw per seed; the rule allows any phase and any pattern
-  within it, and the random consumers run only 370-byte packets. The
-  interface specification's argument that a consumer taking its quarter in
-  one stretch receives at least 81 bytes in each 20 us is reasoned from the
-  buffer figures, not simulated over every pattern.
+  within it, and the random consumers run only 370-byte packets. A probe
+  outside the bench ran the same consumer from random phases (34 to 469
+  cycles into its period) on HPRF packets of 750, 760, 900 and 1,023 bytes
+  (three of them) and from phase 0 on a 1,023-byte BPRF packet, at seed
+  11, and each arrived whole. The interface specification's argument that
+  a consumer taking its quarter in one stretch receives at least 81 bytes
+  in each 20 us is reasoned from the buffer figures, not simulated over
+  every pattern.
 - Release 2.0: the soft buffer's write queue was full and held a read in
   a stress bench at one value every cycle with a stop-start decoder, at a
   cost of about 600 decoder cycles in 20,000 values; the chip's input
