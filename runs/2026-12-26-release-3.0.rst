@@ -165,6 +165,14 @@ locked bench reads 6.809 Mb/s on release 2.0's RTL as well (``--only
 bench`` on ``signoff/stikine_demod_base2.toml`` at commit ec1755b), where
 the 272-byte packet's four-block window had read 6.808.
 
+The whole sign-off again at commit 6409d6c, in the project's workspace
+with the figures recorded::
+
+    PASS  lock         2 of 2 items passed
+    PASS  mutants      2 of 2 items passed (survivors 7, 15 and 108)
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS stikine_demod_base3: 31 passed; not applicable: frozen, rebuilt, levels
+
 Clean clone
 -----------
 
