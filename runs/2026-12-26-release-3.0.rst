@@ -194,8 +194,11 @@ writes::
 
 It now writes those views into its own folder (commit b3fe54b), and in the
 same clone it fails as it should (``fails as expected:
-sram_typical_at_ss``). The whole ``make signoff`` was not run again after
-that commit.
+sram_typical_at_ss``). ``make signoff`` on a clean clone of commit
+cde47b9 (``CPUS=0-7``, ``THREADS=4``, 85 minutes) then rebuilt the same
+routed DEF, passed every step, gave SIGNOFF PASS with 30 checks (lock not
+applicable there, record 19 of 19) and 78.03 mW for BPRF, and ended with
+exit 0.
 
 CI (``.ci/run``) in a fresh clone of e103bec with an empty ``HOME``: 16 of
 16 steps passed, 29 minutes.
