@@ -335,12 +335,14 @@ backlog falls. The decoder reads one soft value per core cycle, 5.2 bytes
 per us in HPRF and 2.6 in BPRF, against 3.9 and 0.98 from the front end.
 
 A stall beyond the rule can fill the ring. The packet then ends with
-ERRORS.OVERFLOW, the bytes already decoded are delivered, and a closing
-byte follows. The block holds at most 273 bytes of a packet: 128 in the
-ring, 64 in the survivors (two traceback blocks), 64 in the reorder
-buffer, 16 in the FIFO and one on the port. A stall that lasts from a
-packet's first byte until after its last chip therefore always ends a
-packet of 275 bytes or more with OVERFLOW.
+ERRORS.OVERFLOW: the bytes already in the FIFO and on the port are
+delivered, the decoded blocks that wait in the reorder buffer are
+discarded with the rest of the packet, and a closing byte follows. The
+block holds at most 273 bytes of a packet: 128 in the ring, 64 in the
+survivors (two traceback blocks), 64 in the reorder buffer, 16 in the FIFO
+and one on the port. A stall that lasts from a packet's first byte until
+after its last chip therefore always ends a packet of 275 bytes or more
+with OVERFLOW.
 
 A closing byte is 0x00 with ``pl_last`` high. When a packet ends with an
 error after at least one of its bytes has entered the FIFO, a closing byte

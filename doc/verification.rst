@@ -89,7 +89,7 @@ test=errors, then drain_cut   register map rules, refused starts, CIR writes dur
 test=stall                    5 us stalls in both modes, one in the middle of a block so that
                               the drain is checked byte by byte, backpressure, OVERFLOW;
                               part 2 of the BPRF end-of-packet sweep. Then reset_bprf:
-                              twelve ``rf_rst_n`` pulses with RATE = BPRF, STATUS read back
+                              24 ``rf_rst_n`` pulses with RATE = BPRF, STATUS read back
                               to back from each release (release 1.3, below)
 test=reset_rf (two seeds)     ``rf_rst_n`` alone mid-packet, accesses in the first cycle after;
                               the HPRF end-of-packet sweep, half each: ``rf_rst_n`` falling at
